@@ -5,7 +5,8 @@ source constraints/clocks.sdc
 
 # Test logic is held off in functional operation.
 set_case_analysis 0 [get_ports test_mode]
-if {![info exists ::scan_enable_free] || !$::scan_enable_free} {
+set scan_enable_free [expr {[info exists ::scan_enable_free] && $::scan_enable_free}]
+if {!$scan_enable_free} {
     # Scan enable is low in functional operation. The flow leaves it free so that shift paths get hold repair.
     set_case_analysis 0 [get_ports scan_en]
 }
@@ -17,3 +18,10 @@ source constraints/egress.sdc
 source constraints/ahb.sdc
 source constraints/scan.sdc
 source constraints/crossings.sdc
+
+# FLOW ONLY
+# With scan enable free, its setup paths at the functional period are not real: scan enable is held low in
+# functional operation and is timed for setup in the shift mode's SDC. Only its hold paths stay in the flow.
+if {$scan_enable_free} {
+    set_false_path -setup -from [get_ports scan_en]
+}

@@ -52,6 +52,52 @@ proc report_stage {name} {
 }
 
 if {$step eq "global"} {
+    # MACRO EDGE DIODES
+    # The SRAM abstracts carry no antenna values, so check_antennas cannot judge a wire into a macro input or
+    # out of a macro output. Each macro input and each gate that a macro drives gets a diode beside it. Tie
+    # nets are left out, since each tie cell stands beside its own macro's pins.
+    set block [ord::get_db_block]
+    set diode_master [[ord::get_db] findMaster $diode]
+    set diodes 0
+    foreach inst [$block getInsts] {
+        if {![[$inst getMaster] isBlock]} {
+            continue
+        }
+        foreach iterm [$inst getITerms] {
+            set net [$iterm getNet]
+            if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} {
+                continue
+            }
+            set driver [$net getFirstOutput]
+            if {$driver ne "NULL" && [string match sg13g2_tie* [[[$driver getInst] getMaster] getName]]} {
+                continue
+            }
+            set targets {}
+            if {[$iterm isInputSignal]} {
+                lappend targets $iterm
+            } elseif {[$iterm isOutputSignal]} {
+                foreach sink [$net getITerms] {
+                    if {[$sink isInputSignal] && ![[[$sink getInst] getMaster] isBlock]} {
+                        lappend targets $sink
+                    }
+                }
+            }
+            foreach target $targets {
+                lassign [$target getAvgXY] found x y
+                set cell [odb::dbInst_create $block $diode_master "macro_diode_$diodes"]
+                $cell setLocation $x $y
+                $cell setPlacementStatus PLACED
+                [$cell findITerm A] connect $net
+                incr diodes
+            }
+        }
+    }
+    puts "macro edge diodes: $diodes"
+    global_connect
+    set_placement_padding -global -left 1 -right 1
+    detailed_placement
+    check_placement
+
     # GLOBAL ROUTE
     pin_access
     if {[catch {global_route -congestion_report_file $reports/grt_congestion.rpt -verbose} message]} {

@@ -8,8 +8,8 @@ CORE_MARGIN_Y = 11.34            # 3 rows
 
 PAYLOAD_MACRO = "RM_IHPSG13_2P_512x32_c2_bm_bist"
 LINK_MACRO = "RM_IHPSG13_2P_256x16_c2_bm_bist"
-RAM_CHANNEL = 60.0               # between the two bank rows of a port
-MACRO_GAP = 10.0                 # between the two macros of a bank
+RAM_CHANNEL = 90.0               # between the two bank rows of a port
+MACRO_GAP = 40.0                 # between the two macros of a bank
 BAND_GAP = 20.0                  # between a bank 1 row and its link RAM
 HALO_X = 20.0
 HALO_Y = 5.0

@@ -8,15 +8,18 @@ module bridge_core (
   input  logic        request,            // asynchronous to clk
   input  logic [9:0]  request_address,
   input  logic        request_write,
-  input  logic [31:0] request_data,
+  input  logic [24:0] request_data,       // bits above the map fields unused
   output logic        acknowledge,
-  output logic [31:0] response_data,      // also the write data of the access
+  output logic [31:0] response_data,
   output logic        response_error,
 
   output logic        access_valid,
+  output logic        access_commit_next, // a commit follows in the next cycle
+  output logic        access_sample,      // a read is sampled at the end of this cycle
   output logic        access_refused,     // verdict of the write checks, held
   output logic        access_write,
   output logic [9:0]  access_address,
+  output logic [24:0] access_data,
   input  logic [31:0] access_read_data,
   input  logic        access_error,
 
@@ -117,20 +120,31 @@ module bridge_core (
     if (!rst_n) begin
       access_address <= '0;
       access_write   <= 1'b0;
+      access_data    <= '0;
     end else if (capture) begin
       access_address <= request_address;
       access_write   <= request_write;
+      access_data    <= request_data;
     end
   end
 
-  // One register carries the write data in and the read data out
+  // The write data and the read data have registers of their own, because
+  // the write checks and the fabric half sit far apart.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       response_data <= '0;
-    end else if (capture) begin
-      response_data <= request_data;
     end else if ((state == COMMIT) & !access_write) begin
       response_data <= access_read_data;
+    end
+  end
+
+  // The register file samples a read one cycle ahead of the commit. Its
+  // load enable comes from this flop because it spreads over the die.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      access_sample <= 1'b0;
+    end else begin
+      access_sample <= (state_next == CHECK_3) & !access_write;
     end
   end
 
@@ -144,8 +158,12 @@ module bridge_core (
     end
   end
 
-  assign access_valid   = state == COMMIT;
-  assign access_refused = response_error;
-  assign busy          = pending | (state != IDLE);
+  assign access_valid       = state == COMMIT;
+  assign access_commit_next = (state == CHECK_3) & fabric_alive;
+  assign access_refused     = response_error;
+  assign busy               = pending | (state != IDLE);
+
+  // ASSERTIONS
+  assert property (@(posedge clk) disable iff (!rst_n) !access_sample | ((state == CHECK_3) & !access_write));
 
 endmodule

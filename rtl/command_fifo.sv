@@ -46,7 +46,7 @@ module command_fifo #(
   logic [1:0][HALF-1:0]            read_onehot;     // read pointer, one-hot in entry order
   logic [POINTER:0]                count_next;
   logic [POINTER:0]                count;
-  logic                            empty;
+  logic                            empty;           // count == 0, registered
   logic [1:0]                      store_count;
   logic [WIDTH-1:0]                first_data;
   logic                            second_store;
@@ -58,7 +58,6 @@ module command_fifo #(
   // Every valid slot is stored. While the storage is empty the first slot lands at
   // the read pointer, so a head load in that cycle simply steps over it and the
   // stores never wait for the load.
-  assign empty = count == '0;
   assign store_count = 2'(slot_valid[0]) + 2'(slot_valid[1]);
   assign first_data = slot_valid[0] ? slot_data[0] : slot_data[1];
   assign second_store = slot_valid[0] & slot_valid[1];
@@ -100,8 +99,12 @@ module command_fifo #(
   logic                            room_none;
   logic                            room_one;
   logic                            room_two;
+  logic [POINTER:0]                count_stored;
 
-  assign count_next = count + (POINTER+1)'(store_count) - (POINTER+1)'(load);
+  // The empty flag selects the head's source for all its bits, so it comes from a
+  // register. Both outcomes are formed before the head load is known.
+  assign count_stored = count + (POINTER+1)'(store_count);
+  assign count_next = count_stored - (POINTER+1)'(load);
   assign room_none = count_next <= (POINTER+1)'(DEPTH - 3);
   assign room_one = count_next <= (POINTER+1)'(DEPTH - 4);
   assign room_two = count_next <= (POINTER+1)'(DEPTH - 5);
@@ -111,6 +114,7 @@ module command_fifo #(
       write_pointer <= '0;
       read_onehot <= (2*HALF)'(1);
       count <= '0;
+      empty <= 1'b1;
       room <= 1'b1;
     end else begin
       write_pointer <= write_pointer + POINTER'(store_count);
@@ -118,6 +122,7 @@ module command_fifo #(
         read_onehot <= {read_onehot[0], read_onehot[1][HALF-2:0], read_onehot[1][HALF-1]};
       end
       count <= count_next;
+      empty <= load ? (count_stored == (POINTER+1)'(1)) : (count_stored == '0);
       case (push)
         2'b00:   room <= room_none;
         2'b11:   room <= room_two;
@@ -146,15 +151,16 @@ module command_fifo #(
   assign next_data = empty ? first_data : stored_head;
   assign load = next_valid & (!head_valid | pop);
 
+  // The head data loads whether or not a command is there, so the empty flag only
+  // selects its source. With nothing to load it takes slot_data[1], which holds
+  // still until the next push.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       head_valid <= 1'b0;
       head_data <= '0;
     end else if (!head_valid | pop) begin
       head_valid <= next_valid;
-      if (next_valid) begin
-        head_data <= next_data;
-      end
+      head_data <= next_data;
     end
   end
 
@@ -164,6 +170,7 @@ module command_fifo #(
   assert property (@(posedge clk) disable iff (!rst_n)
     (count + (POINTER+1)'(store_count)) <= (POINTER+1)'(DEPTH));
   assert property (@(posedge clk) disable iff (!rst_n) !(pop & !head_valid));
+  assert property (@(posedge clk) disable iff (!rst_n) (empty == (count == '0)));
   assert property (@(posedge clk) disable iff (!rst_n) ((read_onehot & (read_onehot - 1'b1)) == '0) & (read_onehot != '0));
 
 endmodule

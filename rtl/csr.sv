@@ -50,12 +50,16 @@ module csr
   logic [31:0] response_data;
   logic        response_error;
   logic        access_valid;
+  logic        access_commit_next;
+  logic        access_sample;
   logic        access_refused;
   logic        access_write;
   logic [9:0]  access_address;
+  logic [24:0] access_data;
   logic [31:0] access_read_data;
   logic        access_error;
   logic        bridge_busy;
+  logic        regs_busy;
   logic        fabric_ready;
   logic        core_ready;
 
@@ -85,54 +89,60 @@ module csr
 
   // CORE HALF
   bridge_core u_bridge_core (
-    .clk              (core_clk),
-    .rst_n            (core_rst_n),
-    .core_ready       (core_ready),
-    .fabric_ready     (fabric_ready),
-    .request          (request),
-    .request_address  (request_address),
-    .request_write    (request_write),
-    .request_data     (ahb_hrdata),
-    .acknowledge      (acknowledge),
-    .response_data    (response_data),
-    .response_error   (response_error),
-    .access_valid     (access_valid),
-    .access_refused   (access_refused),
-    .access_write     (access_write),
-    .access_address   (access_address),
-    .access_read_data (access_read_data),
-    .access_error     (access_error),
-    .busy             (bridge_busy)
+    .clk                (core_clk),
+    .rst_n              (core_rst_n),
+    .core_ready         (core_ready),
+    .fabric_ready       (fabric_ready),
+    .request            (request),
+    .request_address    (request_address),
+    .request_write      (request_write),
+    .request_data       (ahb_hrdata[24:0]),
+    .acknowledge        (acknowledge),
+    .response_data      (response_data),
+    .response_error     (response_error),
+    .access_valid       (access_valid),
+    .access_commit_next (access_commit_next),
+    .access_sample      (access_sample),
+    .access_refused     (access_refused),
+    .access_write       (access_write),
+    .access_address     (access_address),
+    .access_data        (access_data),
+    .access_read_data   (access_read_data),
+    .access_error       (access_error),
+    .busy               (bridge_busy)
   );
 
   // REGISTERS AND COUNTERS
   csr_regs u_csr_regs (
-    .clk               (regs_clk),
-    .rst_n             (core_rst_n),
-    .access_valid      (access_valid),
-    .access_write      (access_write),
-    .access_address    (access_address),
-    .access_data       (response_data[24:0]),
-    .access_read_data  (access_read_data),
-    .access_error      (access_error),
-    .access_refused    (access_refused),
-    .stream_enable     (stream_enable),
-    .stream_port       (stream_port),
-    .stream_queue      (stream_queue),
-    .stream_alloc      (stream_alloc),
-    .quantum           (quantum),
-    .timeout_cycles    (timeout_cycles),
-    .grant_valid       (grant_valid),
-    .grant_stream      (grant_stream),
-    .grant_cells       (grant_cells),
-    .cells_in_use      (cells_in_use),
-    .granted           (granted),
-    .packet_event      (packet_event),
-    .packet_event_vc   (packet_event_vc),
-    .packet_event_kind (packet_event_kind),
-    .packet_sent       (packet_sent)
+    .clk                (regs_clk),
+    .rst_n              (core_rst_n),
+    .access_valid       (access_valid),
+    .access_commit_next (access_commit_next),
+    .access_sample      (access_sample),
+    .access_write       (access_write),
+    .access_address     (access_address),
+    .access_data        (access_data),
+    .access_read_data   (access_read_data),
+    .access_error       (access_error),
+    .access_refused     (access_refused),
+    .stream_enable      (stream_enable),
+    .stream_port        (stream_port),
+    .stream_queue       (stream_queue),
+    .stream_alloc       (stream_alloc),
+    .quantum            (quantum),
+    .timeout_cycles     (timeout_cycles),
+    .grant_valid        (grant_valid),
+    .grant_stream       (grant_stream),
+    .grant_cells        (grant_cells),
+    .cells_in_use       (cells_in_use),
+    .granted            (granted),
+    .packet_event       (packet_event),
+    .packet_event_vc    (packet_event_vc),
+    .packet_event_kind  (packet_event_kind),
+    .packet_sent        (packet_sent),
+    .busy               (regs_busy)
   );
 
-  assign busy = bridge_busy | grant_valid;
+  assign busy = bridge_busy | regs_busy;
 
 endmodule

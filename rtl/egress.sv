@@ -1,5 +1,7 @@
 // Payload read, DOUT capture and the output skid buffer of one port.
-module egress (
+module egress
+  import bisque_pkg::*;
+(
   input  logic             clk,
   input  logic             rst_n,
 
@@ -12,6 +14,8 @@ module egress (
   input  logic             issue_half,
   input  logic [3:0]       issue_stream,
   input  logic [3:0]       issue_queue,
+  input  logic             issue_from_link,   // the beat opens the cell in link_desc
+  input  cell_desc_t       link_desc,         // link RAM port B DOUT
   output logic             issue_ok,
 
   output logic [1:0]       bank_read,
@@ -50,6 +54,8 @@ module egress (
   logic       read_half;
   logic [3:0] read_stream;
   logic [3:0] read_queue;
+  logic       read_from_link;
+  cell_desc_t read_link;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -63,6 +69,7 @@ module egress (
       read_half <= 1'b0;
       read_stream <= '0;
       read_queue <= '0;
+      read_from_link <= 1'b0;
     end else begin
       read_valid <= issue_valid;
       if (issue_valid) begin
@@ -75,17 +82,46 @@ module egress (
         read_half <= issue_half;
         read_stream <= issue_stream;
         read_queue <= issue_queue;
+        read_from_link <= issue_from_link;
       end
     end
   end
 
-  assign bank_read[0] = read_valid & !read_bank;
-  assign bank_read[1] = read_valid & read_bank;
-  assign read_address = {read_cell, read_high};
+  // The link RAM DOUT arrives late in the cycle, so it is registered as it is,
+  // every cycle, and a head taken from it is decoded after the register.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      read_link <= '0;
+    end else begin
+      read_link <= link_desc;
+    end
+  end
 
-  assign read_free_valid = read_valid & read_cell_end;
-  assign read_free_cell = read_cell;
-  assign read_free_stream = read_stream;
+  // BEAT BEING READ
+  logic       link_cell_end;
+  logic [7:0] fetch_cell;
+  logic       fetch_bank;
+  logic       fetch_last;
+  logic       fetch_cell_end;
+  logic       fetch_half;
+  logic [3:0] fetch_stream;
+
+  assign link_cell_end = read_link.fill[2:1] == 2'd0;
+
+  assign fetch_cell = read_from_link ? read_link.id : read_cell;
+  assign fetch_bank = read_from_link ? read_link.id[0] : read_bank;
+  assign fetch_last = read_from_link ? (link_cell_end & read_link.eop) : read_last;
+  assign fetch_cell_end = read_from_link ? link_cell_end : read_cell_end;
+  assign fetch_half = read_from_link ? (link_cell_end & !read_link.fill[0]) : read_half;
+  assign fetch_stream = read_from_link ? read_link.stream : read_stream;
+
+  assign bank_read[0] = read_valid & !fetch_bank;
+  assign bank_read[1] = read_valid & fetch_bank;
+  assign read_address = {fetch_cell, read_high};
+
+  assign read_free_valid = read_valid & fetch_cell_end;
+  assign read_free_cell = fetch_cell;
+  assign read_free_stream = fetch_stream;
   assign charge_valid = read_valid;
   assign charge_queue = read_queue;
 
@@ -108,28 +144,40 @@ module egress (
     end else begin
       dout_valid <= read_valid;
       if (read_valid) begin
-        dout_bank <= read_bank;
+        dout_bank <= fetch_bank;
         dout_first <= read_first;
-        dout_last <= read_last;
-        dout_half <= read_half;
-        dout_vc <= read_stream[1:0];
+        dout_last <= fetch_last;
+        dout_half <= fetch_half;
+        dout_vc <= fetch_stream[1:0];
       end
     end
   end
 
   // CAPTURE
-  // The bank multiplexer is the only logic between DOUT and a flop.
-  logic        capture_valid;
-  logic [63:0] capture_data;
-  logic        capture_first;
-  logic        capture_last;
-  logic        capture_half;
-  logic [1:0]  capture_vc;
+  // Each bank's DOUT goes straight into a register of its own in every cycle, with
+  // no logic in front, so the register can sit beside its macros. The bank is
+  // selected after the register.
+  logic [1:0][63:0] bank_capture;
+  logic             capture_valid;
+  logic             capture_bank;
+  logic             capture_first;
+  logic             capture_last;
+  logic             capture_half;
+  logic [1:0]       capture_vc;
+  logic [63:0]      capture_data;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      bank_capture <= '0;
+    end else begin
+      bank_capture <= bank_read_data;
+    end
+  end
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       capture_valid <= 1'b0;
-      capture_data <= '0;
+      capture_bank <= 1'b0;
       capture_first <= 1'b0;
       capture_last <= 1'b0;
       capture_half <= 1'b0;
@@ -137,7 +185,7 @@ module egress (
     end else begin
       capture_valid <= dout_valid;
       if (dout_valid) begin
-        capture_data <= dout_bank ? bank_read_data[1] : bank_read_data[0];
+        capture_bank <= dout_bank;
         capture_first <= dout_first;
         capture_last <= dout_last;
         capture_half <= dout_half;
@@ -145,6 +193,8 @@ module egress (
       end
     end
   end
+
+  assign capture_data = capture_bank ? bank_capture[1] : bank_capture[0];
 
   // DATA TYPE
   logic [5:0] type_hold;
@@ -161,6 +211,9 @@ module egress (
   end
 
   // SKID BUFFER
+  // Every captured beat is written at the write pointer, also when it goes on to
+  // the output register at once, so no skid register waits for port_ready. A beat
+  // that goes on at once advances both pointers and leaves the count unchanged.
   logic [3:0][63:0] skid_data;
   logic [3:0]       skid_last;
   logic [3:0]       skid_half;
@@ -169,17 +222,16 @@ module egress (
   logic [1:0]       skid_read;
   logic [1:0]       skid_write;
   logic [2:0]       skid_count;
-  logic             output_free;
-  logic             from_skid;
-  logic             from_capture;
-  logic             to_skid;
-  logic             port_be_high;
-  logic             port_be_low;
+  logic [2:0]       skid_count_in;   // with the captured beat
+  logic             stored;          // the skid buffer holds a beat
+  logic             stored_next;
+  logic             available;       // a beat waits for the output register
+  logic             load;
 
-  assign output_free = !port_valid | port_ready;
-  assign from_skid = output_free & (skid_count != 3'd0);
-  assign from_capture = output_free & (skid_count == 3'd0) & capture_valid;
-  assign to_skid = capture_valid & !from_capture;
+  // Only this gate lies between port_ready and the output register's enables.
+  assign load = available & (!port_valid | port_ready);
+  assign skid_count_in = skid_count + 3'(capture_valid);
+  assign stored_next = load ? (skid_count_in >= 3'd2) : (skid_count_in != 3'd0);
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -191,8 +243,10 @@ module egress (
       skid_read <= '0;
       skid_write <= '0;
       skid_count <= '0;
+      stored <= 1'b0;
+      available <= 1'b0;
     end else begin
-      if (to_skid) begin
+      if (capture_valid) begin
         skid_data[skid_write] <= capture_data;
         skid_last[skid_write] <= capture_last;
         skid_half[skid_write] <= capture_half;
@@ -200,14 +254,33 @@ module egress (
         skid_type[skid_write] <= capture_type;
         skid_write <= skid_write + 2'd1;
       end
-      if (from_skid) begin
+      if (load) begin
         skid_read <= skid_read + 2'd1;
       end
-      skid_count <= skid_count + 3'(to_skid) - 3'(from_skid);
+      skid_count <= skid_count_in - 3'(load);
+      stored <= stored_next;
+      available <= stored_next | dout_valid;
     end
   end
 
+  // NEXT BEAT
+  // The oldest stored beat, else the captured one, chosen from registers alone.
+  logic [63:0] next_data;
+  logic        next_last;
+  logic        next_half;
+  logic [1:0]  next_vc;
+  logic [5:0]  next_type;
+
+  assign next_data = stored ? skid_data[skid_read] : capture_data;
+  assign next_last = stored ? skid_last[skid_read] : capture_last;
+  assign next_half = stored ? skid_half[skid_read] : capture_half;
+  assign next_vc = stored ? skid_vc[skid_read] : capture_vc;
+  assign next_type = stored ? skid_type[skid_read] : capture_type;
+
   // OUTPUT REGISTER
+  logic port_be_high;
+  logic port_be_low;
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       port_valid <= 1'b0;
@@ -217,24 +290,18 @@ module egress (
       port_last <= 1'b0;
       port_vc <= '0;
       port_dt <= '0;
-    end else if (from_skid) begin
-      port_valid <= 1'b1;
-      port_data <= skid_data[skid_read];
-      port_be_high <= !skid_half[skid_read];
-      port_be_low <= 1'b1;
-      port_last <= skid_last[skid_read];
-      port_vc <= skid_vc[skid_read];
-      port_dt <= skid_type[skid_read];
-    end else if (from_capture) begin
-      port_valid <= 1'b1;
-      port_data <= capture_data;
-      port_be_high <= !capture_half;
-      port_be_low <= 1'b1;
-      port_last <= capture_last;
-      port_vc <= capture_vc;
-      port_dt <= capture_type;
-    end else if (output_free) begin
-      port_valid <= 1'b0;
+    end else begin
+      if (!port_valid | port_ready) begin
+        port_valid <= available;
+      end
+      if (load) begin
+        port_data <= next_data;
+        port_be_high <= !next_half;
+        port_be_low <= 1'b1;
+        port_last <= next_last;
+        port_vc <= next_vc;
+        port_dt <= next_type;
+      end
     end
   end
 
@@ -257,11 +324,17 @@ module egress (
     end
   end
 
-  assign busy = read_valid | dout_valid | capture_valid | port_valid | (skid_count != 3'd0) | packet_sent;
+  assign busy = read_valid | dout_valid | capture_valid | port_valid | stored | packet_sent;
 
   // ASSERTIONS
   assert property (@(posedge clk) disable iff (!rst_n) !(issue_valid & !issue_ok));
-  assert property (@(posedge clk) disable iff (!rst_n) !(to_skid & (skid_count == 3'd4)));
   assert property (@(posedge clk) disable iff (!rst_n) (bank_read != 2'b11));
+
+  // A full skid buffer must hand its oldest beat on in the cycle a new one lands.
+  assert property (@(posedge clk) disable iff (!rst_n) !(capture_valid & !load & (skid_count == 3'd4)));
+  assert property (@(posedge clk) disable iff (!rst_n) (skid_count <= 3'd4));
+  assert property (@(posedge clk) disable iff (!rst_n) ((skid_write - skid_read) == skid_count[1:0]));
+  assert property (@(posedge clk) disable iff (!rst_n) (stored == (skid_count != 3'd0)));
+  assert property (@(posedge clk) disable iff (!rst_n) (available == (stored | capture_valid)));
 
 endmodule

@@ -36,7 +36,7 @@ module ingress (
   output logic            busy
 );
 
-  localparam int DEPTH = 6;  // staging FIFO entries of one beat
+  localparam int DEPTH = 7;  // staging FIFO entries of one beat
 
   localparam logic [1:0] KIND_GOOD      = 2'd0;
   localparam logic [1:0] KIND_ERROR     = 2'd1;
@@ -50,6 +50,10 @@ module ingress (
       sum = sum - 4'(DEPTH);
     end
     return sum[2:0];
+  endfunction
+
+  function automatic logic [DEPTH-1:0] rotate(input logic [DEPTH-1:0] select);
+    return {select[DEPTH-2:0], select[DEPTH-1]};
   endfunction
 
   // INPUT REGISTER
@@ -112,9 +116,11 @@ module ingress (
   logic [DEPTH-1:0][1:0]  entry_vc;
   logic [DEPTH-1:0]       entry_port;
   logic [DEPTH-1:0][1:0]  entry_beat;
-  logic [2:0]             read_ptr;
+  logic [DEPTH-1:0]       read_select;   // oldest entry, one-hot
+  logic [DEPTH-1:0]       next_select;   // entry after those shown, one-hot
   logic [2:0]             write_ptr;
   logic [2:0]             committed;
+  logic                   waiting;       // the head shown last cycle awaits its take or refusal
 
   // EVENT STATE
   logic       event_pending;
@@ -132,7 +138,8 @@ module ingress (
 
   // END DECISION
   logic        half;
-  logic        popped;
+  logic        accepted;
+  logic        refused;
   logic        ends;
   logic        word_bad;
   logic        new_enabled;
@@ -158,9 +165,14 @@ module ingress (
   logic        framed_now;
   logic [1:0]  word_vc;
   logic        dropped_now;
+  logic        first_port;
+  logic [1:0]  first_beat;
+  logic        end_good;
+  logic        end_bad;
 
   assign half = packet_open & word_index[0];
-  assign popped = stage_valid & stage_pop;
+  assign accepted = waiting & stage_pop;
+  assign refused = waiting & !stage_pop;
   assign ends = in_end | in_err;
   assign word_bad = in_err | (!in_start & (crc != in_data[15:0]));
   assign new_enabled = stream_enable[in_vc];
@@ -180,9 +192,8 @@ module ingress (
   assign close_marker = (start_close | timeout_close) & !half;
 
   // A beat that leaves its packet open must also leave one entry free, so a later
-  // truncation always finds room for its close marker. A pop in the same cycle is
-  // not counted: it comes combinationally from both write sides, and counting it
-  // put the whole arbitration in front of the FIFO write enables.
+  // truncation always finds room for its close marker. A take reported in the same
+  // cycle is not counted, so the write sides' registers stay off the FIFO write enables.
   assign high_word = in_valid & !in_start & half;
   assign low_candidate = in_valid & (in_start ? new_enabled : (packet_open & !half));
   assign occupied = {1'b0, committed} + {3'b000, half} + {3'b000, close_marker};
@@ -194,6 +205,12 @@ module ingress (
   assign close_commit = marker | close_flush;
   assign commit_count = {1'b0, close_commit} + {1'b0, high_word} + {1'b0, low_word & ends};
   assign low_index = start_close ? advance(write_ptr, 2'd1) : write_ptr;
+
+  // fields of a beat's first word and of the word that ends it
+  assign first_port = in_start ? stream_port[in_vc] : packet_port;
+  assign first_beat = in_start ? 2'd0 : word_index[2:1];
+  assign end_good = ends & !word_bad;
+  assign end_bad = ends & word_bad;
 
   // CELL FRAMING
   assign framed_now = in_valid & (in_start | (started & (word_index == 3'd0)));
@@ -318,15 +335,11 @@ module ingress (
   // STAGING FIFO UPDATE
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      read_ptr  <= '0;
       write_ptr <= '0;
       committed <= '0;
     end else begin
-      if (popped) begin
-        read_ptr <= advance(read_ptr, 2'd1);
-      end
       write_ptr <= advance(write_ptr, commit_count);
-      committed <= committed + {1'b0, commit_count} - {2'b00, popped};
+      committed <= committed + {1'b0, commit_count} - {2'b00, accepted};
     end
   end
 
@@ -377,19 +390,19 @@ module ingress (
         marker_next[i] = 1'b0;
         full_next[i]   = 1'b0;
         sop_next[i]    = in_start;
-        eop_next[i]    = ends & !word_bad;
-        err_next[i]    = ends & word_bad;
+        eop_next[i]    = end_good;
+        err_next[i]    = end_bad;
         vc_next[i]     = word_vc;
-        port_next[i]   = in_start ? stream_port[in_vc] : packet_port;
-        beat_next[i]   = in_start ? 2'd0 : word_index[2:1];
+        port_next[i]   = first_port;
+        beat_next[i]   = first_beat;
       end
 
       // second word of a beat
       if (high_word & (write_ptr == 3'(i))) begin
         high_next[i] = in_data;
         full_next[i] = 1'b1;
-        eop_next[i]  = ends & !word_bad;
-        err_next[i]  = ends & word_bad;
+        eop_next[i]  = end_good;
+        err_next[i]  = end_bad;
       end
     end
   end
@@ -421,16 +434,12 @@ module ingress (
   end
 
   // FIFO HEAD
-  // The head is a register loaded with the entry that will sit at the read pointer,
-  // so the write sides see flops and not the storage multiplexer. Both candidates
-  // are formed ahead of the pop, which only selects between them.
-  logic [2:0]  step_ptr;
-  logic [3:0]  total;
-  logic [63:0] stay_data;
-  logic [63:0] step_data;
-  logic [15:0] stay_flags;
-  logic [15:0] step_flags;
-
+  // The head is a register, so the write sides see flops and not the storage
+  // multiplexer. A write side reports a take one cycle after the head was shown, so
+  // the head moves on to the next entry without waiting for it. A refusal makes the
+  // write side skip the head shown meanwhile, and the refused entry is shown again.
+  // The next entry is shown early only if it goes to the same port, because the
+  // other port's write side would not know to skip it.
   function automatic logic [7:0] beat_enables(input logic is_marker, input logic is_full);
     if (is_marker) begin
       return 8'h00;
@@ -440,29 +449,126 @@ module ingress (
     return 8'h0F;
   endfunction
 
-  assign step_ptr = advance(read_ptr, 2'd1);
-  assign total = {1'b0, committed} + {2'b00, commit_count};
+  // The candidates are read through registered one-hot selects. An entry written
+  // in this cycle is taken from the word being written.
+  logic        at_write;
+  logic        at_low;
+  logic        low_hit;
+  logic        high_hit;
+  logic        marker_hit;
+  logic        flush_hit;
+  logic [31:0] stored_low;
+  logic [31:0] stored_high;
+  logic        stored_full;
+  logic        stored_marker;
+  logic        stored_sop;
+  logic        stored_eop;
+  logic        stored_err;
+  logic [1:0]  stored_vc;
+  logic        stored_port;
+  logic [1:0]  stored_beat;
+  logic [63:0] again_data;
+  logic [15:0] again_flags;
+  logic        next_ready;
+  logic [63:0] next_data;
+  logic        next_full;
+  logic        next_marker;
+  logic        next_sop;
+  logic        next_eop;
+  logic        next_err;
+  logic [1:0]  next_vc;
+  logic        next_port;
+  logic [1:0]  next_beat;
 
-  assign stay_data = {high_next[read_ptr], low_next[read_ptr]};
-  assign step_data = {high_next[step_ptr], low_next[step_ptr]};
-  assign stay_flags = {port_next[read_ptr], vc_next[read_ptr], beat_enables(marker_next[read_ptr], full_next[read_ptr]),
-                       sop_next[read_ptr], eop_next[read_ptr], err_next[read_ptr], beat_next[read_ptr]};
-  assign step_flags = {port_next[step_ptr], vc_next[step_ptr], beat_enables(marker_next[step_ptr], full_next[step_ptr]),
-                       sop_next[step_ptr], eop_next[step_ptr], err_next[step_ptr], beat_next[step_ptr]};
+  always_comb begin
+    stored_low    = '0;
+    stored_high   = '0;
+    stored_full   = 1'b0;
+    stored_marker = 1'b0;
+    stored_sop    = 1'b0;
+    stored_eop    = 1'b0;
+    stored_err    = 1'b0;
+    stored_vc     = '0;
+    stored_port   = 1'b0;
+    stored_beat   = '0;
+    again_data    = '0;
+    again_flags   = '0;
+    for (int i = 0; i < DEPTH; i++) begin
+      stored_low    = stored_low | ({32{next_select[i]}} & entry_low[i]);
+      stored_high   = stored_high | ({32{next_select[i]}} & entry_high[i]);
+      stored_full   = stored_full | (next_select[i] & entry_full[i]);
+      stored_marker = stored_marker | (next_select[i] & entry_marker[i]);
+      stored_sop    = stored_sop | (next_select[i] & entry_sop[i]);
+      stored_eop    = stored_eop | (next_select[i] & entry_eop[i]);
+      stored_err    = stored_err | (next_select[i] & entry_err[i]);
+      stored_vc     = stored_vc | ({2{next_select[i]}} & entry_vc[i]);
+      stored_port   = stored_port | (next_select[i] & entry_port[i]);
+      stored_beat   = stored_beat | ({2{next_select[i]}} & entry_beat[i]);
+      again_data    = again_data | ({64{read_select[i]}} & {entry_high[i], entry_low[i]});
+      again_flags   = again_flags | ({16{read_select[i]}} & {entry_port[i], entry_vc[i],
+                                      beat_enables(entry_marker[i], entry_full[i]),
+                                      entry_sop[i], entry_eop[i], entry_err[i], entry_beat[i]});
+    end
+  end
+
+  // Writes that land on the next entry. The next entry is at the write pointer
+  // only while every stored entry is shown, and then at most two are stored, so a
+  // word always fits. The head logic uses the request ahead of the room check to
+  // keep that check off the head's path.
+  assign at_write = next_select[write_ptr];
+  assign at_low = start_close ? next_select[advance(write_ptr, 2'd1)] : at_write;
+  assign low_hit = low_candidate & at_low;
+  assign high_hit = high_word & at_write;
+  assign marker_hit = close_marker & at_write;
+  assign flush_hit = close_flush & at_write;
+
+  assign next_data = {high_hit ? in_data : stored_high, low_hit ? in_data : stored_low};
+  assign next_full = high_hit | (stored_full & !low_hit & !marker_hit);
+  assign next_marker = marker_hit | (stored_marker & !low_hit);
+  assign next_sop = low_hit ? in_start : (stored_sop & !marker_hit);
+  assign next_eop = (low_hit | high_hit) ? end_good : (stored_eop & !marker_hit);
+  assign next_err = (low_hit | high_hit) ? end_bad : (stored_err | marker_hit | flush_hit);
+  assign next_vc = low_hit ? word_vc : (marker_hit ? packet_vc : stored_vc);
+  assign next_port = low_hit ? first_port : (marker_hit ? packet_port : stored_port);
+  assign next_beat = low_hit ? first_beat : (marker_hit ? word_index[2:1] : stored_beat);
+
+  // An entry at the write pointer is ready once this cycle's write commits it.
+  assign next_ready = (!at_write | high_hit | flush_hit | marker_hit | (low_hit & ends))
+                    & !(stage_valid & (next_port != stage_port));
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       stage_valid <= 1'b0;
       stage_data  <= '0;
       {stage_port, stage_vc, stage_be, stage_sop, stage_eop, stage_err, stage_beat} <= {3'b000, 8'h0F, 5'b00000};
-    end else if (popped) begin
-      stage_valid <= total >= 4'd2;
-      stage_data  <= step_data;
-      {stage_port, stage_vc, stage_be, stage_sop, stage_eop, stage_err, stage_beat} <= step_flags;
+    end else if (refused) begin
+      stage_valid <= 1'b1;
+      stage_data  <= again_data;
+      {stage_port, stage_vc, stage_be, stage_sop, stage_eop, stage_err, stage_beat} <= again_flags;
     end else begin
-      stage_valid <= total != 4'd0;
-      stage_data  <= stay_data;
-      {stage_port, stage_vc, stage_be, stage_sop, stage_eop, stage_err, stage_beat} <= stay_flags;
+      stage_valid <= next_ready;
+      stage_data  <= next_data;
+      {stage_port, stage_vc, stage_be, stage_sop, stage_eop, stage_err, stage_beat} <=
+        {next_port, next_vc, beat_enables(next_marker, next_full), next_sop, next_eop, next_err, next_beat};
+    end
+  end
+
+  // A refusal shows the oldest entry again, so the entry after it is next.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      waiting     <= 1'b0;
+      read_select <= DEPTH'(1);
+      next_select <= DEPTH'(1);
+    end else begin
+      waiting <= stage_valid & !refused;
+      if (accepted) begin
+        read_select <= rotate(read_select);
+      end
+      if (refused) begin
+        next_select <= rotate(read_select);
+      end else if (next_ready) begin
+        next_select <= rotate(next_select);
+      end
     end
   end
 
@@ -502,23 +608,47 @@ module ingress (
   end
 
   // CLOCK GATE REQUEST
-  assign busy = in_valid | packet_open | stage_valid | event_pending | cell_framed | cell_dropped | packet_event;
+  assign busy = in_valid | packet_open | stage_valid | waiting | event_pending | cell_framed | cell_dropped | packet_event;
 
   // ASSERTIONS
-  // The head register must match the storage entry at the read pointer.
-  logic [15:0] stage_flags;
-  logic [15:0] stored_flags;
+  // The head register must match the stored entry after the one awaiting its take,
+  // and the next select must point past the entries shown.
+  logic [1:0]       ahead;
+  logic [DEPTH-1:0] shown_select;
+  logic [DEPTH-1:0] past_shown;
+  logic [63:0]      shown_data;
+  logic [15:0]      shown_flags;
+  logic [15:0]      stage_flags;
 
+  assign ahead = {1'b0, waiting} + {1'b0, stage_valid};
+  assign shown_select = waiting ? rotate(read_select) : read_select;
+  assign past_shown = stage_valid ? rotate(shown_select) : shown_select;
   assign stage_flags = {stage_port, stage_vc, stage_be, stage_sop, stage_eop, stage_err, stage_beat};
-  assign stored_flags = {entry_port[read_ptr], entry_vc[read_ptr], beat_enables(entry_marker[read_ptr], entry_full[read_ptr]),
-                         entry_sop[read_ptr], entry_eop[read_ptr], entry_err[read_ptr], entry_beat[read_ptr]};
 
-  always @(posedge clk) assert (committed <= 3'(DEPTH));
+  always_comb begin
+    shown_data  = '0;
+    shown_flags = '0;
+    for (int i = 0; i < DEPTH; i++) begin
+      shown_data  = shown_data | ({64{shown_select[i]}} & {entry_high[i], entry_low[i]});
+      shown_flags = shown_flags | ({16{shown_select[i]}} & {entry_port[i], entry_vc[i],
+                                   beat_enables(entry_marker[i], entry_full[i]),
+                                   entry_sop[i], entry_eop[i], entry_err[i], entry_beat[i]});
+    end
+  end
+
   always @(posedge clk) assert ((occupied + {3'b000, overflow & !in_start}) <= 4'(DEPTH));
   always @(posedge clk) assert (!(event_pending & event_first & event_second));
-  always @(posedge clk) assert (!(popped & (committed == 3'd0)));
-  always @(posedge clk) assert (stage_valid == (committed != 3'd0));
-  always @(posedge clk) assert (!stage_valid | (stage_data == {entry_high[read_ptr], entry_low[read_ptr]}));
-  always @(posedge clk) assert (!stage_valid | (stage_flags == stored_flags));
+  assert property (@(posedge clk) disable iff (!rst_n) ((read_select & (read_select - 1'b1)) == '0) & (read_select != '0));
+  assert property (@(posedge clk) disable iff (!rst_n) ((next_select & (next_select - 1'b1)) == '0) & (next_select != '0));
+  assert property (@(posedge clk) disable iff (!rst_n) (next_select == past_shown));
+  assert property (@(posedge clk) disable iff (!rst_n) (at_write == (committed == {1'b0, ahead})));
+  assert property (@(posedge clk) disable iff (!rst_n) !(at_low & low_candidate & !fits));
+  assert property (@(posedge clk) disable iff (!rst_n) !(at_write & overflow));
+  always @(posedge clk) assert (!(stage_pop & !waiting));
+  always @(posedge clk) assert (!waiting | (committed != 3'd0));
+  always @(posedge clk) assert (!stage_valid | (committed > {2'b00, waiting}));
+  always @(posedge clk) assert ((committed == 3'd0) | stage_valid | waiting);
+  always @(posedge clk) assert (!stage_valid | (stage_data == shown_data));
+  always @(posedge clk) assert (!stage_valid | (stage_flags == shown_flags));
 
 endmodule

@@ -47,6 +47,7 @@ module port_path
   cell_desc_t [1:0] push_desc;
   logic [1:0][7:0]  push_extra;
   logic [1:0][3:0]  push_queue;
+  logic             write_busy;
 
   write_side u_write_side (
     .clk             (clk),
@@ -76,7 +77,8 @@ module port_path
     .command_address (push_address),
     .command_desc    (push_desc),
     .command_extra   (push_extra),
-    .command_queue   (push_queue)
+    .command_queue   (push_queue),
+    .busy            (write_busy)
   );
 
   // COMMAND FIFO
@@ -163,6 +165,7 @@ module port_path
   logic              issue_half;
   logic [3:0]        issue_stream;
   logic [3:0]        issue_queue;
+  logic              issue_from_link;
   logic              read_free_valid;
   logic [7:0]        read_free_cell;
   logic [3:0]        read_free_stream;
@@ -202,6 +205,7 @@ module port_path
     .issue_half        (issue_half),
     .issue_stream      (issue_stream),
     .issue_queue       (issue_queue),
+    .issue_from_link   (issue_from_link),
     .read_free_valid   (read_free_valid),
     .read_free_cell    (read_free_cell),
     .read_free_stream  (read_free_stream),
@@ -249,6 +253,8 @@ module port_path
     .issue_half       (issue_half),
     .issue_stream     (issue_stream),
     .issue_queue      (issue_queue),
+    .issue_from_link  (issue_from_link),
+    .link_desc        (link_b_read_data),
     .issue_ok         (issue_ok),
     .bank_read        (bank_read),
     .read_address     (bank_read_address),
@@ -304,7 +310,7 @@ module port_path
   );
 
   // CLOCK GATE REQUEST
-  assign busy = fifo_busy | map_busy | queue_busy | scheduler_busy | egress_busy;
+  assign busy = write_busy | fifo_busy | map_busy | queue_busy | scheduler_busy | egress_busy;
 
   // ASSERTIONS
   // Reads leave from one register, one beat a cycle, so each bank sees at most one

@@ -39,6 +39,7 @@ module queue_mgr
   output logic                    issue_half,
   output logic [3:0]              issue_stream,
   output logic [3:0]              issue_queue,
+  output logic                    issue_from_link,
 
   input  logic                    read_free_valid,
   input  logic [7:0]              read_free_cell,
@@ -216,12 +217,14 @@ module queue_mgr
   logic              start_pick;
   logic              start_cell;
   logic              repick;
-  logic              select_dout;
+  (* keep *) logic   select_dout;
   logic              select_bypass;
   logic              select_head;
   logic              select_next;
   cell_desc_t        head_pick;
+  (* keep *) cell_desc_t held_desc;
   cell_desc_t        new_desc;
+  logic [7:0]        held_cell;
   logic              follows_pick;
   logic              cell_end;
   logic              eop_now;
@@ -252,30 +255,38 @@ module queue_mgr
     end
   end
 
-  // DOUT passes one AND-OR level on its way to the read addresses.
-  assign new_desc = ({16{select_dout}} & link_b_read_data)
-                  | ({16{select_bypass}} & bypass_data)
-                  | ({16{select_head}} & head_pick)
-                  | ({16{select_next}} & next_desc);
+  // The link RAM term is ORed in last, so DOUT passes one gate on its way to the
+  // link RAM read address. Synthesis knows no arrival time for the macro output
+  // and would merge DOUT into the bypass choice, so held_desc and select_dout are
+  // kept as nets of their own.
+  assign held_desc = ({16{select_bypass}} & bypass_data)
+                   | ({16{select_head}} & head_pick)
+                   | ({16{select_next}} & next_desc);
+  assign new_desc = ({16{select_dout}} & link_b_read_data) | held_desc;
+
+  assign held_cell = held_desc.id | ({8{!start_cell}} & current_cell);
+
+  assign link_b_read = start_cell;
+  assign link_b_address = ({8{select_dout}} & link_b_read_data.id) | held_cell;
 
   assign follows_pick = |(pick_onehot & has_next);
 
-  assign cell_end = start_cell ? (new_desc.fill[2:1] == 2'd0) : (next_beat == last_beat);
-  assign eop_now = start_cell ? new_desc.eop : current_eop;
-  assign odd_now = start_cell ? new_desc.fill[0] : current_odd;
+  // The issue fields leave out the link RAM term. For a head taken from DOUT
+  // (issue_from_link) egress decodes its own register of DOUT instead.
+  assign cell_end = start_cell ? (held_desc.fill[2:1] == 2'd0) : (next_beat == last_beat);
+  assign eop_now = start_cell ? held_desc.eop : current_eop;
+  assign odd_now = start_cell ? held_desc.fill[0] : current_odd;
 
   assign issue_valid = continue_beat | start_cell;
-  assign issue_cell = new_desc.id | ({8{!start_cell}} & current_cell);
+  assign issue_cell = held_cell;
   assign issue_beat = start_cell ? 2'd0 : next_beat;
   assign issue_first = start_pick;
   assign issue_cell_end = cell_end;
   assign issue_last = cell_end & eop_now;
   assign issue_half = cell_end & !odd_now;
-  assign issue_stream = start_cell ? new_desc.stream : current_stream;
+  assign issue_stream = start_cell ? held_desc.stream : current_stream;
   assign issue_queue = start_pick ? pick_queue : current_queue;
-
-  assign link_b_read = start_cell;
-  assign link_b_address = issue_cell;
+  assign issue_from_link = select_dout;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -404,5 +415,10 @@ module queue_mgr
     !(append_to_head & (|(head_from_link & command_onehot))));
   assert property (@(posedge clk) disable iff (!rst_n) !(start_pick & cell_active));
   assert property (@(posedge clk) disable iff (!rst_n) !(command_valid & ({1'b0, command_queue} >= 5'(QUEUES))));
+
+  // Egress takes the whole cell from its DOUT register when issue_from_link is set,
+  // so the held fields must be empty then.
+  assert property (@(posedge clk) disable iff (!rst_n)
+    !(select_dout & ((held_cell != '0) | (held_desc != '0))));
 
 endmodule

@@ -34,7 +34,9 @@ module write_side
   output logic [1:0][7:0]     command_address,
   output cell_desc_t [1:0]    command_desc,
   output logic [1:0][7:0]     command_extra,
-  output logic [1:0][3:0]     command_queue
+  output logic [1:0][3:0]     command_queue,
+
+  output logic                busy
 );
 
   localparam logic [1:0] KIND_CHAIN        = 2'd0;
@@ -85,6 +87,27 @@ module write_side
     return across | (request[0] & request[1]) | (request[2] & request[3]);
   endfunction
 
+  // INPUT REGISTERS
+  // Each link's staging head is registered here before it takes part in the
+  // arbitration, so no path runs from an ingress through the arbitration back to
+  // an ingress or on to the bank data. The take is reported a cycle late and the
+  // ingress has already shown its next entry by then. When a beat is refused, the
+  // head shown in the following cycle is skipped, because the ingress shows the
+  // refused entry again one cycle later.
+  logic [3:0]       held;
+  logic [3:0][63:0] held_data;
+  logic [3:0][1:0]  held_words;         // byte enable bits 4 and 0
+  logic [3:0][1:0]  held_vc;
+  logic [3:0]       held_sop;
+  logic [3:0]       held_eop;
+  logic [3:0]       held_err;
+  logic [3:0][1:0]  held_beat;
+  logic [3:0]       taken;              // the head shown last cycle was loaded
+  logic [3:0]       skip;               // the head shown now follows a refused one
+  logic [3:0]       offered;
+  logic [3:0]       release_held;
+  logic [3:0]       load;
+
   // OPEN-PACKET CONTEXTS
   logic [3:0]      open;
   logic [3:0][7:0] current_cell;
@@ -114,9 +137,9 @@ module write_side
 
   always_comb begin
     for (int l = 0; l < 4; l++) begin
-      carries_data[l] = stage_be[l][0];
-      new_cell[l] = carries_data[l] & (stage_beat[l] == 2'd0);
-      fixed_bank[l] = stage_beat[l][0] ^ current_cell[l][0];
+      carries_data[l] = held_words[l][0];
+      new_cell[l] = carries_data[l] & (held_beat[l] == 2'd0);
+      fixed_bank[l] = held_beat[l][0] ^ current_cell[l][0];
       flexible[l] = !carries_data[l] | new_cell[l];
       if (!carries_data[l]) begin
         free_bank[l] = prefer_odd[l];
@@ -126,8 +149,8 @@ module write_side
         free_bank[l] = !even_ready & odd_ready;
       end
       request_bank[l] = flexible[l] ? free_bank[l] : fixed_bank[l];
-      wants[0][l] = stage_valid[l] & command_room & !request_bank[l] & (!new_cell[l] | even_ready);
-      wants[1][l] = stage_valid[l] & command_room & request_bank[l] & (!new_cell[l] | odd_ready);
+      wants[0][l] = held[l] & command_room & !request_bank[l] & (!new_cell[l] | even_ready);
+      wants[1][l] = held[l] & command_room & request_bank[l] & (!new_cell[l] | odd_ready);
       flexible_wants[0][l] = wants[0][l] & flexible[l];
       flexible_wants[1][l] = wants[1][l] & flexible[l];
     end
@@ -165,7 +188,49 @@ module write_side
   end
 
   assign grant = winner[0] | winner[1];
-  assign stage_pop = grant;
+
+  // INPUT REGISTER UPDATE
+  assign offered = stage_valid & ~skip;
+  assign release_held = ~held | grant;
+  assign load = offered & release_held;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      held <= '0;
+      taken <= '0;
+      skip <= '0;
+    end else begin
+      held <= load | (held & ~grant);
+      taken <= load;
+      skip <= offered & ~release_held;
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      held_data <= '0;
+      held_words <= '0;
+      held_vc <= '0;
+      held_sop <= '0;
+      held_eop <= '0;
+      held_err <= '0;
+      held_beat <= '0;
+    end else begin
+      for (int l = 0; l < 4; l++) begin
+        if (load[l]) begin
+          held_data[l] <= stage_data[l];
+          held_words[l] <= {stage_be[l][4], stage_be[l][0]};
+          held_vc[l] <= stage_vc[l];
+          held_sop[l] <= stage_sop[l];
+          held_eop[l] <= stage_eop[l];
+          held_err[l] <= stage_err[l];
+          held_beat[l] <= stage_beat[l];
+        end
+      end
+    end
+  end
+
+  assign stage_pop = taken;
 
   // CELL OF EACH BEAT
   logic [3:0][7:0] beat_cell;
@@ -215,8 +280,8 @@ module write_side
       address_now[b] = '0;
       data_now[b] = '0;
       for (int l = 0; l < 4; l++) begin
-        address_now[b] = address_now[b] | ({9{winner[b][l]}} & {slot_cell[b][l], stage_beat[l][1]});
-        data_now[b] = data_now[b] | ({64{winner[b][l]}} & stage_data[l]);
+        address_now[b] = address_now[b] | ({9{winner[b][l]}} & {slot_cell[b][l], held_beat[l][1]});
+        data_now[b] = data_now[b] | ({64{winner[b][l]}} & held_data[l]);
       end
     end
   end
@@ -259,9 +324,9 @@ module write_side
 
   always_comb begin
     for (int l = 0; l < 4; l++) begin
-      stream[l] = {2'(l), stage_vc[l]};
+      stream[l] = {2'(l), held_vc[l]};
 
-      if (stage_sop[l]) begin
+      if (held_sop[l]) begin
         count_after[l] = 8'd0;
         first_after[l] = beat_cell[l];
       end else begin
@@ -271,9 +336,9 @@ module write_side
       previous_after[l] = new_cell[l] ? current_cell[l] : previous_cell[l];
       several_cells[l] = count_after[l] != 8'd0;
 
-      good_end[l] = stage_eop[l] & !stage_err[l] & carries_data[l];
-      chain_only[l] = carries_data[l] & (stage_beat[l] == 2'd3) & !stage_eop[l] & !stage_err[l] & several_cells[l];
-      discard[l] = stage_err[l] & (carries_data[l] | open[l]);
+      good_end[l] = held_eop[l] & !held_err[l] & carries_data[l];
+      chain_only[l] = carries_data[l] & (held_beat[l] == 2'd3) & !held_eop[l] & !held_err[l] & several_cells[l];
+      discard[l] = held_err[l] & (carries_data[l] | open[l]);
       link_command[l] = good_end[l] | chain_only[l] | discard[l];
 
       if (discard[l]) begin
@@ -289,10 +354,10 @@ module write_side
 
       // fields as seen from each bank
       for (int b = 0; b < 2; b++) begin
-        slot_first[b][l] = stage_sop[l] ? slot_cell[b][l] : first_cell[l];
+        slot_first[b][l] = held_sop[l] ? slot_cell[b][l] : first_cell[l];
         slot_address[b][l] = discard[l] ? slot_first[b][l] : previous_after[l];
         slot_desc[b][l].id = slot_cell[b][l];
-        slot_desc[b][l].fill = {stage_beat[l], stage_be[l][4]};
+        slot_desc[b][l].fill = {held_beat[l], held_words[l][1]};
         slot_desc[b][l].eop = good_end[l];
         slot_desc[b][l].stream = stream[l];
         slot_extra[b][l] = discard[l] ? count_after[l] : slot_first[b][l];
@@ -334,7 +399,7 @@ module write_side
       for (int l = 0; l < 4; l++) begin
         if (grant[l]) begin
           prefer_odd[l] <= winner[0][l];
-          open[l] <= (open[l] | stage_sop[l]) & !stage_eop[l] & !stage_err[l];
+          open[l] <= (open[l] | held_sop[l]) & !held_eop[l] & !held_err[l];
           if (carries_data[l]) begin
             current_cell[l] <= beat_cell[l];
             first_cell[l] <= first_after[l];
@@ -351,8 +416,12 @@ module write_side
     end
   end
 
+  // CLOCK GATE REQUEST
+  assign busy = (|held) | (|taken) | (|skip);
+
   // ASSERTIONS
   assert property (@(posedge clk) disable iff (!rst_n) ((winner[0] & winner[1]) == '0));
+  assert property (@(posedge clk) disable iff (!rst_n) ((grant & ~held) == '0));
   for (genvar b = 0; b < 2; b++) begin : g_bank
     assert property (@(posedge clk) disable iff (!rst_n) ((winner[b] & (winner[b] - 4'd1)) == '0));
     assert property (@(posedge clk) disable iff (!rst_n) ((winner[b] & ~(wants[b] | flexible_wants[1-b])) == '0));
@@ -361,11 +430,11 @@ module write_side
     !(even_take & !even_ready) & !(odd_take & !odd_ready));
   for (genvar l = 0; l < 4; l++) begin : g_check
     assert property (@(posedge clk) disable iff (!rst_n)
-      !(grant[l] & carries_data[l] & !open[l] & !(stage_sop[l] & (stage_beat[l] == 2'd0))));
+      !(grant[l] & carries_data[l] & !open[l] & !(held_sop[l] & (held_beat[l] == 2'd0))));
     assert property (@(posedge clk) disable iff (!rst_n)
-      !(grant[l] & stage_sop[l] & open[l]));
+      !(grant[l] & held_sop[l] & open[l]));
     assert property (@(posedge clk) disable iff (!rst_n)
-      !(grant[l] & stage_eop[l] & !carries_data[l]));
+      !(grant[l] & held_eop[l] & !carries_data[l]));
   end
 
 endmodule

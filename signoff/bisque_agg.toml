@@ -98,3 +98,40 @@ driver = "sg13g2_buf_4"
 name = "scan_en"
 modes = ["func", "shift"]
 driver = "sg13g2_buf_4"
+
+# CLOCK DOMAIN CROSSINGS
+[[crossing]]
+scheme = "reset"
+from = ["core_rst_n"]
+to = ["u_core_reset.stage_first", "u_core_reset.stage_second"]
+modes = ["func"]
+reason = "the core reset is asserted asynchronously and released through its two-stage synchronizer"
+
+[[crossing]]
+scheme = "reset"
+from = ["fabric_rst_n"]
+to = ["u_fabric_reset.stage_first", "u_fabric_reset.stage_second"]
+modes = ["func"]
+reason = "the fabric reset is asserted asynchronously and released through its two-stage synchronizer"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_csr.request", "u_csr.acknowledge"]
+reason = "bridge request and acknowledge toggles, each through a two-stage synchronizer"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_csr.core_ready", "u_csr.fabric_ready"]
+reason = "each domain's reset status, seen by the other domain through a two-stage synchronizer"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_csr.request_address", "u_csr.request_write", "ahb_hrdata"]
+to = ["u_csr.access_*", "u_csr.response_data", "u_csr.u_csr_regs.*"]
+reason = "the transfer held in fabric registers is copied by the core half only after the synchronized request toggle"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_csr.response_data", "u_csr.access_refused", "u_csr.u_csr_regs.*"]
+to = ["ahb_hrdata", "ahb_hreadyout", "ahb_hresp", "u_csr.u_ahb_front.*"]
+reason = "the response held in core registers is taken by the fabric half only after the synchronized acknowledge toggle"
