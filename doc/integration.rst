@@ -123,7 +123,7 @@ Budgets are the delay outside the block, counted from the mean clock arrival at 
      - 10 ns
      - 10 ns
 
-The reset pins are asynchronous and pass through the block's synchronizers, and ``test_mode`` and ``scan_en`` are static in functional mode. Link and port inputs go straight into a flop and every output comes from one. ``portN_ready`` feeds only a skid buffer's register.
+The reset pins are asynchronous and pass through the block's synchronizers, and ``test_mode`` and ``scan_en`` are static in functional mode. Link inputs go straight into a flop and every output comes from one. ``portN_ready`` reaches the enables of the egress output register through one gate and also feeds the skid buffer's read side, so its budget leaves the block about 4 ns for that gate and its fan-out buffers.
 
 Link words should stay invalid in blanking. The block's idle power target is measured with the links in blanking and the clocks running, and a valid word wakes its link's clock gate.
 

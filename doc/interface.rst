@@ -7,7 +7,7 @@ Bisque-AGG takes packets from four camera links, stores them per stream and send
 Ports
 =====
 
-N runs from 0 to 3 for links and from 0 to 1 for ports. The budget is the delay outside the block, counted from the mean clock arrival at the block's registers. The block has the rest of the period. Every minimum delay is 0. Every link and port input goes straight into a flop, and every output comes straight from one.
+N runs from 0 to 3 for links and from 0 to 1 for ports. The budget is the delay outside the block, counted from the mean clock arrival at the block's registers. The block has the rest of the period. Every minimum delay is 0. Every link input goes straight into a flop, and every output comes straight from one. ``portN_ready`` reaches the enables of the egress output register through one gate, and also feeds the skid buffer's read side and the count of beats in flight.
 
 .. list-table::
    :header-rows: 1

@@ -44,7 +44,7 @@ Two Murphi models check the parts of Bisque-AGG where requests collide: the cred
      - 2 s
      - Pushed commands do not fit without a pop, as expected
 
-The figures are from one run of ``make -f model/model.mk model`` with rumur 2025.02.02. The whole target took 3 min 20 s.
+The figures are from one run of ``make -f model/model.mk model`` with rumur 2025.02.02. The whole target took 3 min 20 s. The models have not been rerun since, and the RTL has since moved away from them in the points given under Where the models differ from the RTL.
 
 Credit protocol
 ===============
@@ -152,9 +152,9 @@ One cycle can push four commands: two beats are taken, and each ending beat that
 
 ``queue_fifo_stop`` shows the push side in six cycles. Both links start a packet in the same cycle, fill a first cell, complete a second cell (one CHAIN executes and one stays in the FIFO), and then end on a third cell in the same cycle, pushing four commands with three entries free.
 
-Fix: the write side stops taking beats while the FIFO has fewer than 4 free entries, counted at the start of the cycle. The main model runs with this rule. One-word packets then fill the FIFO one cycle sooner, so the one-word burst that the specification promises without a drop (two links, 16 packets each) must be checked against the staging FIFO depth with the new threshold.
+Fix: the write side stops taking beats while the FIFO has fewer than 4 free entries, counted at the start of the cycle. The main model runs with this rule.
 
-The RTL settles this differently, and the model does not yet follow it. The write side merges the last CHAIN of a good end with its APPEND into one command (CHAIN_APPEND), and an ending beat that closes an errored packet pushes one DISCARD, so each of the two bank winners pushes at most one command a cycle. The command FIFO counts its two input slots as taken entries in the registered room flag, so at most two pushes arrive with at least three entries free, and an assertion in ``command_fifo`` checks that no push is lost. The model still pushes the CHAIN and the APPEND separately, so its threshold of 4 is the model's own and not the RTL's. Bringing the model to one command per ending beat is open work. The RTL has since given the command FIFO a registered head, so a command no longer passes an empty FIFO in the cycle it is pushed; it arrives one cycle later, which the model does not follow either.
+The RTL settles the fault differently, with one command per ending beat and a stop below 3 free entries, as given under Where the models differ from the RTL. The one-word burst that the specification promises without a drop (two links, 16 packets each) is checked on the RTL by the testbench's ``+test=short`` run, with that stop and the 7-entry staging FIFO.
 
 Testbench case: hold port A's walker busy with a 40-cell packet that fails its CRC, follow it with a one-word errored packet on the other link so that its DISCARD waits at the FIFO head, let both links fill the FIFO with CHAINs of long packets, and make both links end a multi-cell packet on a cell boundary in the same cycle. The scoreboard must see every good packet whole, every cell freed once and every credit returned, and an assertion holds the FIFO count at 16 or less.
 
@@ -171,3 +171,14 @@ Credits sent twice on re-enable
 Without a granted count, enable sends the whole allocation each time. ``credit_full_grant`` sets stream 1's allocation to 4, enables, disables and enables it again. The link then holds 8 credits for 4 cells. With the over-commit check removed, the same fault runs on until a framed cell finds the buffer full. The granted count of the specification prevents it, and the main model shows conservation holds through any sequence of map writes, enables and disables.
 
 Testbench case: set a stream's allocation to 128, enable it and count 128 credit pulses, then disable and enable it again. No further credit pulse may follow, STATUS must show 128 granted, and a map write with an allocation of 120 must get ERROR.
+
+Where the models differ from the RTL
+====================================
+
+The RTL has changed since the models were run, and the models do not follow it in these points. What the models no longer check is covered by assertions in the RTL and by the testbench.
+
+- Commands. The write side merges the last CHAIN of a good end with its APPEND into one CHAIN_APPEND, and an ending beat that closes an errored packet pushes one DISCARD, so each of the two bank winners pushes at most one command a cycle. The command FIFO counts its two input slots as taken entries in a registered room flag and stops the write side below 3 free entries. An assertion in ``command_fifo`` checks that no push is lost. The model pushes the CHAIN and the APPEND separately, so its stop at 4 free entries is its own. Bringing the model to one command per ending beat is open work.
+- Command timing. In the model the first command pushed into an empty FIFO executes in the same cycle, and this bypass applies to every command. In the RTL a command passes an input slot register and then the FIFO's head register, whose source is chosen by a registered empty flag, so it executes two cycles after its beat wins arbitration.
+- Staging and write side. The queue model's write contexts take a link's staging head directly in any cycle, and the credit model lets an overflow happen on any word, so neither has a staging FIFO depth. The RTL's 7-entry staging FIFO, its registered head, the write side's one-entry input register per link and the take reported a cycle late on ``stage_pop``, with a refused head shown again and the entry shown meanwhile skipped, are not modelled. The cycle that the input register adds before arbitration is within what the queue model allows, since a link may offer a beat or nothing in every cycle. The show, take and refusal sequence itself is checked only by assertions in ``ingress`` and ``write_side`` and by the testbench.
+- Dequeue. In the model a pick that follows a pick of the same queue takes DOUT, or the bypass, as one value, which also names the cell whose beats are read. In the RTL the link RAM read address takes DOUT directly, while egress registers DOUT and derives the payload read's cell, bank and flags from its own copy. An assertion in ``queue_mgr`` checks that the queue manager adds nothing to a head that egress takes from its copy.
+- Egress. The model reads one beat in each cycle that egress is ready. The RTL's capture register per bank, four-entry skid buffer and limit of five beats in flight are not modelled.

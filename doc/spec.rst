@@ -22,7 +22,7 @@ Units
      - Input register, CRC-16, end decision, truncation and silence timeout, packer to beats, staging FIFO
    * - ``write_side``
      - 2
-     - Arbitration over four links, one beat per bank per cycle, open-packet context per link, cell allocation
+     - Input register per link, arbitration over four links, one beat per bank per cycle, open-packet context per link, cell allocation
    * - ``queue_mgr``
      - 2
      - Head, tail and packet count per queue, free-cell bitmap, link RAM ports, command FIFO and bypass
@@ -31,7 +31,7 @@ Units
      - Quantum and deficit per queue, one pick per cycle
    * - ``egress``
      - 2
-     - DOUT capture, bank mux, output skid buffer, data type and VC hold
+     - DOUT capture per bank, bank mux, four-entry skid buffer, data type and VC hold
    * - ``credit_return``
      - 1
      - Cells in use, pending credits and grants per stream, one credit per VC per cycle on each link
@@ -106,14 +106,24 @@ The hub knows what the link holds from its own counts. The link holds the stream
 Staging FIFO
 ------------
 
-The staging FIFO holds 6 beats. The room check of a new word does not count a pop in the same cycle, because the pop comes combinationally from both write sides. An error end that comes after the packet's last stored beat is written as a close marker, an entry with error set and byte enables 0 that carries no data. A beat that leaves its packet open must also leave one entry free, so a later truncation always finds room for its close marker. A word overflows the FIFO when its beat does not fit under this rule.
+The staging FIFO holds 7 beats. Its head is shown to the write sides from a register (``stage_*``), and the write side of the head's port answers one cycle later on ``stage_pop``, which comes from a register and means that the head shown in the previous cycle was taken. The ingress does not wait for that answer:
+
+- In the cycle after a head is shown, the next entry, if there is one, is shown too, but only when it goes to the same port as that head. A link that switches ports therefore shows nothing for one cycle.
+- A head that was not taken is shown again in the cycle after the refusal is seen. The write side skips any entry shown in between.
+- An entry leaves the FIFO when its take is reported.
+
+The room check of a new word does not count a take reported in the same cycle, which keeps ``stage_pop`` off the FIFO's write enables. An error end that comes after the packet's last stored beat is written as a close marker, an entry with error set and byte enables 0 that carries no data. A beat that leaves its packet open must also leave one entry free, so a later truncation always finds room for its close marker. A word overflows the FIFO when its beat does not fit under this rule.
 
 Overflow truncates only the packet of that link. Packets of other links, and of other streams of the same port, are not affected.
 
 Write side
 ==========
 
-The write side of each port takes up to two beats a cycle from the staging FIFOs of the links mapped to that port, one beat for each payload bank. Beat b of cell c goes to bank b[0] xor c[0], at address {c[7:0], b[1]} within the bank. Each bank is 512 x 64 bits, built of two 512x32 macros side by side, and holds two beats of each of the 256 cells. Port A of every payload macro writes and port B reads. A beat that opens a cell asks for the bank opposite its link's last beat, so every link keeps alternating banks across cell boundaries, and a bank that no head asks for may take a cell-opening beat that asked for the other bank when that bank has two or more such requests. Four links at full rate fit in two beats a cycle only with even-length packets, since an n-word odd packet needs (n+1)/2 beats.
+The write side of each port takes up to two beats a cycle from the links mapped to that port, one beat for each payload bank. Beat b of cell c goes to bank b[0] xor c[0], at address {c[7:0], b[1]} within the bank. Each bank is 512 x 64 bits, built of two 512x32 macros side by side, and holds two beats of each of the 256 cells. Port A of every payload macro writes and port B reads.
+
+Each link's staging head first enters a one-entry input register in the write side of its port, and only the input registers take part in the arbitration. No path therefore runs from an ingress through the arbitration back to an ingress or on to the bank data. The register loads the head shown when it is empty or when its own beat wins a bank in that cycle, so a link still moves one beat a cycle. Otherwise the head is refused, and the write side reports each load on ``stage_pop`` one cycle later.
+
+A beat that opens a cell asks for the bank opposite its link's last beat, so every link keeps alternating banks across cell boundaries, and a bank that no head asks for may take a cell-opening beat that asked for the other bank when that bank has two or more such requests. Four links at full rate fit in two beats a cycle only with even-length packets, since an n-word odd packet needs (n+1)/2 beats.
 
 Allocation hands out one even and one odd cell per cycle from two prefetch registers. Each is filled by a find-first-set over its half of the port's free-cell bitmap (128 bits). Because beat 0 of cell c lies in bank c[0], a link opening a new cell can take the cell whose bank is free that cycle. The single beats of short packets from two links therefore spread over both banks.
 
@@ -172,13 +182,18 @@ Chains, appends and discards of a port pass through one 16-entry command FIFO, i
      - A cell of an open packet is complete
      - Writes the predecessor's entry with the completed cell's descriptor
    * - APPEND
-     - A packet ends good
+     - A packet of one cell ends good
      - Writes the queue tail's entry with the packet's first descriptor, moves the tail and increments the packet count
+   * - CHAIN_APPEND
+     - A packet of two or more cells ends good
+     - Chains the last cell as CHAIN does, then appends as APPEND does. It takes one cycle into an empty queue and two into a queue that holds packets.
    * - DISCARD
      - A packet ends as an error or is truncated
      - Walks the open list by port-A reads and frees one cell per cycle, each followed by its credit
 
-An append to an empty queue writes only the head register, with no RAM write. It takes effect in the cycle it reaches the head of the FIFO. The head is a register, so a command pushed into an empty FIFO executes one cycle after its slot, and the empty-port latency stays within its budget.
+The commands of one cycle, at most one from each bank's winner, are registered in two input slots and then stored. Port A executes the command in the FIFO's head register. The head register loads whenever it holds no command or its command executes, from the slots while the FIFO is empty and from the oldest stored entry otherwise. The empty flag that makes this choice is a register of its own. A command pushed into an empty FIFO therefore executes two cycles after its beat wins arbitration, as the latency budget counts.
+
+An append to an empty queue writes only the queue's head register, with no RAM write, and takes effect in the cycle it executes.
 
 The write side stops taking beats while the FIFO has fewer than 3 free entries. Two links of one port may each send 16 one-word packets back to back (32 appends in 16 cycles) with no drop, when at least 16 cycles of long-packet words or idle follow. A longer burst can overflow a staging FIFO and truncate that link's packet.
 
@@ -187,7 +202,7 @@ Hazards
 
 The macros have no conflict handling. A port-B read of the address that port A writes in the same cycle takes the written word from a bypass register. This covers the dequeue of a queue's last cell while a packet is appended behind it.
 
-A queue picked twice in a row takes its second head straight from link RAM DOUT into the link RAM read address, through one 2:1 mux next to the macro. Every payload read is issued from a register one cycle after its pick, so two reads never meet on one bank.
+A queue picked twice in a row takes its second head straight from link RAM DOUT into the link RAM read address, through one 2:1 mux next to the macro. Egress registers the same DOUT as it is, in every cycle, and derives the payload read's cell, bank and flags after that register. Every payload read, this one included, is issued from a register one cycle after its pick, so two reads never meet on one bank.
 
 Scheduler
 =========
@@ -215,7 +230,7 @@ A refill happens only when no backlogged deficit is positive, so a deficit never
 Egress
 ======
 
-Egress captures the payload DOUT, selects the bank and passes each beat through a two-entry skid buffer to the port's valid/ready stream. The data type and VC are held for every beat of a packet. ``portN_ready`` feeds only the skid buffer's register. A port sends one beat every cycle while ready is high and a complete packet is queued, which is 64 bits at 117.5 MHz, or 7.52 Gb/s.
+Each bank's DOUT goes straight into a capture register of its own in every cycle, with no logic in front, so the registers can stand in the RAM channel beside their macros. The bank is selected after these registers. Every captured beat is written into a four-entry skid buffer, also when it goes on to the output register in the same cycle, so no skid register waits for ``portN_ready``. The output register takes the oldest stored beat, else the captured one, and ``portN_ready`` reaches its enables through one gate. At most five beats are issued and not yet taken at the port, which the four skid entries and the output register hold. The data type and VC are held for every beat of a packet. A port sends one beat every cycle while ready is high and a complete packet is queued, which is 64 bits at 117.5 MHz, or 7.52 Gb/s.
 
 Credit return and grants
 ========================
@@ -244,6 +259,8 @@ The budget counts core cycles from a packet's last word at the link pins to its 
      - 1
    * - CRC compare, end decision, packer and staging FIFO
      - 1
+   * - Write side input register
+     - 1
    * - Write arbitration and command slot
      - 1
    * - Command FIFO head register
@@ -261,11 +278,11 @@ The budget counts core cycles from a packet's last word at the link pins to its 
    * - Output register
      - 1
    * - Total, last word in to first beat out (limit 12)
-     - 10
+     - 11
    * - Freed cell to credit out (limit 4)
      - 2
 
-The testbench measures 10 cycles from last word in to first beat out (``+test=latency``). The payload write lands one cycle after arbitration, from a register, and three cycles before the earliest read of that beat. The credit return takes a freed cell to its credit pulse in 2 cycles (pending count, then the output register).
+The testbench measures 11 cycles from last word in to first beat out (``+test=latency``). The payload write lands one cycle after arbitration, from a register, and three cycles before the earliest read of that beat. The credit return takes a freed cell to its credit pulse in 2 cycles (pending count, then the output register). The cells of a discarded packet are freed by the walker, so their credits also pass the ingress, the write side and the command FIFO. The testbench measures 8 cycles from the error end at the link pins to the first credit (``discard_credit_cycles``, ``+test=errors``), and allows one more cycle for each later credit of the packet.
 
 Clocks
 ======
@@ -385,9 +402,10 @@ Placement
 ---------
 
 - Port 0 fills the north half and port 1 the south half, as mirror images.
-- Each port's payload macros form two rows of two, bank 0 against the die edge and bank 1 inside it. The rows face each other across a RAM channel of about 60 um, port 0's bank 0 in R0 and bank 1 in MX, so bit i of both banks lands at the same x. The channel holds the DIN drivers, the DOUT capture flops and the bank mux, bit by bit.
-- A row is 1,371 um wide and is centred east-west, which leaves gaps of about 520 um on each side. Write data enters each channel at its west end and read data leaves at its east end. No signal crosses a row north-south, because only Metal5, which runs east-west, is free over the macros.
-- A port's rows and channel are 500 um tall. With the two link RAMs (137 um each), the macros take 1,273 um of the 1,610 um height.
+- Each port's payload macros form two rows of two, bank 0 against the die edge and bank 1 inside it. The rows face each other across a RAM channel of 90 um, port 0's bank 0 in R0 and bank 1 in MX, so bit i of both banks lands at the same x. The channel holds the DIN drivers and each bank's DOUT capture registers, bit by bit. The bank mux comes after the capture registers and is not placed in the channel.
+- The two macros of a bank stand 40 um apart, so a row is 2 x 685.49 + 40 = 1,410.98 um wide. It is centred east-west, which leaves gaps of about 500 um on each side at the planned outline. Write data enters each channel at its west end and read data leaves at its east end. No signal crosses a macro north-south, because only Metal5, which runs east-west, is free over the macros.
+- A port's rows and channel are 2 x 219.77 + 90 = 529.54 um tall. With the two link RAMs (137 um each), the macros take 1,333 um of the 1,610 um height.
+- The channel was 60 um and the gap 10 um until a trial global route of the earlier RTL gave an overflow of 714, all at the east mouths of the channels. A trial on the same RTL with 90 and 40 um gave 22.
 - The centre band holds both link RAMs at the middle of the die, port 0's in R0 at its top and port 1's in MX at its bottom, with the queue managers and schedulers between them.
 - The ingress units and credit return sit in the west gaps next to the link pins. The egress units sit in the east gaps next to the port pins. The AHB front end sits in the north-west corner below its pins.
 
