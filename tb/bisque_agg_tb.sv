@@ -2329,6 +2329,18 @@ module bisque_agg_tb;
         cycles(8);
       end
       drain("errored packets");
+
+      // Error ends and close markers wait on link 3 while a discard from link 2 holds the command
+      // FIFO of port 1. Link 3's staging FIFO fills, and once the walk ends every entry in it is
+      // shown from storage, so an error end passes through each FIFO position.
+      j = send(2, 0, DT_RAW8, 8 * 100 - 3, END_ERR, OUT_ERROR);
+      wait_job(j);
+      for (int i = 0; i < 24; i++)
+        if (i % 5 == 4)
+          void'(send(3, i % 4, DT_RAW8, 2, END_NONE, OUT_TRUNC));
+        else
+          void'(send(3, i % 4, DT_FS, 1, END_ERR, OUT_ERROR | OUT_TRUNC));
+      drain("error ends queued behind a discard");
       check_registers("errors");
       $display("FIGURE discard_credit_cycles %0d", discard_max);
     endtask
