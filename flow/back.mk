@@ -34,8 +34,10 @@ $(FLOW_BUILD)/5_route.odb: $(FLOW_BUILD)/5_1_grt.odb flow/route.tcl
 # FILL, FINAL DATABASE AND GDS
 finish: $(FLOW_BUILD)/final.gds
 
-$(FLOW_BUILD)/final.odb: $(FLOW_BUILD)/5_route.odb flow/finish.tcl
+# The hold repair on the routed and extracted database writes the final database again.
+$(FLOW_BUILD)/final.odb: $(FLOW_BUILD)/5_route.odb flow/finish.tcl flow/eco.tcl
 	$(call timed,finish,$(BACK_ENV) FINISH_STEP=final openroad -no_init -exit flow/finish.tcl)
+	$(call timed,eco,$(FLOW_ENV) THREADS=$(ROUTE_THREADS) openroad -no_init -exit flow/eco.tcl)
 	$(ODB_PYTHON) flow/off_list.py $@
 	$(call timed,finish_shift,$(BACK_ENV) FINISH_STEP=shift openroad -no_init -exit flow/finish.tcl)
 	@cat $(REPORTS)/final_timing.txt $(REPORTS)/final_shift_timing.txt

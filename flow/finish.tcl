@@ -8,6 +8,10 @@ proc report_extracted {name} {
     set reports $::env(BUILD_DIR)/reports
     define_process_corner -ext_model_index 0 X
     extract_parasitics -ext_model_file $::env(FLOW_HOME)/platforms/ihp-sg13g2/rcx_patterns.rules
+    # Timing reads the parasitics back from the written file, since the extractor's own result did not
+    # reach the slow and fast scenes.
+    write_spef $::env(BUILD_DIR)/${name}.spef
+    read_spef $::env(BUILD_DIR)/${name}.spef
     set summary [open $reports/${name}_timing.txt w]
     foreach corner {slow fast} {
         set scene [sta::find_scene $corner]
@@ -59,11 +63,8 @@ write_def $::env(BUILD_DIR)/final.def
 write_verilog -remove_cells $fill_cells $::env(BUILD_DIR)/final.v
 write_sdc -no_timestamp $::env(BUILD_DIR)/final.sdc
 
-# ROUTING CHECK
-drt::check_drc -output_file $reports/final_drc.rpt
-check_antennas -report_file $reports/final_antennas.rpt
-
 # TIMING ON EXTRACTED PARASITICS
+# The hold repair that follows reads these parasitics, and checks the routing after its own changes.
 report_extracted final
 report_clock_latency -scenes slow -digits 3 > $reports/final_latency.txt
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/final_electrical.rpt
