@@ -5,7 +5,7 @@ ROUTE_THREADS ?= 8
 BACK_ENV = $(FLOW_ENV) THREADS=$(THREADS)
 VIEWS = $(FLOW_BUILD)/views
 
-.PHONY: cts route finish views
+.PHONY: cts route finish views eco
 
 # CLOCK TREE AND REPAIR
 # The second session repairs hold in scan shift on the functional result and writes the database again.
@@ -34,10 +34,8 @@ $(FLOW_BUILD)/5_route.odb: $(FLOW_BUILD)/5_1_grt.odb flow/route.tcl
 # FILL, FINAL DATABASE AND GDS
 finish: $(FLOW_BUILD)/final.gds
 
-# The hold repair on the routed and extracted database writes the final database again.
-$(FLOW_BUILD)/final.odb: $(FLOW_BUILD)/5_route.odb flow/finish.tcl flow/eco.tcl
+$(FLOW_BUILD)/final.odb: $(FLOW_BUILD)/5_route.odb flow/finish.tcl
 	$(call timed,finish,$(BACK_ENV) FINISH_STEP=final openroad -no_init -exit flow/finish.tcl)
-	$(call timed,eco,$(FLOW_ENV) THREADS=$(ROUTE_THREADS) openroad -no_init -exit flow/eco.tcl)
 	$(ODB_PYTHON) flow/off_list.py $@
 	$(call timed,finish_shift,$(BACK_ENV) FINISH_STEP=shift openroad -no_init -exit flow/finish.tcl)
 	@cat $(REPORTS)/final_timing.txt $(REPORTS)/final_shift_timing.txt
@@ -51,3 +49,11 @@ views: $(FLOW_BUILD)/final.gds $(VIEWS)/bisque_agg_slow.lib $(VIEWS)/bisque_agg_
 
 $(VIEWS)/bisque_agg_%.lib: $(FLOW_BUILD)/final.odb flow/views.tcl
 	$(call timed,views_$*,$(BACK_ENV) VIEW_CORNER=$* openroad -no_init -exit flow/views.tcl)
+
+# REPAIR ON THE ROUTED DATABASE
+# Not part of the signed-off flow: its first run made setup worse (runs/07), so its result stays beside the
+# final database.
+eco: $(FLOW_BUILD)/6_1_eco.odb
+
+$(FLOW_BUILD)/6_1_eco.odb: $(FLOW_BUILD)/final.odb flow/eco.tcl
+	$(call timed,eco,$(FLOW_ENV) THREADS=$(ROUTE_THREADS) openroad -no_init -exit flow/eco.tcl)

@@ -172,19 +172,13 @@ global_connect
 check_supplies
 check_macros
 
-# FINAL DATABASE AND HAND-OFF NETLIST
+# REPAIRED DATABASE
 write_db $::env(BUILD_DIR)/6_1_eco.odb
-file copy -force $::env(BUILD_DIR)/6_1_eco.odb $::env(BUILD_DIR)/final.odb
-write_def $::env(BUILD_DIR)/final.def
-write_verilog -remove_cells $fill_cells $::env(BUILD_DIR)/final.v
-write_sdc -no_timestamp $::env(BUILD_DIR)/final.sdc
 if {$violations > 0} {
     error "eco route left $violations violations (see $reports/eco_drt_violations.rpt)"
 }
 
 # ROUTING CHECK AND TIMING
-drt::check_drc -output_file $reports/final_drc.rpt
-check_antennas -report_file $reports/final_antennas.rpt
-report_extracted final
-report_clock_latency -scenes slow -digits 3 > $reports/final_latency.txt
-report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/final_electrical.rpt
+drt::check_drc -output_file $reports/eco_drc.rpt
+check_antennas -report_file $reports/eco_antennas.rpt
+report_extracted eco
