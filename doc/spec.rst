@@ -398,6 +398,23 @@ The outline is a 3:2 rectangle with its long side east-west, at a starting utili
 
 The core area is (1.320 + 0.70) / 0.52 = 3.88 mm2, and a 3:2 rectangle of that area measures 2,414 x 1,609 um, which we round to 2,410 x 1,610 um. The outline is fixed from the synthesized area at RTL freeze.
 
+RTL freeze
+----------
+
+The RTL is frozen at commit 3e07914. Synthesis of that commit gives 1,064,136 um2 of standard cells. With the macros' 1,320,242 um2 at 52% utilization, the core is 4.585 mm2.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Width x height (um)
+   * - Die
+     - 2,651.52 x 1,765.26
+   * - Core
+     - 2,631.36 x 1,742.58, from (10.08, 11.34) to (2,641.44, 1,753.92)
+
+The aspect is 1.502. Standard cells came out at 1.5 times the estimate above, so the core is larger than the planned 2,410 x 1,610 um. A later RTL change needs a reason from a report, a review or a failing test.
+
 Placement
 ---------
 

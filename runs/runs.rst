@@ -66,3 +66,23 @@ Each row is one run of the flow on the full RTL. Timing is at the slow corner in
      - -
      - -
      - `05_tree_and_global_route.rst <05_tree_and_global_route.rst>`_
+   * - 6
+     - 8689ee5 flow with the egress and write side of 3e07914 (trial)
+     - GDS, sign-off trial
+     - -1.491 (extracted)
+     - -15.6
+     - -0.292 (slow)
+     - 0
+     - 0
+     - -
+     - `06_routed_trial.rst <06_routed_trial.rst>`_
+   * - 7
+     - 3e07914 RTL, 4a9bd3c flow
+     - GDS, full sign-off run
+     - -1.034 (extracted), -1.470 (sign-off)
+     - -7.9, -28.4 (sign-off)
+     - -0.001 (sign-off, fast)
+     - 0
+     - 0
+     - 1,496,025
+     - `07_first_full_pass.rst <07_first_full_pass.rst>`_

@@ -132,11 +132,11 @@ reason = "each domain's reset status, seen by the other domain through a two-sta
 [[crossing]]
 scheme = "qualified"
 from = ["u_csr.request_address", "u_csr.request_write", "ahb_hrdata"]
-to = ["u_csr.access_*", "u_csr.response_data", "u_csr.u_csr_regs.*"]
+to = ["u_csr.access_*", "u_csr.u_csr_regs.new_port"]
 reason = "the transfer held in fabric registers is copied by the core half only after the synchronized request toggle"
 
 [[crossing]]
 scheme = "qualified"
-from = ["u_csr.response_data", "u_csr.access_refused", "u_csr.u_csr_regs.*"]
+from = ["u_csr.response_data", "u_csr.access_refused"]
 to = ["ahb_hrdata", "ahb_hreadyout", "ahb_hresp", "u_csr.u_ahb_front.*"]
 reason = "the response held in core registers is taken by the fabric half only after the synchronized acknowledge toggle"
