@@ -1,7 +1,7 @@
 Runs
 ====
 
-Each row is one run of the flow on the full RTL. Timing is at the slow corner in mode ``func`` unless marked, with ideal clocks before the tree. Overflow is the global-route overflow (at placement, the congestion estimate). A dash means the stage was not reached. Runs 3 and 5 were synthesized from the tree of 5b01135 with an intermediate version of ``write_side.sv`` that was later replaced by 7bfb5e7, so they are not exactly reproducible from a commit.
+Each row is one run of the flow on the full RTL. ``signoff.csv`` holds the sign-off figures of run 7 as ``signoff run signoff/bisque_agg.toml --record`` wrote them (checks bench, size, placement, routing, power, slack, exceptions, constrained, clocks, ir and goals), for the record check of later runs. Timing is at the slow corner in mode ``func`` unless marked, with ideal clocks before the tree. Overflow is the global-route overflow (at placement, the congestion estimate). A dash means the stage was not reached. Runs 3 and 5 were synthesized from the tree of 5b01135 with an intermediate version of ``write_side.sv`` that was later replaced by 7bfb5e7, so they are not exactly reproducible from a commit.
 
 .. list-table::
    :header-rows: 1
