@@ -53,4 +53,12 @@ Repair on the routed database
 Sign-off
 --------
 
-See the sign-off section of the README, and ``07_signoff.txt`` for the summary lines of the run.
+``signoff run signoff/bisque_agg.toml -j 10`` on the final database and GDS, in full, took 5,550 s (DRC the longest). ``07_signoff.txt`` holds its summary lines (the mutant survivors' notes left out). The verdict is SIGNOFF FAIL: 25 checks passed, among them bench, coverage, mutants (26 of 30), gatesim, equiv, rtl, DRC, LVS, power, IR drop (0.14%) and the goals (skew 0.594 ns, latency 2.503 ns, port registers within 0.290 ns of the mean). Five failed:
+
+- slack: setup -1.470 ns at the slow corner (108 endpoints, the write side's data select); hold -0.001 ns at the fast corner on one scan input, in both modes
+- electrical: 100 pins over the slew limit at the slow corner (up to 4.16 ns) and up to 98 over the load limit (up to 455 fF)
+- clocks: 6 clock pins at 252.6 ps against 150 ps at the typical corner
+- antenna: one net at a ratio of 236.7 against 200
+- crossings: two names in the qualified entries that the frozen csr no longer crosses. The entries were narrowed after the run, and a crossings run then passed (``build/signoff/crossings_run7``).
+
+The record check passed against ``signoff.csv``, which a run of the figure checks with ``--record`` wrote while this run was going. The project's own checks on this layout: reset four-state pass, scan shift pass (8 chains, 11,078 registers), TopMetal2 pass, idle power pass (3.04% of full load), hold area fail on its own count cross-check (logs 3,028, database 3,078; area 1.5%). Each own script was also run on a bad input and failed (``make -k own-faults``).

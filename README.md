@@ -4,7 +4,7 @@ Bisque-AGG is the camera link aggregation hub of a four-link automotive camera d
 
 ![Routed design, run 7](runs/07_final.png)
 
-The design is **not signed off**. The full flow runs from the RTL to a routed, filled GDS, and one full `signoff run` on that layout has completed in both modes (run 7). Its verdict is SIGNOFF FAIL: setup misses by 1.47 ns at the slow corner on 108 endpoints of the write side's data select, about a hundred long nets break the slew and load limits, six clock pins break the typical corner's clock slew limit, one net breaks an antenna ratio. Every miss stands in `signoff/pending` with its figure. The RTL is frozen (see RTL freeze).
+The design is **not signed off**. The full flow runs from the RTL to a routed, filled GDS, and one full `signoff run` on that layout has completed in both modes (run 7). Its verdict is SIGNOFF FAIL, with 25 checks passed (DRC and LVS among them) and five failed: setup misses by 1.47 ns at the slow corner on 108 endpoints of the write side's data select, about a hundred long nets break the slew and load limits, six clock pins break the typical corner's clock slew limit, one net breaks an antenna ratio. The fifth, crossings, failed on two names in the configuration that the frozen csr no longer crosses; with the entries narrowed, a crossings run passes. Every other miss stands in `signoff/pending` with its figure. The RTL is frozen (see RTL freeze).
 
 ## Targets and results
 
@@ -20,7 +20,7 @@ Run 7 is the layout of the frozen RTL (3e07914) made with the flow of 4a9bd3c; i
 | Slew and load | the library's limits | 100 pins over the slew limit (up to 4.16 ns), 98 over the load limit (up to 455 fF) at the slow corner | sign-off, run 7 |
 | Clock pin slew | 150 ps at the typical corner | 252.6 ps on 6 of 11,078 clock pins | sign-off, run 7 |
 | Core skew / insertion delay | 0.6 ns / 3.0 ns | 0.594 ns / 2.503 ns (sign-off's figures `clock_skew_ns` and `clock_latency_ns`, slow corner); port registers within 0.290 ns of the mean arrival | sign-off goals, run 7 |
-| DRC, LVS, antenna | clean | DRC DRCRESULT; LVS clean; one net at an antenna ratio of 236.7 (limit 200) | sign-off, run 7 |
+| DRC, LVS, antenna | clean | DRC clean (density not checked by sign-off); LVS clean; one net at an antenna ratio of 236.7 (limit 200) | sign-off, run 7 |
 | Static IR drop | 3% per rail | 0.14% (1.66 mV) | sign-off, run 7 |
 | Testbench, coverage | every run passes; 90% lines and branches | 12 of 12 runs; lines 99.8%, branches 99.6% | sign-off, run 7 |
 | Gate-level simulation | the bench on both netlists | 24 of 24 items pass | sign-off, run 7 |
