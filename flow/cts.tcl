@@ -33,7 +33,7 @@ if {$step eq "shift"} {
     source flow/dont_use.tcl
     set ::clock_tree_built 1
     read_sdc constraints/shift.sdc
-    source $::env(FLOW_HOME)/platforms/ihp-sg13g2/setRC.tcl
+    source flow/rc.tcl
     set_routing_layers -signal Metal2-Metal5 -clock Metal2-Metal5
     estimate_parasitics -placement
     report_timing_summary cts_shift_before_repair
@@ -55,7 +55,7 @@ read_db $::env(BUILD_DIR)/3_place.odb
 source flow/dont_use.tcl
 set ::scan_enable_free 1
 read_sdc constraints/func.sdc
-source $::env(FLOW_HOME)/platforms/ihp-sg13g2/setRC.tcl
+source flow/rc.tcl
 set_routing_layers -signal Metal2-Metal5 -clock Metal2-Metal5
 set block [ord::get_db_block]
 
@@ -178,6 +178,42 @@ if {[llength $delay_chain]} {
     remove_buffers {*}$delay_chain
 }
 
+# REGISTERS ON UPPER BRANCHES
+# The tree builder hangs a few registers straight on an upper branch net, up to 860 um from its buffer, and in
+# run 7 those clock pins broke the clock slew limit at the typical corner. Each such register gets a leaf buffer
+# of its own beside it, which also gives it the depth of its neighbours.
+set leaf_master [[ord::get_db] findMaster sg13g2_buf_8]
+set far_limit [expr {120 * [$block getDbUnitsPerMicron]}]
+set far_sinks 0
+foreach net [$block getNets] {
+    if {[$net getSigType] ne "CLOCK" || [$net getFirstOutput] eq "NULL"} {
+        continue
+    }
+    lassign [[[$net getFirstOutput] getInst] getLocation] driver_x driver_y
+    foreach iterm [$net getITerms] {
+        set inst [$iterm getInst]
+        if {![$iterm isInputSignal] || ![string match sg13g2_*df* [[$inst getMaster] getName]]} {
+            continue
+        }
+        lassign [$inst getLocation] x y
+        if {abs($x - $driver_x) + abs($y - $driver_y) <= $far_limit} {
+            continue
+        }
+        set buffer [odb::dbInst_create $block $leaf_master clkbuf_far_$far_sinks]
+        $buffer setLocation $x $y
+        $buffer setPlacementStatus PLACED
+        set leaf_net [odb::dbNet_create $block clknet_far_$far_sinks]
+        $leaf_net setSigType CLOCK
+        [$buffer findITerm A] connect $net
+        [$buffer findITerm X] connect $leaf_net
+        $iterm disconnect
+        $iterm connect $leaf_net
+        incr far_sinks
+    }
+}
+puts "registers given a leaf buffer of their own: $far_sinks"
+global_connect
+
 detailed_placement
 
 # PORT BUDGETS FOLLOW THE TREE
@@ -191,8 +227,8 @@ report_timing_summary cts_tree
 # Hold repair inserts buffers only, since the delay cells are off the approved list. Scan enable is free in the
 # flow, so the shift paths are repaired with the functional ones. Setup repair stops after 200 passes, as at
 # placement, so that far-missed logic paths cannot hold the stage for hours.
-repair_design
-repair_timing -setup -repair_tns 100 -max_passes 200
+repair_design -slew_margin 20 -cap_margin 20
+repair_timing -setup -setup_margin 0.1 -repair_tns 100 -max_passes 200
 repair_timing -hold -hold_margin 0.03
 
 detailed_placement

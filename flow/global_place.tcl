@@ -4,7 +4,7 @@ read_db $::env(BUILD_DIR)/2_floorplan.odb
 source flow/dont_use.tcl
 set ::scan_enable_free 1
 read_sdc constraints/func.sdc
-source $::env(FLOW_HOME)/platforms/ihp-sg13g2/setRC.tcl
+source flow/rc.tcl
 set_routing_layers -signal Metal2-Metal5
 
 # GLOBAL PLACEMENT

@@ -5,7 +5,7 @@ read_db $::env(BUILD_DIR)/3_3_ties.odb
 source flow/dont_use.tcl
 set ::scan_enable_free 1
 read_sdc constraints/func.sdc
-source $::env(FLOW_HOME)/platforms/ihp-sg13g2/setRC.tcl
+source flow/rc.tcl
 set_routing_layers -signal Metal2-Metal5
 
 # RAM CHANNELS
@@ -22,13 +22,14 @@ foreach blockage [[ord::get_db_block] getBlockages] {
 check_constraints
 
 # REPAIR
-# The weakest buffer stays free for hold repair only. Left to repair_design it
+# Slew and load are repaired with a fifth in hand, since run 7 left 98 loads over the limit once routed. The
+# weakest buffer stays free for hold repair only. Left to repair_design it
 # built chains of buf_1 on every high-fanout net, each stage 0.4 to 1.8 ns.
 estimate_parasitics -placement
 set_dont_use sg13g2_buf_1
 buffer_ports -buffer_cell sg13g2_buf_4
-repair_design
-repair_timing -setup -setup_margin 0.05 -max_passes 200
+repair_design -slew_margin 20 -cap_margin 20
+repair_timing -setup -setup_margin 0.1 -max_passes 200
 
 # DETAILED PLACEMENT
 set_placement_padding -global -left 1 -right 1

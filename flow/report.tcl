@@ -4,7 +4,7 @@ read_db $::env(BUILD_DIR)/$::env(STAGE_DB)
 source flow/dont_use.tcl
 set mode $::env(MODE)
 read_sdc constraints/$mode.sdc
-source $::env(FLOW_HOME)/platforms/ihp-sg13g2/setRC.tcl
+source flow/rc.tcl
 set_routing_layers -signal Metal2-Metal5
 estimate_parasitics -placement
 

@@ -18,7 +18,7 @@ source flow/dont_use.tcl
 set ::scan_enable_free 1
 set ::clock_tree_built 1
 read_sdc constraints/func.sdc
-source $::env(FLOW_HOME)/platforms/ihp-sg13g2/setRC.tcl
+source flow/rc.tcl
 
 # ROUTING LAYERS
 # Signals stay on Metal2 to Metal5. TopMetal1 carries the supply straps and TopMetal2 belongs to the chip.
@@ -55,44 +55,55 @@ if {$step eq "global"} {
     # MACRO EDGE DIODES
     # The SRAM abstracts carry no antenna values, so check_antennas cannot judge a wire into a macro input or
     # out of a macro output. Each macro input and each gate that a macro drives gets a diode beside it. Tie
-    # nets are left out, since each tie cell stands beside its own macro's pins.
+    # nets are left out, since each tie cell stands beside its own macro's pins. Repair on global route adds
+    # gates behind the macros, so this runs again after it (run 7 left net1852 without one).
     set block [ord::get_db_block]
     set diode_master [[ord::get_db] findMaster $diode]
-    set diodes 0
-    foreach inst [$block getInsts] {
-        if {![[$inst getMaster] isBlock]} {
-            continue
-        }
-        foreach iterm [$inst getITerms] {
-            set net [$iterm getNet]
-            if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} {
+    set ::protected [dict create]
+    proc add_macro_diodes {block diode_master} {
+        set diodes 0
+        foreach inst [$block getInsts] {
+            if {![[$inst getMaster] isBlock]} {
                 continue
             }
-            set driver [$net getFirstOutput]
-            if {$driver ne "NULL" && [string match sg13g2_tie* [[[$driver getInst] getMaster] getName]]} {
-                continue
-            }
-            set targets {}
-            if {[$iterm isInputSignal]} {
-                lappend targets $iterm
-            } elseif {[$iterm isOutputSignal]} {
-                foreach sink [$net getITerms] {
-                    if {[$sink isInputSignal] && ![[[$sink getInst] getMaster] isBlock]} {
-                        lappend targets $sink
+            foreach iterm [$inst getITerms] {
+                set net [$iterm getNet]
+                if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} {
+                    continue
+                }
+                set driver [$net getFirstOutput]
+                if {$driver ne "NULL" && [string match sg13g2_tie* [[[$driver getInst] getMaster] getName]]} {
+                    continue
+                }
+                set targets {}
+                if {[$iterm isInputSignal]} {
+                    lappend targets $iterm
+                } elseif {[$iterm isOutputSignal]} {
+                    foreach sink [$net getITerms] {
+                        if {[$sink isInputSignal] && ![[[$sink getInst] getMaster] isBlock]
+                            && ![string match sg13g2_antenna* [[[$sink getInst] getMaster] getName]]} {
+                            lappend targets $sink
+                        }
                     }
                 }
-            }
-            foreach target $targets {
-                lassign [$target getAvgXY] found x y
-                set cell [odb::dbInst_create $block $diode_master "macro_diode_$diodes"]
-                $cell setLocation $x $y
-                $cell setPlacementStatus PLACED
-                [$cell findITerm A] connect $net
-                incr diodes
+                foreach target $targets {
+                    set key "[[$target getInst] getName]/[[$target getMTerm] getName]"
+                    if {[dict exists $::protected $key]} {
+                        continue
+                    }
+                    dict set ::protected $key 1
+                    lassign [$target getAvgXY] found x y
+                    set cell [odb::dbInst_create $block $diode_master "macro_diode_[dict size $::protected]"]
+                    $cell setLocation $x $y
+                    $cell setPlacementStatus PLACED
+                    [$cell findITerm A] connect $net
+                    incr diodes
+                }
             }
         }
+        return $diodes
     }
-    puts "macro edge diodes: $diodes"
+    puts "macro edge diodes: [add_macro_diodes $block $diode_master]"
     global_connect
     set_placement_padding -global -left 1 -right 1
     detailed_placement
@@ -108,10 +119,12 @@ if {$step eq "global"} {
     report_stage grt
 
     # TIMING REPAIR ON GLOBAL ROUTE PARASITICS
-    repair_design
-    repair_timing -setup -repair_tns 100 -max_passes 100
-    repair_timing -hold -hold_margin 0.03
+    repair_design -slew_margin 20 -cap_margin 20
+    repair_timing -setup -setup_margin 0.05 -repair_tns 100 -max_passes 100
+    repair_timing -hold -hold_margin 0.05
     global_route -start_incremental
+    puts "macro edge diodes after repair: [add_macro_diodes $block $diode_master]"
+    global_connect
     set_placement_padding -global -left 1 -right 1
     detailed_placement
     global_route -end_incremental -congestion_report_file $reports/grt_congestion_repair.rpt
@@ -142,6 +155,41 @@ if {$step eq "global"} {
     # Each repair reroutes the nets that got a diode.
     for {set round 0} {$round < 3 && [check_antennas]} {incr round} {
         repair_antennas $diode -ratio_margin 10
+        detailed_route \
+            -output_drc $reports/drt_violations.rpt \
+            -droute_end_iter $passes \
+            -verbose 1
+    }
+
+    # A pin that three repairs left over gets a diode beside it and one more route.
+    if {[check_antennas -report_file $reports/drt_antennas_left.rpt]} {
+        set block [ord::get_db_block]
+        set diode_master [[ord::get_db] findMaster $diode]
+        set report [open $reports/drt_antennas_left.rpt]
+        set pins {}
+        while {[gets $report line] >= 0} {
+            if {[regexp {^\s*Pin:\s+(\S+)/(\S+)} $line -> instance pin]} {
+                set current [list $instance $pin]
+            } elseif {[string match "*VIOLATED*" $line] && [info exists current]} {
+                lappend pins $current
+            }
+        }
+        close $report
+        set index 0
+        foreach entry [lsort -unique $pins] {
+            lassign $entry instance pin
+            set iterm [[$block findInst $instance] findITerm $pin]
+            lassign [$iterm getAvgXY] found x y
+            set cell [odb::dbInst_create $block $diode_master "antenna_left_$index"]
+            $cell setLocation $x $y
+            $cell setPlacementStatus PLACED
+            [$cell findITerm A] connect [$iterm getNet]
+            incr index
+        }
+        puts "diodes beside pins left over: $index"
+        global_connect
+        set_placement_padding -global -left 1 -right 1
+        detailed_placement
         detailed_route \
             -output_drc $reports/drt_violations.rpt \
             -droute_end_iter $passes \

@@ -71,3 +71,7 @@ max = 12
 [[goal]]
 figure = "bench_credit_cycles"
 max = 4
+
+[[goal]]
+figure = "die_area_um2"
+max = 4680700
