@@ -471,7 +471,7 @@ Where requests meet
    * - A valid word in the cycle the silence count would expire
      - The word wins and the timer restarts.
    * - A TIMEOUT write while a packet is open
-     - The new value applies at once. A silence already at or above it closes the packet in the next cycle.
+     - The new value acts from one core cycle between the address phase and the response, the same cycle on every link. A silence at or above the new value in that cycle closes its packet in that cycle, as a silence that reaches the value there does. No packet is closed by the new value before that cycle, also where its silence reached the value one cycle earlier.
    * - A QUANTUM write while its queue is backlogged
      - The deficit in hand is kept, and the new quantum is used from the next refill.
    * - Frees of one stream on both ports in one cycle

@@ -12,6 +12,10 @@ module bisque_agg_tb;
   localparam real FABRIC_PERIOD = 20.0;
   localparam real FABRIC_PHASE = 3.7;
   localparam int LATENCY_LIMIT = 12;
+  localparam int LATENCY_EMPTY = 11;      // budget, last word in to first beat out
+  localparam int READ_TO_SHOW = 3;        // read issue to the beat shown: RAM read, DOUT capture, output register
+  localparam int ERROR_TO_FREE = 5;       // error end at the pins to the walker's first free
+  localparam int SKID_SLOTS = 5;          // beats issued and not yet taken
   localparam int QUIET_CYCLES = 64;
   localparam int MAX_WAITS = 16;
 
@@ -292,6 +296,7 @@ module bisque_agg_tb;
     int spacing;                         // idle cycles before every word after the first
     bit raw;
     bit measure;
+    bit empty_port;                      // sent to an idle port with ready high
     bit optional;
     int port;
     bit started;
@@ -315,6 +320,7 @@ module bisque_agg_tb;
       spacing = 0;
       raw = 0;
       measure = 0;
+      empty_port = 0;
       optional = 0;
       port = 0;
       started = 0;
@@ -388,6 +394,8 @@ module bisque_agg_tb;
   int discard_k = 0;
   int discard_max = -1000;
   int discard_credits = 0;
+  longint shown_edge [PORTS];             // edge at which the beat now at the port was first shown
+  longint word_edge [LINKS];              // edge that sampled the link's last word
 
   initial begin
     for (int l = 0; l < LINKS; l++) begin
@@ -512,6 +520,7 @@ module bisque_agg_tb;
       stall_dt[p] = '0;
       window_beats[p] = 0;
       first_beat_edge[p] = 0;
+      shown_edge[p] = 0;
       last_beat_edge[p] = 0;
       beats_total[p] = 0;
     end
@@ -947,6 +956,7 @@ module bisque_agg_tb;
 
     static function automatic void credit_monitor();
       int s;
+      int discard_delay;
       for (int l = 0; l < LINKS; l++)
         for (int v = 0; v < 4; v++)
           if (seen_credit[l][v] == 1'b1) begin
@@ -962,7 +972,12 @@ module bisque_agg_tb;
               if (credit_measure)
                 credit_edges[s].e.push_back(cyc);
               if (discard_job != null && discard_job.stream == s && discard_job.done) begin
-                discard_max = max_int(discard_max, int'(cyc - discard_job.last_edge) - discard_k);
+                discard_delay = int'(cyc - discard_job.last_edge) - discard_k;
+                if (discard_delay != ERROR_TO_FREE + READ_TO_SHOW)
+                  fail($sformatf("credit %0d of a discarded %0d-cell packet on stream %0d came %0d cycles after the error end, not %0d + %0d",
+                                 discard_k, discard_job.cells(), s, int'(cyc - discard_job.last_edge),
+                                 ERROR_TO_FREE + READ_TO_SHOW, discard_k));
+                discard_max = max_int(discard_max, discard_delay);
                 discard_k++;
                 discard_credits++;
               end
@@ -970,12 +985,17 @@ module bisque_agg_tb;
           end
     endfunction
 
+    // The read of a cell's last beat, which frees the cell, is issued READ_TO_SHOW cycles before
+    // that beat is shown at the port. The credit must come at the edge the beat is shown, so the
+    // figure counts READ_TO_SHOW cycles from the free.
     static function automatic void credit_match();
       int delay;
       for (int s = 0; s < STREAMS; s++)
         while (cell_end_edges[s].e.size() > 0 && credit_edges[s].e.size() > 0) begin
           delay = int'(credit_edges[s].e.pop_front() - cell_end_edges[s].e.pop_front());
-          credit_max = max_int(credit_max, delay);
+          if (delay != 0)
+            fail($sformatf("stream %0d: credit %0d cycles from the edge its cell's last beat was shown, not 0", s, delay));
+          credit_max = max_int(credit_max, delay + READ_TO_SHOW);
           credit_pairs++;
         end
     endfunction
@@ -1038,6 +1058,7 @@ module bisque_agg_tb;
           link_cur[l] = null;
         end
         link_idx[l] = idx + 1;
+        word_edge[l] = cyc + 1;
         link_space[l] = j.spacing;
       end else begin
         want_link_valid[l] = 1'b0;
@@ -1138,6 +1159,9 @@ module bisque_agg_tb;
           j.first_edge = edge_now;
           if (j.measure && latency_on) begin
             delay = int'(edge_now - j.last_edge);
+            if (j.empty_port && delay != LATENCY_EMPTY)
+              fail($sformatf("port %0d: first beat %0d cycles after the last word on an empty port, not %0d", p, delay,
+                             LATENCY_EMPTY));
             latency_max = max_int(latency_max, delay);
             latency_count++;
           end
@@ -1155,8 +1179,11 @@ module bisque_agg_tb;
       end else begin
         fail($sformatf("port %0d byte enables %h on a beat with last %0d", p, seen_be[p], seen_last[p]));
       end
-      if (credit_measure && (rx_beats[p] % 4 == 3 || seen_last[p]))
-        cell_end_edges[rx_stream[p]].e.push_back(edge_now);
+      if (credit_measure && (rx_beats[p] % 4 == 3 || seen_last[p])) begin
+        if (edge_now - shown_edge[p] != 1)
+          fail($sformatf("port %0d: a timed cell's last beat waited %0d cycles at the port", p, edge_now - shown_edge[p] - 1));
+        cell_end_edges[rx_stream[p]].e.push_back(shown_edge[p]);
+      end
       rx_beats[p]++;
       if (seen_last[p])
         finish_packet(p);
@@ -1211,6 +1238,8 @@ module bisque_agg_tb;
                  || seen_vc[p] != stall_vc[p] || seen_dt[p] != stall_dt[p])
           fail($sformatf("port %0d changed its beat while waiting for ready", p));
       end
+      if (seen_valid[p] == 1'b1 && !stall_prev[p])
+        shown_edge[p] = cyc;
       if (seen_valid[p] == 1'b1 && ready)
         take_beat(p);
       else if (seen_valid[p] != 1'b1 && ready && idle_rule[p])
@@ -1978,6 +2007,41 @@ module bisque_agg_tb;
       end
     endtask
 
+    // Queues j on an idle link so that its first word is sampled at edge first. The link driver
+    // takes it at the next falling edge.
+    static task automatic send_at(Job j, longint first);
+      @(negedge core_clk);
+      #1;
+      j.gap = int'(first - cyc - 2);
+      if (j.gap < 0 || link_cur[j.link] != null || link_jobs[j.link].q.size() > 0)
+        fail($sformatf("stream %0d packet cannot start at edge %0d from cycle %0d", j.stream, first, cyc));
+      send_job(j);
+    endtask
+
+    // Edge of the first credit of stream s after edge from, found by the credit log.
+    static task automatic first_credit(int s, longint from, output longint edge_found);
+      longint start;
+      start = cyc;
+      edge_found = -1;
+      while (edge_found < 0 && cyc - start < 2000) begin
+        @(negedge core_clk);
+        #1;
+        if (seen_credit[s / 4][s % 4] == 1'b1 && cyc > from)
+          edge_found = cyc;
+      end
+      if (edge_found < 0)
+        fail($sformatf("stream %0d: no credit after cycle %0d", s, from));
+    endtask
+
+    // Core edges up to time t: the first rises at half a period.
+    static function automatic longint core_edges_at(real t);
+      return longint'($floor((t - core_period / 2.0) / core_period)) + 1;
+    endfunction
+
+    static function automatic real fabric_edge_time(longint n);
+      return FABRIC_PHASE + 10.0 + 20.0 * real'(n - 1);
+    endfunction
+
     static function automatic void set_idle_rule(bit on);
       for (int p = 0; p < PORTS; p++)
         idle_rule[p] = on;
@@ -2072,9 +2136,10 @@ module bisque_agg_tb;
 
     // LATENCY
 
-    // The free of a cell is not visible at the pins. Each credit is timed from the edge at which
-    // the port moved the last beat of its cell, the nearest visible event. The cell was freed
-    // earlier, when the read of that beat was issued.
+    // The free of a cell is not visible at the pins. Its credit is checked against the edge at
+    // which the cell's last beat was shown at the port, and the free lies READ_TO_SHOW cycles
+    // before that edge. Latency on an empty port, the credit at the shown edge and the refill
+    // after a stall hold the offsets of that derivation at the pins.
     static task automatic test_latency();
       int streams [4];
       int sizes [12];
@@ -2082,6 +2147,8 @@ module bisque_agg_tb;
       Job big;
       Job second;
       Job third;
+      Job held_packet;
+      longint ready_edge;
       int s;
       streams[0] = 0;
       streams[1] = 5;
@@ -2114,9 +2181,28 @@ module bisque_agg_tb;
         s = streams[i % 4];
         j = send(s / 4, s % 4, (sizes[i] == 1) ? DT_FS : DT_RAW8, sizes[i]);
         j.measure = 1;
+        j.empty_port = 1;
         wait_received(j);
         cycles(24);
       end
+
+      // Ready held low until SKID_SLOTS beats wait, then raised. The beats after them can only be
+      // read once the first moves, and must still follow with no gap, so a read reaches the port
+      // within SKID_SLOTS cycles of the move that frees its slot.
+      credit_measure = 0;
+      set_ready(1, READY_LOW);
+      held_packet = send(2, 2, DT_RAW8, 48);
+      wait_job(held_packet);
+      cycles(40);
+      set_ready(1, READY_HIGH);
+      ready_edge = cyc + 1;
+      wait_received(held_packet);
+      if (held_packet.first_edge != ready_edge || last_beat_edge[1] - held_packet.first_edge != 23)
+        fail($sformatf("24 beats held behind ready moved from edge %0d to %0d, ready rose for edge %0d",
+                       held_packet.first_edge, last_beat_edge[1], ready_edge));
+      cycles(24);
+      credit_match();
+      credit_measure = 1;
 
       // a 721-beat packet and more behind it on a queue at its minimum quantum
       big = send(0, 0, DT_RAW8, 1442);
@@ -2127,6 +2213,7 @@ module bisque_agg_tb;
       drain("latency, long packets");
       j = send(0, 0, DT_LE, 1);
       j.measure = 1;
+      j.empty_port = 1;
       wait_received(j);
       cycles(24);
 
@@ -2137,9 +2224,11 @@ module bisque_agg_tb;
       drain("latency, full allocation");
       j = send(0, 0, DT_FE, 1);
       j.measure = 1;
+      j.empty_port = 1;
       wait_received(j);
       j = send(3, 3, DT_RAW8, 5);
       j.measure = 1;
+      j.empty_port = 1;
       wait_received(j);
       drain("latency");
       credit_match();
@@ -2153,6 +2242,7 @@ module bisque_agg_tb;
       note($sformatf("%0d packets timed, %0d credits timed", latency_count, credit_pairs));
       $display("FIGURE latency_cycles %0d", latency_max);
       $display("FIGURE credit_cycles %0d", credit_max);
+      note("credit_cycles counts from the read of the cell's last beat, which frees the cell");
     endtask
 
     // ERRORS
@@ -2265,6 +2355,7 @@ module bisque_agg_tb;
       timeout_write(64);
       wait_job(j);
       drain("TIMEOUT written during a silence");
+      timeout_lowered();
 
       // egress ready held low past the timeout while the link waits for credits
       set_ready(0, READY_LOW);
@@ -2343,6 +2434,125 @@ module bisque_agg_tb;
       drain("error ends queued behind a discard");
       check_registers("errors");
       $display("FIGURE discard_credit_cycles %0d", discard_max);
+      $display("FIGURE discard_free_credit_cycles %0d", discard_max - ERROR_TO_FREE);
+    endtask
+
+    // A silence that reaches the value closes its packet in the cycle it does, and the close is
+    // seen ERROR_TO_FREE + READ_TO_SHOW cycles later as the first credit of its discard.
+    static task automatic silence_close(int l, int vc, output longint closed, output longint last_word);
+      Job j;
+      longint credit_edge;
+      j = make_packet(l, vc, DT_RAW8, 13, END_GOOD, OUT_TRUNC);
+      j.pause_at = 12;
+      j.pause_cycles = m_timeout + 100;
+      send_job(j);
+      while (!(link_cur[l] == j && link_idx[l] == 12))
+        @(negedge core_clk);
+      last_word = word_edge[l];
+      first_credit(4 * l + vc, last_word, credit_edge);
+      closed = credit_edge - ERROR_TO_FREE - READ_TO_SHOW;
+      wait_job(j);
+    endtask
+
+    // The TIMEOUT write reaches the core at a cycle that the pins do not show. Link 0 has been
+    // silent for long, so its close marks the first cycle in which the new value acts. Link 2's
+    // silence reaches the new value one cycle before that close, in it, or one cycle after. Each
+    // write is placed 851 fabric cycles after the one before, exactly 2000 core cycles, so it
+    // crosses to the core in the same cycle of its trial.
+    static task automatic timeout_lowered();
+      longint last_word;
+      longint closed;
+      longint base_edge;
+      longint base_cycle;
+      longint first_base;
+      longint settle;
+      longint close_first;
+      longint close_second;
+      longint last_first;
+      longint last_second;
+      longint credit_first;
+      longint credit_second;
+      longint target;
+      real next_core;
+      int offset;
+      Job first;
+      Job second;
+      AhbOp op;
+
+      // normal close of both links
+      timeout_write(64);
+      for (int l = 0; l < LINKS; l += 2) begin
+        silence_close(l, 0, closed, last_word);
+        if (closed != last_word + 64)
+          fail($sformatf("link %0d: silence of 64 closed at edge %0d, last word at %0d", l, closed, last_word));
+      end
+      drain("silence of the TIMEOUT value");
+
+      // a fabric edge with a core edge 2.5 to 6 ns after it
+      first_base = fedge + 120;
+      next_core = core_period * (real'(core_edges_at(fabric_edge_time(first_base))) + 0.5);
+      while (next_core - fabric_edge_time(first_base) < 2.5 || next_core - fabric_edge_time(first_base) > 6.0) begin
+        first_base++;
+        next_core = core_period * (real'(core_edges_at(fabric_edge_time(first_base))) + 0.5);
+      end
+
+      offset = 0;
+      for (int trial = 0; trial < 4; trial++) begin
+        timeout_write(4000);
+        base_edge = first_base + 851 * trial;
+        base_cycle = core_edges_at(fabric_edge_time(base_edge));
+        first = make_packet(0, 0, DT_RAW8, 13, END_GOOD, OUT_TRUNC);
+        first.pause_at = 12;
+        first.pause_cycles = 600;
+        send_at(first, base_cycle - 200);
+        second = null;
+        target = 0;
+        if (trial > 0) begin
+          target = base_cycle + offset + trial - 2;
+          second = make_packet(2, 0, DT_RAW8, 13, END_GOOD, OUT_TRUNC);
+          second.pause_at = 12;
+          second.pause_cycles = 300;
+          send_at(second, target - 64 - 11);
+        end
+        op = ahb_op(AHB_XFER, 1, ADDR_TIMEOUT, 64);
+        access_at_edge(op, base_edge - 1, 1);
+        fork
+          first_credit(0, base_cycle, credit_first);
+          if (second != null)
+            first_credit(8, base_cycle, credit_second);
+        join
+        ahb_wait(op);
+        check_response(op, RESP_OKAY, "TIMEOUT lowered during a silence");
+        m_timeout = 64;
+        close_first = credit_first - ERROR_TO_FREE - READ_TO_SHOW;
+        last_first = word_edge[0];
+        if (close_first - last_first < 64)
+          fail($sformatf("link 0 closed %0d cycles into its silence, under the new TIMEOUT", close_first - last_first));
+        if (close_first < op.accept_cyc || close_first > op.done_cyc)
+          fail($sformatf("link 0 closed at edge %0d, outside the write's address phase %0d and response %0d",
+                         close_first, op.accept_cyc, op.done_cyc));
+        if (trial == 0) begin
+          offset = int'(close_first - base_cycle);
+          note($sformatf("TIMEOUT lowered: the new value acts %0d core cycles after the address phase, %0d before the response",
+                         close_first - op.accept_cyc, op.done_cyc - close_first));
+        end else if (close_first != base_cycle + offset) begin
+          fail($sformatf("trial %0d: link 0 closed %0d cycles after the write's address phase, %0d in the first trial",
+                         trial, close_first - base_cycle, offset));
+        end
+        if (second != null) begin
+          close_second = credit_second - ERROR_TO_FREE - READ_TO_SHOW;
+          last_second = word_edge[2];
+          if (last_second + 64 != target)
+            fail($sformatf("trial %0d: link 2's silence reaches 64 at edge %0d, %0d was planned", trial,
+                           last_second + 64, target));
+          if (close_second != ((target > close_first) ? target : close_first))
+            fail($sformatf("TIMEOUT lowered: link 2's silence reached 64 at edge %0d, %0d from link 0's close, and closed at %0d",
+                           target, target - close_first, close_second));
+          wait_job(second);
+        end
+        wait_job(first);
+        drain("TIMEOUT lowered during a silence");
+      end
     endtask
 
     // SHORT PACKETS
