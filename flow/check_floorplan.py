@@ -6,9 +6,12 @@ import odb
 from openroad import Design, Tech
 
 import settings
-from floorplan import macro_role, standard_cell_area
+from floorplan import macro_role
 from pins import pin_group
 from scan import clock_domain, first_stages, flops
+
+sys.path.insert(0, str(Path(__file__).resolve().parent.parent / "scripts"))
+from utilization import starting_failures, starting_utilization  # noqa: E402
 
 failures = []
 
@@ -54,14 +57,13 @@ def main(database):
     check(abs(aspect / settings.ASPECT - 1) <= 0.01, f"aspect ratio {aspect:.4f}, planned {settings.ASPECT}")
     synthesis = odb.dbDatabase.create()
     odb.read_db(synthesis, str(folder / "1_synth.odb"))
-    synthesized = standard_cell_area(synthesis.getChip().getBlock())
     macros = [inst for inst in block.getInsts() if inst.getMaster().isBlock()]
     macro_area = sum(inst.getMaster().getWidth() * inst.getMaster().getHeight() for inst in macros) / scale ** 2
     check(abs(macro_area - settings.MACRO_AREA_UM2) <= 0.001 * settings.MACRO_AREA_UM2,
           f"macro area {macro_area:.0f} um2, planned {settings.MACRO_AREA_UM2:.0f}")
-    utilization = (synthesized + macro_area) / (core.dx() * core.dy() / scale ** 2)
-    check(abs(utilization - settings.UTILIZATION) <= 0.01,
-          f"starting utilization {100 * utilization:.1f}%, planned {100 * settings.UTILIZATION:.0f}%")
+    utilization = starting_utilization(synthesis.getChip().getBlock(), block)
+    for message in starting_failures(utilization):
+        check(False, message)
 
     # MACROS, HALOS AND KEEP-OUTS
     check(len(macros) == 10, f"{len(macros)} macros, planned 10")

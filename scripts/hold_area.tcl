@@ -72,29 +72,134 @@ if {[catch {
         give_up "hold-named instances that are not buffers: [lrange $wrong_masters 0 9]"
     }
 
-    # REPAIR LOGS
-    # Each repair_timing -hold run logs how many buffers it inserted. Where the flow's logs are given, their sum must
-    # match the buffers found by name, so a change of naming cannot pass unseen.
-    if {[info exists ::env(HOLD_AREA_LOGS)] && [string trim $::env(HOLD_AREA_LOGS)] ne ""} {
-        set logged 0
-        foreach log_file $::env(HOLD_AREA_LOGS) {
-            if {![file isfile $log_file]} {
-                give_up "missing file $log_file"
+    # REPAIR STAGES
+    # Hold is repaired in the clock tree stage (two sessions) and after global routing. Each stage's database must
+    # gain exactly the buffers that its logs report (RSZ-0032), every later stage must keep them, and the final
+    # database must hold the last stage's set, so that a change of naming cannot pass unseen. The routed-database
+    # repair (make eco) writes beside the final database and is not part of it, so its logs are not read.
+    # The installed resizer sets its count to zero when it rolls back an insertion that hurt setup or slew, so a
+    # stage's log then reports only the buffers inserted after its last rollback. A rolled-back buffer leaves its
+    # number unused, and such a stage passes only if the buffers numbered above its last unused number match the
+    # log exactly.
+    set repair_stages {
+        3_place.odb {}
+        4_cts.odb {cts.log cts_shift.log}
+        5_1_grt.odb {global_route.log}
+    }
+    if {[info exists ::env(HOLD_AREA_DESIGN)]} {
+        set previous {}
+        set first 1
+        set logged_total 0
+        set rolled_back_total 0
+        foreach {stage logs} $repair_stages {
+            set stage_file $::env(HOLD_AREA_DESIGN)/$stage
+            if {![file isfile $stage_file]} {
+                give_up "missing file $stage_file"
             }
-            set channel [open $log_file]
-            foreach line [split [read $channel] "\n"] {
-                if {[regexp {RSZ-0032\] Inserted ([0-9]+) hold buffers} $line -> inserted]} {
-                    incr logged $inserted
+            set stage_db [odb::dbDatabase_create]
+            odb::read_db $stage_db $stage_file
+            set holds [dict create]
+            set numbers [dict create]
+            foreach inst [[[$stage_db getChip] getBlock] getInsts] {
+                if {[regexp {^([A-Za-z_]+)([0-9]+)$} [$inst getName] -> prefix number]} {
+                    dict set numbers $number 1
+                    if {$prefix eq "hold"} {
+                        dict set holds $number 1
+                    }
                 }
             }
-            close $channel
+            odb::dbDatabase_destroy $stage_db
+
+            set logged {}
+            foreach log $logs {
+                set log_file $::env(HOLD_AREA_DESIGN)/$log
+                if {![file isfile $log_file]} {
+                    give_up "missing file $log_file"
+                }
+                set channel [open $log_file]
+                foreach line [split [read $channel] "\n"] {
+                    if {[regexp {RSZ-0032\] Inserted ([0-9]+) hold buffers} $line -> inserted]} {
+                        lappend logged $inserted
+                    }
+                }
+                close $channel
+            }
+            set logged_sum [tcl::mathop::+ 0 {*}$logged]
+            incr logged_total $logged_sum
+
+            if {$first} {
+                if {[dict size $holds]} {
+                    give_up "$stage holds [dict size $holds] hold buffers before any repair"
+                }
+                set previous $holds
+                set first 0
+                continue
+            }
+            set added [lsort -integer [lmap number [dict keys $holds] {
+                if {[dict exists $previous $number]} continue
+                set number
+            }]]
+            set lost [lmap number [dict keys $previous] {
+                if {[dict exists $holds $number]} continue
+                set number hold$number
+            }]
+            if {[llength $lost]} {
+                give_up "[llength $lost] hold buffers of an earlier stage are gone from $stage: [lrange $lost 0 9]"
+            }
+            set verb [expr {[llength $logs] == 1 ? "reports" : "report"}]
+            set summary "$stage gains [llength $added] hold buffers, and [join $logs { and }] $verb [join $logged { + }]"
+            if {$logged_sum == [llength $added]} {
+                puts "hold_area: $summary"
+                set previous $holds
+                continue
+            }
+            if {[llength $logged] != 1 || ![llength $added]} {
+                give_up "$summary, and the difference cannot be told apart between repair runs"
+            }
+            set unused {}
+            for {set number [lindex $added 0]} {$number <= [lindex $added end]} {incr number} {
+                if {![dict exists $numbers $number]} {
+                    lappend unused $number
+                }
+            }
+            set after_last [llength [lmap number $added {
+                if {[llength $unused] == 0 || $number < [lindex $unused end]} continue
+                set number
+            }]]
+            if {![llength $unused] || $after_last != $logged_sum} {
+                give_up "$summary, and [llength $unused] unused numbers in its range do not explain the difference"
+            }
+            puts "hold_area: $summary; [llength $unused] insertions were rolled back\
+                ([join [lmap number $unused { set number hold$number }] { }]), and the $after_last buffers\
+                numbered after the last one match the log"
+            incr rolled_back_total [llength $unused]
+            set previous $holds
         }
-        puts [format "FIGURE hold_buffers_logged %d" $logged]
-        if {$logged != $hold_count} {
-            give_up "the repair logs report $logged hold buffers and $odb_file holds $hold_count"
+        set final_numbers [dict create]
+        foreach inst [$block getInsts] {
+            if {[regexp {^hold([0-9]+)$} [$inst getName] -> number]} {
+                dict set final_numbers $number 1
+            }
         }
+        set extra [lmap number [dict keys $final_numbers] {
+            if {[dict exists $previous $number]} continue
+            set number hold$number
+        }]
+        set lost [lmap number [dict keys $previous] {
+            if {[dict exists $final_numbers $number]} continue
+            set number hold$number
+        }]
+        if {[llength $extra]} {
+            give_up "$odb_file holds [llength $extra] hold buffers that no repair stage added: [lrange $extra 0 9]"
+        }
+        if {[llength $lost]} {
+            give_up "[llength $lost] hold buffers of the repair stages are gone from $odb_file: [lrange $lost 0 9]"
+        }
+        puts "hold_area: $odb_file holds the hold buffers of the last repair stage, none added or removed since"
+        puts [format "FIGURE hold_buffers_logged %d" $logged_total]
+        puts [format "FIGURE hold_buffers_rolled_back %d" $rolled_back_total]
     } else {
-        puts "hold_area: no repair log given, so the count rests on instance names and masters alone"
+        puts "hold_area: no design folder given, so the count rests on instance names and masters alone"
     }
 
     # REPORT

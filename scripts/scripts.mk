@@ -5,11 +5,13 @@ SCRIPTS_SYNTH_NETLIST ?= $(SCRIPTS_DESIGN)/synth.v
 SCRIPTS_SCAN_NETLIST ?= $(SCRIPTS_DESIGN)/final.v
 SCRIPTS_POWER_FULL ?= build/signoff/power_full
 SCRIPTS_POWER_IDLE ?= build/signoff/power_idle
+SCRIPTS_SPEF ?= build/signoff/bisque_agg/parasitics
 SCRIPTS_OPENROAD := openroad -no_init -threads 4 -exit
-SCRIPTS_CHECKS := reset-xprop-synth reset-xprop-final scan-shift hold-area top-metal2 idle-power
+SCRIPTS_CHECKS := reset-xprop-synth reset-xprop-final scan-shift hold-area top-metal2 idle-power clock-tree utilization
 
 .PHONY: own-checks $(SCRIPTS_CHECKS) scan-shift-placed
-.PHONY: reset-xprop-fault scan-shift-fault hold-area-fault top-metal2-fault idle-power-fault own-faults
+.PHONY: reset-xprop-fault scan-shift-fault hold-area-fault top-metal2-fault idle-power-fault clock-tree-fault
+.PHONY: utilization-fault own-faults
 
 # ALL OWN CHECKS
 # Every check runs even when an earlier one fails, and the target fails if any did.
@@ -21,7 +23,8 @@ own-checks:
 	if [ -n "$$failed" ]; then echo "own checks failed:$$failed"; exit 1; fi; \
 	echo "own checks passed"
 
-own-faults: reset-xprop-fault scan-shift-fault hold-area-fault top-metal2-fault idle-power-fault
+own-faults: reset-xprop-fault scan-shift-fault hold-area-fault top-metal2-fault idle-power-fault clock-tree-fault \
+	utilization-fault
 
 # RESET X-PROPAGATION
 reset-xprop-synth:
@@ -64,13 +67,12 @@ scan-shift-fault:
 	grep -q "^FIGURE scan_chains_failed 1$$" $(SCRIPTS_OUT)/scan_shift_fault/result.txt
 
 # HOLD BUFFER AREA
-SCRIPTS_HOLD_LOGS = $(shell grep -l "RSZ-0032" $(SCRIPTS_DESIGN)/*.log 2>/dev/null)
-
+# The count is held against the repair stages' databases and logs in the design folder
 hold-area:
-	HOLD_AREA_ODB=$(SCRIPTS_DESIGN)/final.odb HOLD_AREA_LOGS="$(SCRIPTS_HOLD_LOGS)" \
-		$(SCRIPTS_OPENROAD) scripts/hold_area.tcl
+	HOLD_AREA_ODB=$(SCRIPTS_DESIGN)/final.odb HOLD_AREA_DESIGN=$(SCRIPTS_DESIGN) $(SCRIPTS_OPENROAD) scripts/hold_area.tcl
 
-# Unconnected hold-named buffers of 10% of the cell area are added
+# Unconnected hold-named buffers of 10% of the cell area are added. Alone they break the area limit, and
+# against the repair stages they are buffers that no repair added.
 hold-area-fault:
 	mkdir -p $(SCRIPTS_OUT)/hold_area_fault
 	HOLD_AREA_ODB=$(SCRIPTS_DESIGN)/final.odb HOLD_AREA_FAULT_ODB=$(SCRIPTS_OUT)/hold_area_fault/final.odb \
@@ -80,6 +82,11 @@ hold-area-fault:
 	cat $(SCRIPTS_OUT)/hold_area_fault/result.txt
 	grep -q "^FIGURE hold_area_pct" $(SCRIPTS_OUT)/hold_area_fault/result.txt
 	grep -q "^FAIL hold_area" $(SCRIPTS_OUT)/hold_area_fault/result.txt
+	! HOLD_AREA_ODB=$(SCRIPTS_OUT)/hold_area_fault/final.odb HOLD_AREA_DESIGN=$(SCRIPTS_DESIGN) \
+		$(SCRIPTS_OPENROAD) scripts/hold_area.tcl > $(SCRIPTS_OUT)/hold_area_fault/stages.txt
+	cat $(SCRIPTS_OUT)/hold_area_fault/stages.txt
+	grep -q "^hold_area: .* hold buffers that no repair stage added" $(SCRIPTS_OUT)/hold_area_fault/stages.txt
+	grep -q "^FAIL hold_area" $(SCRIPTS_OUT)/hold_area_fault/stages.txt
 
 # TOPMETAL2
 top-metal2:
@@ -110,3 +117,39 @@ idle-power-fault:
 	cat $(SCRIPTS_OUT)/idle_power_fault.txt
 	grep -q "^FIGURE idle_power_pct 30.00$$" $(SCRIPTS_OUT)/idle_power_fault.txt
 	grep -q "^FAIL idle_power" $(SCRIPTS_OUT)/idle_power_fault.txt
+
+# CLOCK TREE
+# One session a corner on the final database with the sign-off parasitics
+clock-tree:
+	CLOCK_TREE_ODB=$(SCRIPTS_DESIGN)/final.odb CLOCK_TREE_SPEF_DIR=$(SCRIPTS_SPEF) CLOCK_TREE_OUT=$(SCRIPTS_OUT)/clock_tree \
+		$(SCRIPTS_OPENROAD) scripts/clock_tree.tcl
+
+# Twelve buffers ahead of one port register's clock pin, whose new nets have no parasitics
+clock-tree-fault:
+	mkdir -p $(SCRIPTS_OUT)/clock_tree_fault
+	CLOCK_TREE_ODB=$(SCRIPTS_DESIGN)/final.odb CLOCK_TREE_FAULT_ODB=$(SCRIPTS_OUT)/clock_tree_fault/final.odb \
+		$(SCRIPTS_OPENROAD) scripts/clock_tree_fault.tcl
+	! CLOCK_TREE_ODB=$(SCRIPTS_OUT)/clock_tree_fault/final.odb CLOCK_TREE_SPEF_DIR=$(SCRIPTS_SPEF) \
+		CLOCK_TREE_OUT=$(SCRIPTS_OUT)/clock_tree_fault $(SCRIPTS_OPENROAD) scripts/clock_tree.tcl \
+		> $(SCRIPTS_OUT)/clock_tree_fault/result.txt
+	cat $(SCRIPTS_OUT)/clock_tree_fault/result.txt
+	grep -qF "slow: clock latest at $$(cat $(SCRIPTS_OUT)/clock_tree_fault/register.txt)/CLK" \
+		$(SCRIPTS_OUT)/clock_tree_fault/result.txt
+	grep -q "^FAIL clock_tree: .*insertion delay .*skew" $(SCRIPTS_OUT)/clock_tree_fault/result.txt
+
+# UTILIZATION
+utilization:
+	openroad -python -exit scripts/utilization.py --synth $(SCRIPTS_DESIGN)/1_synth.odb \
+		--placed $(SCRIPTS_DESIGN)/3_place.odb --final $(SCRIPTS_DESIGN)/final.odb
+
+# The synthesized netlist grows by buffers worth 5% of the core area
+utilization-fault:
+	mkdir -p $(SCRIPTS_OUT)/utilization_fault
+	openroad -python -exit scripts/utilization_fault.py $(SCRIPTS_DESIGN)/1_synth.odb $(SCRIPTS_DESIGN)/3_place.odb \
+		$(SCRIPTS_OUT)/utilization_fault/1_synth.odb
+	! openroad -python -exit scripts/utilization.py --synth $(SCRIPTS_OUT)/utilization_fault/1_synth.odb \
+		--placed $(SCRIPTS_DESIGN)/3_place.odb --final $(SCRIPTS_DESIGN)/final.odb \
+		> $(SCRIPTS_OUT)/utilization_fault/result.txt
+	cat $(SCRIPTS_OUT)/utilization_fault/result.txt
+	grep -q "^FIGURE utilization_start_pct 57\." $(SCRIPTS_OUT)/utilization_fault/result.txt
+	grep -q "^FAIL utilization: starting utilization" $(SCRIPTS_OUT)/utilization_fault/result.txt
