@@ -2,44 +2,85 @@
 Integration notes
 =================
 
-Bisque-AGG is one hard block, ``bisque_agg``, placed once on the die. The four link receivers sit to its west, the two CSI-2 transmitters to its east and the control block to its north. Its ports, registers and protocols are specified in `Bisque-AGG interface <interface.rst>`_ and its function in `Bisque-AGG specification <spec.rst>`_.
+Bisque-AGG is one hard block, ``bisque_agg``, placed once on the die. The four link receivers sit to its west, the two CSI-2 transmitters to its east and the control block to its north. Its ports, registers and protocols are given in the Bisque-AGG interface specification and its function in the Bisque-AGG specification.
+
+The figures on this page were read from the routed database of run 7 and from its sign-off run, and each says so. They are refreshed from the release run.
+
+Outline and layers
+==================
+
+The die is 2,651.52 x 1,765.26 um with its origin at the lower-left corner, and the core runs from (10.08, 11.34) to (2,641.44, 1,753.92) um. The block uses Metal1 through TopMetal1. Signals are routed on Metal2 to Metal5, and TopMetal1 carries only the supply straps. Nothing is drawn on TopMetal2, which belongs to the chip (0 shapes in the GDS and the database of run 7, ``make top-metal2``).
 
 Pins
 ====
 
-Pins are placed on the edge that faces the neighbour they serve. The south edge has no pins.
+Every signal pin lies on the edge that faces the neighbour it serves, and the south edge has none. Coordinates are pin centres along the edge, in um from the die's lower-left corner, as placed in run 7. East and west pins are Metal3 shapes of 1.0 x 0.2 um at a 2.52 um pitch. North pins are Metal2 shapes of 0.2 x 1.0 um at a 2.4 um pitch.
 
 .. list-table::
    :header-rows: 1
 
    * - Edge
+     - Layer
      - Pins
-     - Order
+     - Position along the edge (um)
      - Count
    * - West
-     - ``link0_*`` to ``link3_*``, credits included
-     - Link 0 north-most, then links 1, 2 and 3 southward, each link's pins together
-     - 168
-   * - West, middle
+     - Metal3
+     - ``link0_*``
+     - y 1,493.10 to 1,596.42
+     - 42
+   * - West
+     - Metal3
+     - ``link1_*``
+     - y 1,051.68 to 1,155.00
+     - 42
+   * - West
+     - Metal3
      - ``core_clk``
-     - Between link 1 and link 2
+     - y 882.84
      - 1
+   * - West
+     - Metal3
+     - ``link2_*``
+     - y 610.26 to 713.58
+     - 42
+   * - West
+     - Metal3
+     - ``link3_*``
+     - y 168.84 to 272.16
+     - 42
    * - East
-     - ``port0_*`` and ``port1_*``
-     - Port 0 north, port 1 south, each port's pins together
-     - 166
-   * - North, west segment
+     - Metal3
+     - ``port0_*``
+     - y 1,220.52 to 1,427.16
+     - 83
+   * - East
+     - Metal3
+     - ``port1_*``
+     - y 338.10 to 544.74
+     - 83
+   * - North
+     - Metal2
+     - ``fabric_clk``, ``fabric_rst_n``
+     - x 91.68 and 94.08
+     - 2
+   * - North
+     - Metal2
      - ``ahb_*``
-     - Above the AHB front end in the north-west corner
+     - x 239.52 to 443.52
      - 86
    * - North
-     - ``fabric_clk``
-     - Beside the AHB pins
-     - 1
+     - Metal2
+     - ``core_rst_n``, ``scan_en``, ``test_mode``
+     - x 2,215.20 to 2,220.00
+     - 3
    * - North
-     - ``core_rst_n``, ``fabric_rst_n``, ``test_mode``, ``scan_en``, ``scan_in[7:0]``, ``scan_out[7:0]``
-     - East of the AHB pins
-     - 20
+     - Metal2
+     - ``scan_in[7:0]``, ``scan_out[7:0]``
+     - x 2,385.60 to 2,421.60
+     - 16
+
+Each link's group runs from ``linkN_vc`` at its south end through the data bits to ``linkN_credit`` at its north end. Each port's group starts with ``portN_vc``, ``portN_valid`` and ``portN_ready`` at its south end. The LEF abstract gives every pin exactly.
 
 Clocks
 ======
@@ -51,26 +92,83 @@ Clocks
      - Functional
      - Shift
      - Source
+     - Insertion delay in the timing models, run 7 (slow, typical, fast)
    * - ``core_clk``
-     - 117.5 MHz
+     - 117.5 MHz (8.51 ns)
      - 25 MHz
-     - The link receivers' core clock, entering on the west edge. The CSI-2 transmitters' interface also runs on it.
+     - The link receivers' core clock, west edge. The CSI-2 transmitters' interface runs on it too.
+     - 1.35 to 2.53 ns, 0.86 to 1.65 ns, 0.58 to 1.16 ns
    * - ``fabric_clk``
      - 50 MHz
      - 25 MHz
-     - The control block, entering on the north edge
+     - The control block, north edge
+     - 0.26 to 0.29 ns, 0.17 to 0.20 ns, 0.12 to 0.15 ns
 
-The two clocks are asynchronous. Port budgets count from the mean clock arrival at the block's registers, not from the clock pin. The chip's tree should therefore clock the neighbours' interface registers in step with the block's registers, which see the clock one insertion delay after the pin.
+The two clocks are asynchronous, and no path is timed between them. The low end of the ``core_clk`` range is the link RAMs' clock, which the tree taps early. Sign-off's mean arrival of ``core_clk`` at the block's registers in run 7 is 2.503 ns at the slow corner, 1.597 ns at typical and 1.085 ns at fast. For ``fabric_clk`` it is 0.425, 0.272 and 0.181 ns.
+
+Ports and their budgets
+=======================
+
+Budgets are the delay outside the block, counted from the mean clock arrival at the block's registers rather than from the clock pin. The chip's tree should therefore clock the neighbours' interface registers in step with the block's registers, which see the clock one insertion delay after the pin. Every minimum delay is 0. Inputs are timed with an ``sg13g2_buf_4`` driving them and outputs with a 20 fF load.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Ports
+     - Timed against
+     - In
+     - Out
+   * - ``linkN_valid``, ``linkN_data``, ``linkN_start``, ``linkN_end``, ``linkN_err``, ``linkN_vc``, ``linkN_credit``
+     - ``core_clk``
+     - 3.4 ns
+     - 3.4 ns
+   * - ``portN_*``
+     - ``core_clk``
+     - 3.8 ns
+     - 3.8 ns
+   * - ``ahb_*``
+     - ``fabric_clk``
+     - 10 ns
+     - 10 ns
+   * - ``scan_in[6:0]``, ``scan_out[6:0]``
+     - ``core_clk``
+     - 2.0 ns
+     - 2.0 ns
+   * - ``scan_in[7]``, ``scan_out[7]``
+     - ``fabric_clk``
+     - 2.0 ns
+     - 2.0 ns
+   * - ``core_rst_n``
+     - Synchronizer on ``core_clk``
+     - 8.5 ns, no hold check
+     - 
+   * - ``fabric_rst_n``
+     - Synchronizer on ``fabric_clk``
+     - 8.5 ns, no hold check
+     - 
+   * - ``test_mode``, ``scan_en``
+     - Static
+     - 
+     - 
+
+Link inputs go straight into a flop and every output comes from one. ``portN_ready`` reaches the enables of the egress output register through one gate and also feeds the skid buffer's read side, so its budget leaves the block about 4 ns for that gate and its fan-out buffers. The reset pins are asserted asynchronously and bounded to one core period up to their synchronizers. ``test_mode`` and ``scan_en`` are 0 in functional mode, and ``ahb_htrans[0]`` is not read, so these three ports have no arc in the timing models.
 
 Resets
 ======
 
-``core_rst_n`` and ``fabric_rst_n`` are asserted asynchronously and released inside the block through a two-flop synchronizer on each domain's clock. Each must be held low for the specification's minimum length, given in its section Resets, with both clocks running.
+``core_rst_n`` and ``fabric_rst_n`` are asserted asynchronously and released inside the block through a two-flop synchronizer on each domain's clock. Each must be held low for at least 8 ``fabric_clk`` cycles (160 ns) with both clocks running, which is the specification's minimum length.
 
-- The link receivers must clear their credit counts with ``core_rst_n``. After a core reset the block grants no credit until software enables a stream.
-- A core reset drops ``portN_valid`` at once, which can cut a packet without its last beat. The CSI-2 transmitters must drop such a packet, or be reset with ``core_rst_n``.
-- The control block's AHB master should share ``fabric_rst_n``, since the slave takes no transfer while it is in reset.
-- In test mode the reset pins bypass the synchronizers, so the tester controls reset directly.
+.. list-table::
+   :header-rows: 1
+
+   * - Reset
+     - What the neighbours must do
+   * - ``core_rst_n``
+     - The link receivers must clear their credit counts with it. After a core reset every stream is disabled and no credit is granted until software enables it. ``portN_valid`` drops at once and can cut a packet without its last beat, so the CSI-2 transmitters must drop such a packet or be reset with ``core_rst_n``.
+   * - ``fabric_rst_n``
+     - The control block's AHB master shares it and starts no transfer while the slave is in reset. The slave answers OKAY with no wait state during the reset and for two ``fabric_clk`` edges after it.
+
+In ``test_mode`` the reset pins bypass the synchronizers, so the tester controls reset directly. The AHB outcome around each reset is given in the interface specification, section Resets.
 
 Scan
 ====
@@ -91,66 +189,63 @@ Scan
      - 1
      - Both at 25 MHz
 
-There are eight chains from ``scan_in[7:0]`` to ``scan_out[7:0]``, each in one clock domain. In shift mode ``scan_en`` opens every clock gate. ``test_mode`` and ``scan_en`` are static in functional mode and must be tied or driven to 0 there.
+There are eight chains from ``scan_in[7:0]`` to ``scan_out[7:0]``. Chains 0 to 6 hold the ``core_clk`` registers (1,573 or 1,574 each) and chain 7 the 62 ``fabric_clk`` registers (run 7). In shift mode ``scan_en`` opens every clock gate. ``test_mode`` and ``scan_en`` must be tied or driven to 0 in functional mode.
 
 Power
 =====
 
-The block's supply pins are VDD and VSS, drawn as TopMetal1 straps over the whole block. Nothing is drawn on TopMetal2, which belongs to the chip's grid and connects to the straps by vias. The block's static drop limit of 3% per rail counts from its TopMetal1 pins inward, so the chip's drop down to those pins adds to it and must be budgeted at chip level.
+The supply pins are ``VDD`` and ``VSS``, each 35 TopMetal1 straps 2.2 um wide that run north-south from y = 11.12 to 1,754.55 um. The ``VDD`` straps are centred at x = 61.48 + 75.6 k um and the ``VSS`` straps at x = 23.68 + 75.6 k um (k = 0 to 34), so the two nets alternate every 37.8 um. The chip's TopMetal2 grid connects to them through TopVia2, and stripes that run east-west cross every strap.
 
-Port delay budgets
-==================
+The block's static drop limit of 3% per rail counts from its TopMetal1 pins inward, with ideal supplies at those pins. Run 7 measured 0.14% (1.66 mV) on ``VDD`` and 0.11% (1.32 mV) on ``VSS`` at the typical corner with the workload's average power (163.1 mW). The drops of the two levels add, so the chip's grid down to the TopMetal1 pins may take at most the die's limit less the block's share. With a die limit of 3% that leaves 2.86% on ``VDD`` and 2.89% on ``VSS``. The share is taken again from each release run.
 
-Budgets are the delay outside the block, counted from the mean clock arrival at the block's registers. Minimum delays are 0. The block is timed with an ``sg13g2_buf_4`` driving each input and a 20 fF load on each output.
-
-.. list-table::
-   :header-rows: 1
-
-   * - Interface
-     - Clock
-     - In
-     - Out
-   * - Links
-     - ``core_clk``
-     - 3.4 ns
-     - 3.4 ns
-   * - Ports
-     - ``core_clk``
-     - 3.8 ns
-     - 3.8 ns
-   * - AHB-Lite
-     - ``fabric_clk``
-     - 10 ns
-     - 10 ns
-
-The reset pins are asynchronous and pass through the block's synchronizers, and ``test_mode`` and ``scan_en`` are static in functional mode. Link inputs go straight into a flop and every output comes from one. ``portN_ready`` reaches the enables of the egress output register through one gate and also feeds the skid buffer's read side, so its budget leaves the block about 4 ns for that gate and its fan-out buffers.
-
-Link words should stay invalid in blanking. The block's idle power target is measured with the links in blanking and the clocks running, and a valid word wakes its link's clock gate.
+Link words should stay invalid in blanking. The idle power target is measured with the links in blanking and the clocks running, and a valid word wakes its link's clock gate.
 
 Hand-off views
 ==============
 
-The Makefile builds these views from the routed database.
+``make views`` writes every view from the final routed database into ``build/bisque_agg/views`` (``VIEWS_DIR`` moves it). Nothing of it is committed. ``make views-check`` reads each view back in a fresh tool session and fails on a port, pin or net that a view lacks, and ``make views-check-fault`` shows that it does.
 
 .. list-table::
    :header-rows: 1
 
-   * - View
+   * - File
      - Contents
-   * - GDS
-     - The routed layout
-   * - LEF
-     - The abstract, with signal pins on the edges above, supply pins on TopMetal1 and obstructions on the layers used
-   * - Liberty
-     - A timing model for each sign-off corner, written one corner at a time from constraints without the clock pins' driving cell
-   * - Netlist
-     - The final Verilog netlist, with scan chains stitched
-   * - SPEF
+     - Use
+   * - ``bisque_agg.gds``
+     - The routed and filled layout
+     - Stream it in as the block's cell. The pin labels are on the pin layers.
+   * - ``bisque_agg.odb``
+     - The routed database
+     - For OpenROAD work on the block itself (ECO, queries)
+   * - ``bisque_agg.lef``
+     - The abstract: outline, signal pins on their edges, ``VDD`` and ``VSS`` on TopMetal1, obstructions on Metal1 to TopMetal1, nothing on TopMetal2
+     - Read it after the kit's technology LEF and place the block as a ``CLASS BLOCK`` macro
+   * - ``bisque_agg_slow_1p08V_125C.lib``, ``bisque_agg_typ_1p20V_25C.lib``, ``bisque_agg_fast_1p32V_m40C.lib``
+     - Timing models of mode func, one for each sign-off corner
+     - Chip-level timing with the block as one cell. Every arc counts from the clock pin and holds the tree's insertion delay.
+   * - ``bisque_agg.v``, ``bisque_agg.pg.v``
+     - The final netlist without and with supply pins, scan chains stitched, fill cells left out
+     - Flat timing, gate-level simulation and LVS at chip level
+   * - ``bisque_agg_<corner>.spef``
      - Parasitics for each sign-off corner
-   * - SDC
-     - The block's constraints for the func and shift modes
+     - Flat timing with the netlist, read under the block's instance (``read_spef -path``)
+   * - ``bisque_agg_func.sdc``, ``bisque_agg_shift.sdc``
+     - The block's constraints of each mode as written by the timer
+     - Block-level timing of the netlist and SPEF
+   * - ``constraints/*.sdc``
+     - The source constraints, by clock and interface
+     - As above, where the budgets should follow the mean clock arrival at each corner
+
+Notes on the views:
+
+- The abstract's obstructions cover each layer from Metal1 to TopMetal1 in full, apart from the signal pins (with the layer's spacing on either side along the edge) and the TopMetal1 supply pins. Each signal pin carries the gate area (inputs) or diffusion area (outputs) of the cells behind it, taken from the kit's LEF. The metal area of the block's own wire behind each pin is not given, because the block's antenna check already covers that wire up to the pin. No chip-level route has been tried against the abstract yet.
+- Each timing model is written in a session that holds only its own corner, because with several corners loaded the writer gives every model the slow corner's clock-to-output. The models are written from the functional constraints without the clock ports' driving cell, which the writer would otherwise count into every arc. ``VDD`` and ``VSS`` are supply pins of the model, and its area is the outline.
+- Shift mode has no timing model. Scan timing at chip level must be run flat from the netlist, the SPEF and ``bisque_agg_shift.sdc``.
+- The SPEF files are sign-off's extraction of the same database when it is at hand, with the kit's rules and via resistances. The slow and fast files carry the nominal capacitance times 1.12 and 0.88. Without that extraction, the views extract the database with the flow's rules and scale it the same way, but without the via resistances.
+- The written SDC fixes the reference register of each port budget as found at the slow corner with its parasitics. The source constraints choose it again for each corner and need the ``signoff`` command's ``/opt/signoff/sdc.tcl`` to be installed.
+- The SRAM timing inside the models rests on the kit's SRAM Liberty views. The macros have no 1.32 V view at -40 C, so the fast model uses their -55 C view.
 
 Cell list
 =========
 
-The block uses only the approved cell list, whose rule is given in the specification's section Approved cells. A script derives the list from the installed kit at build time and reports every routed instance off it. The hand-off includes the list and the off-list report, and the report must show no instance. Any ECO cell that the chip team adds inside the block is bound by the same list.
+The block uses only the approved cell list, whose rule is given in the specification, section Approved cells. A script derives the list from the installed kit at build time and reports every routed instance off it. The hand-off includes the list and the off-list report, and the report must show no instance (none in run 7). Any ECO cell that the chip team adds inside the block is bound by the same list.
