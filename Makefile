@@ -2,16 +2,19 @@ SHELL := /bin/bash
 CONFIG := signoff/bisque_agg.toml
 THREADS ?= 4
 PDK_ROOT ?= /opt/pdk
+SIGNOFF_OUT ?= build/signoff
+SIGNOFF_CORES ?= $(THREADS)
 export PDK_ROOT
 export THREADS
 
 .DELETE_ON_ERROR:
-.PHONY: all ci lock bench mutants reference early flow-checks signoff signoff-run clean
+.PHONY: all ci lock bench mutants reference early floorplan-check flow-checks signoff signoff-run clean
 
 all: finish
 
 include flow/flow.mk
 include flow/back.mk
+include flow/views.mk
 include scripts/scripts.mk
 include model/model.mk
 
@@ -20,28 +23,38 @@ lock:
 	signoff lock
 
 bench:
-	signoff run $(CONFIG) --only lock,design,bench,coverage --out build/signoff/bench
+	signoff run $(CONFIG) -j $(SIGNOFF_CORES) --only lock,design,bench,coverage --out $(SIGNOFF_OUT)/bench
 
 mutants:
-	signoff run $(CONFIG) --only mutants --out build/signoff/mutants
+	signoff run $(CONFIG) -j $(SIGNOFF_CORES) --only mutants --out $(SIGNOFF_OUT)/mutants
 
 reference:
 	python3 tests/test_reference.py
 
-# PLACED DESIGN
-early: $(FLOW_BUILD)/3_place.odb
-	signoff run $(CONFIG) --early $(FLOW_BUILD)/3_place.odb --out build/signoff/early
+# GLOBALLY PLACED DESIGN
+# CI judges the database after global placement and scan stitching. Detailed placement and repair run in
+# make signoff only.
+PLACED_DB = $(FLOW_BUILD)/3_3_ties.odb
 
-flow-checks: $(FLOW_BUILD)/3_place.odb
-	sh tests/flow_checks_fail.sh
+early: $(PLACED_DB)
+	signoff run $(CONFIG) -j $(SIGNOFF_CORES) --early $(PLACED_DB) --out $(SIGNOFF_OUT)/early
 
-ci: reference bench mutants place early flow-checks
+floorplan-check: $(PLACED_DB)
+	$(ODB_PYTHON) flow/check_floorplan.py $(PLACED_DB)
+
+flow-checks: $(PLACED_DB)
+	BUILD_DIR=$(FLOW_BUILD) CELLS_DIR=$(CELLS_DIR) FLOW_HOME=$(FLOW_HOME) sh tests/flow_checks_fail.sh
+
+# The three judges of the placed database run side by side, with two cores for the early run and one for
+# each script, to stay within four.
+ci: reference bench mutants global_place
+	$(MAKE) --no-print-directory -j 3 -O SIGNOFF_CORES=2 early floorplan-check flow-checks
 
 # SIGN-OFF
 signoff-run: finish
-	signoff run $(CONFIG) --out build/signoff/bisque_agg
+	signoff run $(CONFIG) -j $(SIGNOFF_CORES) --out $(SIGNOFF_OUT)/bisque_agg
 
 signoff: signoff-run own-checks
 
 clean:
-	rm -rf build/bisque_agg build/signoff build/cells
+	rm -rf $(FLOW_BUILD) $(CELLS_DIR) $(SIGNOFF_OUT)

@@ -4,7 +4,7 @@ Bisque-AGG specification
 
 Bisque-AGG is the camera link aggregation hub of our four-link automotive camera deserializer. It takes packets from four camera links on the west edge, checks them, stores them in the packet buffers of two output ports and sends them east to two CSI-2 transmitters. Each port keeps one linked-list queue per stream and serves its queues by deficit weighted round robin (DWRR). Every freed buffer cell goes back to its sending link as a credit. Configuration and counters sit behind an AHB-Lite slave on the north edge.
 
-The design is one flat level, ``bisque_agg``, on IHP SG13G2. It is closed at 117.5 MHz (8.51 ns) at the slow corner with 5% OCV, and hold is also closed at the fast corner. It holds about 31,000 standard cells as placed and ten SRAM macros. Each port has four ``RM_IHPSG13_2P_512x32_c2_bm_bist`` for payload and one ``RM_IHPSG13_2P_256x16_c2_bm_bist`` link RAM. We harden no partitions, because at this size a flat run is shorter than building and balancing abstracts.
+The design is one flat level, ``bisque_agg``, on IHP SG13G2. Its core clock is 117.5 MHz (8.51 ns), and setup must be met at the slow corner with 5% OCV and hold at the slow and fast corners. Closure is not reached yet. The last full sign-off run (run 7) failed setup by 1.470 ns, and slew and load, clock pin slew, one antenna ratio and two crossing entries failed as well. At QUEUES = 8 synthesis gives about 54,000 logic cells (1,064,136 um2 of standard cells), and the routed design of run 7 holds 87,887 standard cells and ten SRAM macros. Each port has four ``RM_IHPSG13_2P_512x32_c2_bm_bist`` for payload and one ``RM_IHPSG13_2P_256x16_c2_bm_bist`` link RAM. We harden no partitions, because at this size a flat run is shorter than building and balancing abstracts.
 
 What is seen at the ports and registers, and the outcome wherever requests meet, is specified in `Bisque-AGG interface <interface.rst>`_. See also `Murphi models <models.rst>`_ and `Reference model <reference_model.rst>`_.
 
@@ -41,7 +41,7 @@ Units
 
 Each ``port_path`` holds one write side, queue manager, scheduler and egress with its SRAMs. Every SRAM, clock gate and synchronizer is reached through a wrapper (``sram_payload``, ``sram_link``, ``clock_gate``, ``sync_bit``, ``reset_sync``). Unused macro inputs are tied as the datasheet says. The BIST pins are 0, A_DLY and B_DLY are 1 and the bit masks are all ones.
 
-The number of queues per port, QUEUES, is the sizing parameter. It may lie between 8 and 16 (16 planned). QUEUES is set to 8. The first synthesis of the full RTL gave about 63,000 cells at 16 queues and about 54,000 at 8 (buffers from logic mapping removed), so 8 comes nearest the 31,000 cells of the sheet. The units came out about twice the plan's estimates, and the record of that synthesis is in runs/.
+The number of queues per port, QUEUES, is the sizing parameter. It may lie between 8 and 16 (16 planned). QUEUES is set to 8. The first synthesis of the full RTL gave about 63,000 cells at 16 queues and about 54,000 at 8 (buffers from logic mapping removed), so 8 comes nearest the specification's estimate of 31,000 cells. The planned size is therefore corrected to about 54,000 logic cells after synthesis. The units came out about twice the plan's estimates, and the record of that synthesis is in runs/.
 
 Streams, packets and cells
 ==========================
@@ -391,12 +391,12 @@ The outline is a 3:2 rectangle with its long side east-west, at a starting utili
      - 0.115 mm2
    * - Macros
      - 1.320 mm2
-   * - Standard cells (estimate)
-     - 0.70 mm2
+   * - Standard cells after synthesis at RTL freeze
+     - 1.064 mm2
    * - Core at 52%
-     - 3.9 mm2, or 2,410 x 1,610 um
+     - 4.585 mm2, or 2,631.36 x 1,742.58 um
 
-The core area is (1.320 + 0.70) / 0.52 = 3.88 mm2, and a 3:2 rectangle of that area measures 2,414 x 1,609 um, which we round to 2,410 x 1,610 um. The outline is fixed from the synthesized area at RTL freeze.
+The core area is (1.320 + 1.064) / 0.52 = 4.585 mm2. The outline was fixed from this synthesized area at RTL freeze, and the next section gives its exact figures.
 
 RTL freeze
 ----------
@@ -413,15 +413,15 @@ The RTL is frozen at commit 3e07914. Synthesis of that commit gives 1,064,136 um
    * - Core
      - 2,631.36 x 1,742.58, from (10.08, 11.34) to (2,641.44, 1,753.92)
 
-The aspect is 1.502. Standard cells came out at 1.5 times the estimate above, so the core is larger than the planned 2,410 x 1,610 um. A later RTL change needs a reason from a report, a review or a failing test.
+The aspect is 1.502. Standard cells came out at 1.5 times the plan's first estimate of 0.70 mm2, so the core is larger than the 2,410 x 1,610 um first planned. A later RTL change needs a reason from a report, a review or a failing test.
 
 Placement
 ---------
 
 - Port 0 fills the north half and port 1 the south half, as mirror images.
 - Each port's payload macros form two rows of two, bank 0 against the die edge and bank 1 inside it. The rows face each other across a RAM channel of 90 um, port 0's bank 0 in R0 and bank 1 in MX, so bit i of both banks lands at the same x. The channel holds the DIN drivers and each bank's DOUT capture registers, bit by bit. The bank mux comes after the capture registers and is not placed in the channel.
-- The two macros of a bank stand 40 um apart, so a row is 2 x 685.49 + 40 = 1,410.98 um wide. It is centred east-west, which leaves gaps of about 500 um on each side at the planned outline. Write data enters each channel at its west end and read data leaves at its east end. No signal crosses a macro north-south, because only Metal5, which runs east-west, is free over the macros.
-- A port's rows and channel are 2 x 219.77 + 90 = 529.54 um tall. With the two link RAMs (137 um each), the macros take 1,333 um of the 1,610 um height.
+- The two macros of a bank stand 40 um apart, so a row is 2 x 685.49 + 40 = 1,410.98 um wide. It is centred east-west, which leaves gaps of about 610 um on each side in the frozen core. Write data enters each channel at its west end and read data leaves at its east end. No signal crosses a macro north-south, because only Metal5, which runs east-west, is free over the macros.
+- A port's rows and channel are 2 x 219.77 + 90 = 529.54 um tall. With the two link RAMs (137 um each), the macros take 1,333 um of the 1,742.58 um core height.
 - The channel was 60 um and the gap 10 um until a trial global route of the earlier RTL gave an overflow of 714, all at the east mouths of the channels. A trial on the same RTL with 90 and 40 um gave 22.
 - The centre band holds both link RAMs at the middle of the die, port 0's in R0 at its top and port 1's in MX at its bottom, with the queue managers and schedulers between them.
 - The ingress units and credit return sit in the west gaps next to the link pins. The egress units sit in the east gaps next to the port pins. The AHB front end sits in the north-west corner below its pins.
@@ -528,8 +528,3 @@ The self-checking top-level testbench is written from this specification and the
      - Scan shift through every chain, four-state reset simulation, approved cells, hold buffer area, idle power, floorplan and scan settings
 
 The two Murphi models are run by ``make model``, at the smallest size at which requests collide. Their sizes, results and what they leave out are given in Murphi models.
-
-RTL freeze
-==========
-
-RTL freeze is not declared yet. At freeze we set QUEUES, fix the outline from the synthesized area, and add the outline to the sign-off limits.

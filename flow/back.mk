@@ -3,15 +3,16 @@
 THREADS ?= 4
 ROUTE_THREADS ?= 8
 BACK_ENV = $(FLOW_ENV) THREADS=$(THREADS)
-VIEWS = $(FLOW_BUILD)/views
+ROUTE_KEY := $(call key,$(KEYS)/route,flow/route.tcl flow/checks.tcl flow/rc.tcl $(OPENROAD_COMMON) $(SDC_FILES))
 
-.PHONY: cts route finish views eco
+.PHONY: cts route finish eco
 
 # CLOCK TREE AND REPAIR
 # The second session repairs hold in scan shift on the functional result and writes the database again.
 cts: $(FLOW_BUILD)/4_cts.odb
 
-$(FLOW_BUILD)/4_cts.odb: $(FLOW_BUILD)/3_place.odb flow/cts.tcl flow/libraries.tcl $(SDC_FILES)
+$(FLOW_BUILD)/4_cts.odb: $(FLOW_BUILD)/3_place.odb \
+		$(call key,$(KEYS)/cts,flow/cts.tcl flow/checks.tcl flow/rc.tcl $(OPENROAD_COMMON) $(SDC_FILES))
 	$(call timed,cts,$(BACK_ENV) CTS_STEP=tree openroad -no_init -exit flow/cts.tcl)
 	$(call check_log,$(FLOW_BUILD)/cts.log)
 	$(call timed,cts_shift,$(BACK_ENV) CTS_STEP=shift openroad -no_init -exit flow/cts.tcl)
@@ -22,38 +23,33 @@ $(FLOW_BUILD)/4_cts.odb: $(FLOW_BUILD)/3_place.odb flow/cts.tcl flow/libraries.t
 # GLOBAL AND DETAILED ROUTE
 route: $(FLOW_BUILD)/5_route.odb
 
-$(FLOW_BUILD)/5_1_grt.odb: $(FLOW_BUILD)/4_cts.odb flow/route.tcl
+$(FLOW_BUILD)/5_1_grt.odb: $(FLOW_BUILD)/4_cts.odb $(ROUTE_KEY)
 	$(call timed,global_route,$(BACK_ENV) ROUTE_STEP=global openroad -no_init -exit flow/route.tcl)
 	$(call check_log,$(FLOW_BUILD)/global_route.log)
 	$(ODB_PYTHON) flow/off_list.py $@
 	@cat $(REPORTS)/grt_timing.txt $(REPORTS)/grt_repaired_timing.txt
 
-$(FLOW_BUILD)/5_route.odb: $(FLOW_BUILD)/5_1_grt.odb flow/route.tcl
+$(FLOW_BUILD)/5_route.odb: $(FLOW_BUILD)/5_1_grt.odb $(ROUTE_KEY)
 	$(call timed,detailed_route,$(FLOW_ENV) THREADS=$(ROUTE_THREADS) ROUTE_STEP=detailed openroad -no_init -exit flow/route.tcl)
 
 # FILL, FINAL DATABASE AND GDS
 finish: $(FLOW_BUILD)/final.gds
 
-$(FLOW_BUILD)/final.odb: $(FLOW_BUILD)/5_route.odb flow/finish.tcl
+$(FLOW_BUILD)/final.odb: $(FLOW_BUILD)/5_route.odb \
+		$(call key,$(KEYS)/finish,flow/finish.tcl flow/checks.tcl flow/rc.tcl $(OPENROAD_COMMON) $(SDC_FILES))
 	$(call timed,finish,$(BACK_ENV) FINISH_STEP=final openroad -no_init -exit flow/finish.tcl)
 	$(ODB_PYTHON) flow/off_list.py $@
 	$(call timed,finish_shift,$(BACK_ENV) FINISH_STEP=shift openroad -no_init -exit flow/finish.tcl)
 	@cat $(REPORTS)/final_timing.txt $(REPORTS)/final_shift_timing.txt
 
-$(FLOW_BUILD)/final.gds: $(FLOW_BUILD)/final.odb flow/gds.py
+$(FLOW_BUILD)/final.gds: $(FLOW_BUILD)/final.odb $(call key,$(KEYS)/gds,flow/gds.py)
 	$(call timed,gds,$(BACK_ENV) klayout -zz -r flow/gds.py)
-
-# HAND-OFF VIEWS
-# One session a corner, so that each timing view holds its own corner's delays.
-views: $(FLOW_BUILD)/final.gds $(VIEWS)/bisque_agg_slow.lib $(VIEWS)/bisque_agg_fast.lib $(VIEWS)/bisque_agg_typ.lib
-
-$(VIEWS)/bisque_agg_%.lib: $(FLOW_BUILD)/final.odb flow/views.tcl
-	$(call timed,views_$*,$(BACK_ENV) VIEW_CORNER=$* openroad -no_init -exit flow/views.tcl)
 
 # REPAIR ON THE ROUTED DATABASE
 # Not part of the signed-off flow: its first run made setup worse (runs/07), so its result stays beside the
 # final database.
 eco: $(FLOW_BUILD)/6_1_eco.odb
 
-$(FLOW_BUILD)/6_1_eco.odb: $(FLOW_BUILD)/final.odb flow/eco.tcl
+$(FLOW_BUILD)/6_1_eco.odb: $(FLOW_BUILD)/final.odb \
+		$(call key,$(KEYS)/eco,flow/eco.tcl flow/checks.tcl flow/rc.tcl $(OPENROAD_COMMON) $(SDC_FILES))
 	$(call timed,eco,$(FLOW_ENV) THREADS=$(ROUTE_THREADS) openroad -no_init -exit flow/eco.tcl)
