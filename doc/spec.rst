@@ -280,9 +280,9 @@ The budget counts core cycles from a packet's last word at the link pins to its 
    * - Total, last word in to first beat out (limit 12)
      - 11
    * - Freed cell to credit out (limit 4)
-     - 2
+     - 3
 
-The testbench measures 11 cycles from last word in to first beat out (``+test=latency``). The payload write lands one cycle after arbitration, from a register, and three cycles before the earliest read of that beat. The credit return takes a freed cell to its credit pulse in 2 cycles (pending count, then the output register). The cells of a discarded packet are freed by the walker, so their credits also pass the ingress, the write side and the command FIFO. The testbench measures 8 cycles from the error end at the link pins to the first credit (``discard_credit_cycles``, ``+test=errors``), and allows one more cycle for each later credit of the packet.
+The testbench measures 11 cycles from last word in to first beat out (``+test=latency``). The payload write lands one cycle after arbitration, from a register, and three cycles before the earliest read of that beat. The credit return takes a freed cell to its credit pulse in 3 cycles, counted from the read issue of the cell's last beat (free register, pending count, then the output register). The cells of a discarded packet are freed by the walker, so their credits also pass the ingress, the write side and the command FIFO. The testbench measures 8 cycles from the error end at the link pins to the first credit (``discard_credit_cycles``, ``+test=errors``), and allows one more cycle for each later credit of the packet.
 
 Clocks
 ======
@@ -490,7 +490,7 @@ Targets are taken at the slow corner (1.08 V, 125 C) with 5% OCV, and hold is al
      - At least 7.5 Gb/s
      - Testbench, ``port_gbps``
 
-``port_gbps`` counts 64 bits for every beat that the slower port carries in the sustained window, divided by the window's time. ``latency_cycles`` and ``credit_cycles`` are the worst cases seen. The free of a cell is inside the design, so the testbench measures ``credit_cycles`` from the cycle the port transfers the cell's last beat to the cell's credit pulse. The free happens when the read of that beat is issued, three cycles before the beat reaches the port, so the figure can be negative. Credits of discarded cells are measured from the error end at the link pins and printed as ``discard_credit_cycles``, which includes the ingress pipeline.
+``port_gbps`` counts 64 bits for every beat that the slower port carries in the sustained window, divided by the window's time. ``latency_cycles`` and ``credit_cycles`` are the worst cases seen. The free of a cell is the read issue of its last beat, three cycles before that beat is shown at the port. The testbench checks that each credit comes at the edge at which its cell's last beat is shown at the port, and counts ``credit_cycles`` from the read of that beat, three cycles earlier. For discarded cells it also prints ``discard_free_credit_cycles``, counted from the walker's free, which comes 5 cycles after the error end. Credits of discarded cells are measured from the error end at the link pins and printed as ``discard_credit_cycles``, which includes the ingress pipeline.
 
 Verification plan
 =================
