@@ -2,7 +2,7 @@
 Murphi models
 ==============
 
-Two Murphi models check the parts of Bisque-AGG where requests collide: the credit protocol between a link and the hub, and the queue manager pipeline of one port. Both are written at the smallest size at which the collisions occur, and both are checked with rumur. ``make model`` generates, compiles and runs them, together with three fault runs that put back a rule the specification replaced and must find the error it caused. Every run has five minutes and uses four threads.
+Two Murphi models check the parts of Bisque-AGG where requests collide: the credit protocol between a link and the hub, and the queue manager pipeline of one port. Both are written at the smallest size at which the collisions occur, and both are checked with rumur. ``make model`` generates, compiles and runs them, together with three fault runs that each put back a wrong rule and must find the error it causes. Every run has five minutes and uses four threads.
 
 .. list-table::
    :header-rows: 1
@@ -17,34 +17,34 @@ Two Murphi models check the parts of Bisque-AGG where requests collide: the cred
      - One link, two streams, 4 cells, 2 words a cell
      - 527,581
      - 3,903,864
-     - 32 s
+     - 23 s
      - No error
    * - ``queue_pipeline``
-     - Two links, two queues, 4 cells, 2 beats a cell, 5-entry command FIFO
-     - 605,877
-     - 7,183,974
-     - 97 s
+     - Two links, one queue, 3 cells, 2 beats a cell, 4-entry command FIFO (bounds below)
+     - 334,865
+     - 2,808,564
+     - 80 s
      - No error, every cover hit
    * - ``credit_full_grant``
      - As ``credit``, enable sends the whole allocation
-     - 48
-     - 124
+     - 53
+     - 137
      - 0 s
      - Buffer over-committed, as expected
    * - ``credit_pause_rule``
      - As ``credit``, timer pauses whenever the link holds no credit
      - 521,059
      - 3,840,336
-     - 29 s
+     - 21 s
      - A packet never closes, as expected
-   * - ``queue_fifo_stop``
-     - 6 cells, 4-entry FIFO stopping below 3 free entries, egress held off, one queue
-     - 100,959
-     - 188,530
-     - 2 s
-     - Pushed commands do not fit without a pop, as expected
+   * - ``queue_room_late``
+     - 10 cells, no reads, directed inputs, room flag without the input slots
+     - 185,219
+     - 286,065
+     - 9 s
+     - Command FIFO overflows, as expected
 
-The figures are from one run of ``make -f model/model.mk model`` with rumur 2025.02.02. The whole target took 3 min 20 s. The models have not been rerun since, and the RTL has since moved away from them in the points given under Where the models differ from the RTL.
+The figures are from one run of ``make -f model/model.mk model`` with rumur 2025.02.02 on the frozen RTL. The whole target took 2 min 55 s.
 
 Credit protocol
 ===============
@@ -92,71 +92,109 @@ Queue pipeline
 What it covers
 --------------
 
-``model/queue_pipeline.m`` is one port's queue manager, cycle by cycle. Every register is updated from its value at the start of the cycle. Two write contexts (links) feed two queues, and a start chooses its queue, so two links may append to one queue. There are 4 cells (even 0 and 2, odd 1 and 3) of 2 beats each.
+``model/queue_pipeline.m`` is one port's queue manager, cycle by cycle, with the registers of the frozen RTL. Every register is updated from its value at the start of the cycle. Two links feed one queue.
 
-- Free cells are a bitmap with an even and an odd prefetch register, each refilled by find-first-set over the map as it stood at the start of the cycle. Each cycle can hand out one even and one odd cell.
-- A write context allocates a cell for a packet's first beat and after every full cell. A completed cell is chained to its predecessor by a CHAIN command, except a packet's first cell, whose descriptor stays in the context. A good end pushes APPEND, an error end or a close marker pushes DISCARD.
-- The command FIFO executes one command a cycle on port A, in order. When the FIFO is empty, the first command pushed in a cycle executes in that cycle. The write side takes no beat while the FIFO has fewer than 4 free entries.
-- An append to an empty queue writes only the head register. An append to a queue with packets writes the tail's link RAM entry.
-- A DISCARD hands its list to the discard walker. The walker reads port A only in cycles that no command writes it, and frees one cell per read.
-- The link RAM has port A writes, port A walker reads and port B dequeue reads. A port B read of the address port A writes in the same cycle returns undefined data from the macro and takes the written word from the bypass register.
-- Each cycle, egress is ready or not. When ready, one payload beat is read, starting the cycle after a cell's pick, and a cell is freed in the cycle its last beat read is issued. A new pick is made in that same cycle, or in any ready cycle with no cell being read. A packet's cells are picked back to back from its queue, and a new packet comes from any queue with a non-zero packet count.
-- A pick reads its head from the head register, or from link RAM DOUT (through the bypass) when the same queue was picked in the previous cycle.
+- Write side (``write_side``). Each link's staging head is loaded into an input register when the register is empty or its beat is granted, and only the registered beat takes part in arbitration. Each bank grants one beat a cycle. A beat inside a cell goes to the bank of its beat, a beat that opens a cell to a bank whose prefetch queue holds a cell (and gets that bank's cell), and a close marker to either bank. No beat is granted while the room flag is clear. Each granted beat pushes at most one command into the slot of its bank: CHAIN when a non-first cell is complete, APPEND for a good one-cell packet, CHAIN_APPEND for a good packet of more cells, and DISCARD for an error end or a close marker, which names the first cell, the last cell and the cells minus one.
+- Command FIFO (``command_fifo``). The two input slots are registered, every valid slot is stored, and the head register loads the oldest entry when it is empty or popped. A command therefore executes two cycles after its beat is granted. The room flag is registered and counts the commands entering the slots, and it is clear below 3 free entries, as in the RTL.
+- Port A (``queue_mgr``). The head command executes. An append to an empty queue writes the head register, an append to a queue that holds packets writes the tail's link RAM entry, and a CHAIN_APPEND into a queue that holds packets takes two cycles (``append_phase``). The emptiness test uses the registered packet count of the queue.
+- Discard walker. A DISCARD waits at the FIFO head while the walker is busy. The walker keeps its remaining count, reads port A only for a visit with two or more cells after it and only in a cycle with no command write, and frees one cell a visit. The last cell is never read.
+- Dequeue sequencer. A pick reads the head register, or link RAM DOUT (or the bypass register) when the queue is picked again in the cycle after its packet's end cell was started and another packet was linked at that packet's pick. Cells inside a packet come from the next-cell register. The head register is loaded from DOUT in the cycle after a packet's end cell is started. The packet count is decremented at a packet's pick.
+- Scheduler. The eligibility register holds the queue if it held a packet in the previous cycle, and a pick needs a packet in both cycles.
+- Egress (``egress``). An issued beat passes the read register, the DOUT stage and the capture register, and then waits in the skid buffer and the output register until the port takes it. Issue needs one of the five credits. The port is ready or not in each cycle. A cell is freed from the read register of its last beat.
+- Free cells (``free_map``). A freed cell passes the queue manager's free register (one for the read side, one for the walker) into the bitmap. Each parity has a two-deep prefetch queue, refilled from the lowest free cell of the bitmap as it stood at the start of the cycle and from the registered queue count.
+- Link RAM. Port A writes and walks, port B reads. A port B read of the entry that port A writes in the same cycle gets undefined data from the macro, and the written word is taken from the bypass register.
+
+Sizes and bounds
+----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Quantity
+     - Model
+     - Design
+   * - Cells (even 0 and 2, odd 1)
+     - 3
+     - 256
+   * - Links
+     - 2
+     - 4
+   * - Queues
+     - 1
+     - 8
+   * - Beats a cell
+     - 2
+     - 4
+   * - Command FIFO storage, stop below
+     - 4, 3 free entries
+     - 16, 3 free entries
+   * - Prefetch queue depth
+     - 2
+     - 2
+   * - Egress credits
+     - 5
+     - 5
+   * - Longest packet, link 0
+     - 2 cells, 3 when an error end opens the third
+     - Any
+   * - Longest packet, link 1
+     - 1 cell
+     - Any
+
+A link sends a beat that opens a cell only while a freed cell, not yet taken and not claimed by a beat in an input register, stands for its credit. This allows the link to send earlier than the credit return would, never later.
 
 Checks
 ------
 
-The model keeps a reference of where each cell is (free, prefetch, open, closed, queued, being read), of the order in which cells were allocated to each packet, and of the cells each queue should hold in order.
+The model keeps a reference of where each cell is (free, prefetched, open, closed, discarded, queued, being read, released), of the order in which cells were allocated to each packet, and of the cells the queue should hold in order.
 
-- Ownership: the free map and the prefetch registers hold exactly the free cells. Allocation takes only a prefetched cell. A cell is never freed twice. A chain write goes to a cell of an open or closed list. An append writes behind a cell still in its queue, or behind the cell being picked in that cycle.
-- Data and order: every pick returns the next cell appended to that queue, with the fill and end flag written for it. Every beat is read from the cell being read. The walker reads each next cell that was allocated after the one it frees.
-- Queue registers: the packet count equals the complete packets queued, and a queue that empties has no packet counted. A head register is never loaded by an append and by DOUT in the same cycle.
-- The command FIFO never overflows, and the commands pushed in a cycle fit in its free entries without counting on a pop.
-- Any undefined value read (stale link RAM entries of freed cells, DOUT after a conflicting write, idle registers) is an error.
-- Deadlock: from every reachable state, the links close their open packets and egress stays ready, and the port must then be empty within 10 cycles. Nine cycles fail, so 10 is the worst drain at this size.
+- Ownership: the bitmap and the prefetch queues hold exactly the free cells, with the right parity. Allocation takes only a prefetched cell. A freed cell has been released and is freed once. A chain write goes to a cell of its own packet and names the cell allocated after it.
+- Data and order: every cell started by the sequencer is the next one appended, with the fill and end flag written for it. Every beat is read from a cell being read. The walker visits exactly the discarded list, reads the next cell allocated after each, and ends on the last cell.
+- Queue registers: the packet count equals the packets queued and not yet picked. An append to a queue that holds packets writes behind a cell still queued. A head register is never loaded by an append and by DOUT in the same cycle. A pick never takes a stale head register or an undefined link RAM word.
+- The command FIFO never overflows, and egress never holds more than its five credits.
+- Any undefined value read (stale link RAM entries, DOUT after a conflicting write, idle registers) is an error.
+- Deadlock: from every reachable state, the links close their open packets with close markers and the port stays ready, and the port must then be empty within 14 cycles. The cover "drain takes every cycle allowed" is hit, so 13 cycles fail.
 
-Covers show that the hazards are reached: a queue picked twice in a row, an append behind the cell being dequeued (the bypass), an append the cycle after its queue drained, a DISCARD waiting behind the walker, the walker waiting for port A, and two frees in one cycle.
+Covers show that the hazards are reached: a queue picked again from DOUT and through the bypass, an append behind the cell being dequeued, the head register loaded from DOUT, an append to an empty queue, a CHAIN_APPEND in two cycles and one that finds its queue drained between them, a DISCARD waiting behind the walker, the room flag holding the write side, the egress credit holding the read side, both banks taking a new cell in one cycle, and two frees in one cycle.
 
-We checked that the model fails when the bypass is removed, when a pick ignores DOUT, and when an append tests for an empty queue after the same cycle's pick. Each failed within four cycles.
+Room flag fault
+---------------
+
+``queue_room_late`` forms the room flag from the stored entries alone and leaves out the commands entering the input slots, as the first registered FIFO did. It runs with ten cells and no picks, and with directed inputs: link 0 sends one-beat good packets and three-cell packets that an error ends, link 1 sends one-beat packets, and the arbiters grant in a fixed order. A three-cell DISCARD keeps the walker busy for three cycles while the next DISCARD waits at the head, both links push in two cycles running, and the FIFO overflows. The model with the RTL's room flag was run at this size for 250 s, explored 4.0 million states without an error and was stopped, so it is not part of ``make model``. From the room flag's definition, the stored entries and the slots together never exceed the storage less one, so the stop below 3 free entries keeps one entry spare.
 
 What it leaves out
 ------------------
 
-- Payload data and banks. A cell's identity stands for its data, and the one-beat-per-bank limit of the write side is not modelled, so two links may write in the same cycle in any bank.
-- DWRR deficits and quanta. The pick is any queue holding a packet, which includes every choice DWRR can make.
-- The stream field of the descriptor, the credit return and core reset.
-- Cells, beats and FIFO entries beyond the sizes above. The main run cannot reach a full FIFO behind a blocked head, which needs at least 6 cells. The ``queue_fifo_stop`` run reaches the push side of it with 6 cells, egress held off and one queue. The same run with the fixed threshold found no error in the 5.3 million states it explored in six minutes, but had not finished and was stopped.
-- The write side's choice of parity. A cell is taken from the even register first.
+- Payload data and the bank write and read timing. A cell's identity stands for its data.
+- More than one queue. The other queues' picks are represented only by the credit stalls of the read side, which delay a pick of the modelled queue by any number of cycles. DWRR deficits and quanta are left out.
+- The round-robin order of the bank arbiters and the links' bank preference (``order_mask``, ``prefer_odd``). Any legal winner is allowed, and a beat waits only while the other link holds a bank it could use, which includes every choice of the RTL.
+- The staging FIFO, its registered head, ``stage_pop`` and the skip of the head shown after a refusal. The link offers a beat or nothing in every cycle, which includes those sequences.
+- Close markers outside the drain, so a DISCARD without a data beat is exercised only while draining. An errored packet of link 0 may end on any beat.
+- The walker waiting for port A. A walker read needs a discarded list of three cells and a port A write needs two further cells, so it cannot occur with 3 cells. It is covered by the assertions in ``queue_mgr`` and by the testbench.
+- A full command FIFO with the RTL's room flag (see Room flag fault), the stream field of the descriptor, the credit return and core reset.
+- Egress taking a head from its own register of DOUT. The model names the cell at the pick, and the RTL's assertion in ``queue_mgr`` checks that the queue manager adds nothing to a head that egress takes from its copy.
 
 Decisions
 =========
 
-The specification left these open, and the models fix them.
+The specification left these open, and the RTL fixes them as modelled.
 
 - The discard walker takes a DISCARD from the FIFO head in one cycle and then walks the list alone. A DISCARD that reaches the head while the walker is busy waits there, holding the commands behind it. When a command needs port A, the walker keeps its next cell from DOUT in its own register and resumes in the next free cycle.
-- An append tests for an empty queue with the packet count at the start of the cycle. A pick of the queue's last cell in the same cycle therefore leaves the append writing the tail's link RAM entry, and the dequeue takes it through the bypass.
-- A packet's count is decremented at the pick of its end cell. A queue being read therefore never looks empty to an append.
-- A pick whose cell equals the tail register, with no append to that queue in the same cycle, empties the queue. The head register is then not loaded from DOUT in the next cycle, which is when an append to the now empty queue may write it.
-- The head register is loaded from DOUT in the cycle after each pick of its queue. A pick in that cycle takes DOUT directly.
-- Eligibility is read from the packet count register, so a queue emptied by a pick is not eligible in the next cycle.
-- The FIFO bypass applies to every command, not only to appends.
+- An append tests for an empty queue with the registered packet count. A pick of the queue's last packet in the same cycle therefore leaves the append writing the tail's link RAM entry, and the end cell's read takes it through the bypass.
+- A packet's count is decremented at its pick. An append after the pick of the queue's last packet writes the head register.
+- The head register is loaded from DOUT in the cycle after a packet's end cell is started, when another packet was linked at that packet's pick. A pick of the same queue in that cycle takes DOUT directly.
+- Eligibility is registered, so a queue that receives its first packet is picked one cycle after its count rises.
 - The hub judges whether a link holds credit as granted − in use − pending for the stream.
 
 Findings
 ========
 
-Command FIFO stop threshold
----------------------------
+Command FIFO room flag
+----------------------
 
-One cycle can push four commands: two beats are taken, and each ending beat that completes a non-first cell pushes a CHAIN and then an APPEND or DISCARD. The head of the FIFO does not always pop in that cycle, because a DISCARD waits at the head while the walker is busy. With a stop below 3 free entries, 13 entries, a waiting DISCARD at the head and four pushes give 17 commands in a 16-entry FIFO, and one command is lost. A lost CHAIN or APPEND breaks a queue's list, and a lost DISCARD leaks its cells and their credits.
+Each bank winner pushes at most one command a cycle, and the head does not always pop, because a DISCARD waits at the head while the walker is busy. The room flag must therefore count the commands still in the input slots: without them, two cycles of two pushes behind a waiting DISCARD overflow the FIFO (``queue_room_late``). With them, the RTL's stop below 3 free entries keeps one entry spare.
 
-``queue_fifo_stop`` shows the push side in six cycles. Both links start a packet in the same cycle, fill a first cell, complete a second cell (one CHAIN executes and one stays in the FIFO), and then end on a third cell in the same cycle, pushing four commands with three entries free.
-
-Fix: the write side stops taking beats while the FIFO has fewer than 4 free entries, counted at the start of the cycle. The main model runs with this rule.
-
-The RTL settles the fault differently, with one command per ending beat and a stop below 3 free entries, as given under Where the models differ from the RTL. The one-word burst that the specification promises without a drop (two links, 16 packets each) is checked on the RTL by the testbench's ``+test=short`` run, with that stop and the 7-entry staging FIFO.
-
-Testbench case: hold port A's walker busy with a 40-cell packet that fails its CRC, follow it with a one-word errored packet on the other link so that its DISCARD waits at the FIFO head, let both links fill the FIFO with CHAINs of long packets, and make both links end a multi-cell packet on a cell boundary in the same cycle. The scoreboard must see every good packet whole, every cell freed once and every credit returned, and an assertion holds the FIFO count at 16 or less.
+Testbench case: hold port A's walker busy with a 40-cell packet that fails its CRC, follow it with a one-word errored packet on the other link so that its DISCARD waits at the FIFO head, and let two links send one-word packets in every cycle while it waits. The scoreboard must see every good packet whole, every cell freed once and every credit returned, and the assertion in ``command_fifo`` holds the count at 16 or less.
 
 Silence timer pause rule
 ------------------------
@@ -175,10 +213,4 @@ Testbench case: set a stream's allocation to 128, enable it and count 128 credit
 Where the models differ from the RTL
 ====================================
 
-The RTL has changed since the models were run, and the models do not follow it in these points. What the models no longer check is covered by assertions in the RTL and by the testbench.
-
-- Commands. The write side merges the last CHAIN of a good end with its APPEND into one CHAIN_APPEND, and an ending beat that closes an errored packet pushes one DISCARD, so each of the two bank winners pushes at most one command a cycle. The command FIFO counts its two input slots as taken entries in a registered room flag and stops the write side below 3 free entries. An assertion in ``command_fifo`` checks that no push is lost. The model pushes the CHAIN and the APPEND separately, so its stop at 4 free entries is its own. Bringing the model to one command per ending beat is open work.
-- Command timing. In the model the first command pushed into an empty FIFO executes in the same cycle, and this bypass applies to every command. In the RTL a command passes an input slot register and then the FIFO's head register, whose source is chosen by a registered empty flag, so it executes two cycles after its beat wins arbitration.
-- Staging and write side. The queue model's write contexts take a link's staging head directly in any cycle, and the credit model lets an overflow happen on any word, so neither has a staging FIFO depth. The RTL's 7-entry staging FIFO, its registered head, the write side's one-entry input register per link and the take reported a cycle late on ``stage_pop``, with a refused head shown again and the entry shown meanwhile skipped, are not modelled. The cycle that the input register adds before arbitration is within what the queue model allows, since a link may offer a beat or nothing in every cycle. The show, take and refusal sequence itself is checked only by assertions in ``ingress`` and ``write_side`` and by the testbench.
-- Dequeue. In the model a pick that follows a pick of the same queue takes DOUT, or the bypass, as one value, which also names the cell whose beats are read. In the RTL the link RAM read address takes DOUT directly, while egress registers DOUT and derives the payload read's cell, bank and flags from its own copy. An assertion in ``queue_mgr`` checks that the queue manager adds nothing to a head that egress takes from its copy.
-- Egress. The model reads one beat in each cycle that egress is ready. The RTL's capture register per bank, four-entry skid buffer and limit of five beats in flight are not modelled.
+The queue model follows the frozen RTL in the registers listed under Queue pipeline, within the bounds and omissions given there. The credit model has no cycle timing and no staging FIFO depth: it lets an overflow happen on any word. The RTL's 7-entry staging FIFO and its show, take and refusal sequence are checked only by assertions in ``ingress`` and ``write_side`` and by the testbench.

@@ -6,7 +6,7 @@ MODEL_CC := cc -O2 -mcx16
 MODEL_SECONDS := 300
 
 MODEL_PASS := credit queue_pipeline
-MODEL_FAULTS := credit_full_grant credit_pause_rule queue_fifo_stop
+MODEL_FAULTS := credit_full_grant credit_pause_rule queue_room_late
 
 .PHONY: model model-checks $(addprefix model-,$(MODEL_PASS) $(MODEL_FAULTS))
 
@@ -34,18 +34,17 @@ $(MODEL_BUILD)/credit_pause_rule.m: model/credit.m | $(MODEL_BUILD)
 	sed 's/^\(  PAUSE_ON_ZERO_CREDIT:\) false;/\1 true;/' $< > $@
 	grep -q '^  PAUSE_ON_ZERO_CREDIT: true;' $@
 
-# Six cells, a four-entry FIFO that stops below three free entries, as the
-# specification first had it, and egress held off.
-$(MODEL_BUILD)/queue_fifo_stop.m: model/queue_pipeline.m | $(MODEL_BUILD)
-	sed -e 's/^\(  CELLS:\) 4;/\1 6;/' \
-	    -e 's/^\(  FIFO_DEPTH:\) 5;/\1 4;/' \
-	    -e 's/^\(  FIFO_STOP:\) 4;/\1 3;/' \
-	    -e 's/^\(  FILL_ONLY:\) false;/\1 true;/' $< > $@
-	test $$(grep -c -e '^  CELLS: 6;' -e '^  FIFO_DEPTH: 4;' -e '^  FIFO_STOP: 3;' -e '^  FILL_ONLY: true;' $@) -eq 4
+# Ten cells, no reads and a room flag that leaves out the commands entering the
+# input slots, so that the FIFO overflows behind a DISCARD that waits for the walker.
+$(MODEL_BUILD)/queue_room_late.m: model/queue_pipeline.m | $(MODEL_BUILD)
+	sed -e 's/^\(  CELLS:\) 3;/\1 10;/' \
+	    -e 's/^\(  FILL_ONLY:\) false;/\1 true;/' \
+	    -e 's/^\(  ROOM_WITHOUT_SLOTS:\) false;/\1 true;/' $< > $@
+	test $$(grep -c -e '^  CELLS: 10;' -e '^  FILL_ONLY: true;' -e '^  ROOM_WITHOUT_SLOTS: true;' $@) -eq 3
 
 # VERIFIERS
 $(MODEL_BUILD)/queue_pipeline.c: MODEL_OPTIONS := --pack-state off
-$(MODEL_BUILD)/queue_fifo_stop.c: MODEL_OPTIONS := --pack-state off --deadlock-detection off
+$(MODEL_BUILD)/queue_room_late.c: MODEL_OPTIONS := --pack-state off --deadlock-detection off
 
 $(MODEL_BUILD)/%.c: $(MODEL_BUILD)/%.m
 	$(MODEL_RUMUR) $(MODEL_OPTIONS) $< -o $@
@@ -67,7 +66,7 @@ $(addprefix model-,$(MODEL_PASS)): model-%: $(MODEL_BUILD)/%.bin
 # Each puts back a rule that the specification replaced and must report its error.
 model-credit_full_grant: MODEL_EXPECT := invariant "buffer never over-committed" failed
 model-credit_pause_rule: MODEL_EXPECT := liveness property "every packet closes" violated
-model-queue_fifo_stop: MODEL_EXPECT := commands pushed do not fit without a pop
+model-queue_room_late: MODEL_EXPECT := command FIFO overflows
 
 $(addprefix model-,$(MODEL_FAULTS)): model-%: $(MODEL_BUILD)/%.bin
 	@echo "model fault $*"

@@ -1,27 +1,39 @@
 -- SIZES
 const
-  CELLS: 4;                         -- 256 in the design
-  QUEUES: 2;
-  LINKS: 2;                         -- write contexts feeding this port
+  CELLS: 3;                         -- 256 in the design
+  QUEUES: 1;                        -- 8 in the design
+  LINKS: 2;                         -- 4 in the design
   BEATS: 2;                         -- beats a cell, 4 in the design
-  FIFO_DEPTH: 5;                    -- command FIFO entries, 16 in the design
-  FIFO_STOP: 4;                     -- write side stops below this, the most one cycle can push
-  DRAIN_CYCLES: 10;                 -- worst drain at this size, one less fails
+  PACKET_CELLS: 2;                  -- longest good packet, one more cell for an error end
+  PREFETCH_DEPTH: 2;                -- cells waiting per parity, as the design
+  FIFO_DEPTH: 4;                    -- command FIFO storage, 16 in the design
+  FIFO_STOP: 3;                     -- room flag clear below this many free entries, as the design
+  SLOTS: 5;                         -- egress beats in flight, as the design
+  DRAIN_CYCLES: 14;                 -- worst drain at this size, one less fails
 
--- DIRECTED RUN
--- model.mk turns this on with six cells: egress never ready and one queue, which
--- reaches four commands pushed in one cycle behind a busy FIFO.
+-- FILL RUN
+-- model.mk turns this on with ten cells for the room fault: no pick is made, the
+-- links send only one-beat packets and three-cell errored packets, and the
+-- arbiters grant in a fixed order, so commands pile up behind a DISCARD that
+-- waits for the walker.
   FILL_ONLY: false;
+
+-- FAULT RUN
+-- model.mk turns this on: the room flag then leaves out the commands that enter
+-- the input slots in the same cycle.
+  ROOM_WITHOUT_SLOTS: false;
 
 type
   cell_t: 0..CELLS-1;
-  parity_t: 0..1;
+  bank_t: 0..1;
   queue_t: 0..QUEUES-1;
   link_t: 0..LINKS-1;
   fill_t: 1..BEATS;
   beats_t: 0..BEATS;
   count_t: 0..CELLS;
-  slot_t: 0..FIFO_DEPTH-1;
+  extra_t: 0..CELLS-1;
+  depth_t: 0..PREFETCH_DEPTH;
+  fifo_index_t: 0..FIFO_DEPTH-1;
 
   descriptor_t: record              -- link RAM word and head register
     cell: cell_t;
@@ -29,81 +41,104 @@ type
     eop: boolean;
   end;
 
-  kind_t: enum { CHAIN, APPEND, DISCARD };
+  kind_t: enum { CHAIN, APPEND, CHAIN_APPEND, DISCARD };
 
   command_t: record
     kind: kind_t;
-    address: cell_t;                -- CHAIN predecessor, DISCARD first cell
-    descriptor: descriptor_t;       -- CHAIN and APPEND
-    queue: queue_t;                 -- APPEND
-    last: cell_t;                   -- APPEND and DISCARD
+    address: cell_t;                -- chained-to cell, DISCARD first cell
+    descriptor: descriptor_t;       -- chained or appended cell, DISCARD last cell
+    extra: extra_t;                 -- first cell, DISCARD cells minus one
+    queue: queue_t;                 -- APPEND and CHAIN_APPEND
   end;
 
   context_t: record
     open: boolean;
     queue: queue_t;
-    first: descriptor_t;            -- fill and eop once the first cell is complete
-    previous: cell_t;               -- predecessor of the current cell
+    first: cell_t;
+    previous: cell_t;
     current: cell_t;
+    cells: extra_t;                 -- cells of the open packet minus one
     beats: beats_t;                 -- beats written to the current cell
   end;
 
-  action_t: enum { IDLE, BEAT, BEAT_GOOD, BEAT_ERROR, CLOSE };
+  -- a link's staging head; on a closed context a data beat starts a packet
+  input_t: enum { NO_BEAT, DATA, DATA_GOOD, DATA_ERROR, CLOSE_MARKER };
 
-  -- one link's staging FIFO head in a cycle; on an idle context a beat starts a
-  -- packet for queue 0 unless it names queue 1
-  input_t: enum { NO_BEAT, DATA, DATA_GOOD, DATA_ERROR, CLOSE_MARKER,
-                  START_Q1, START_Q1_GOOD, START_Q1_ERROR };
+  grant_t: enum { WAIT, BANK0, BANK1 };
 
-  -- egress ready or not, and the scheduler's choice when two queues are eligible
-  read_t: enum { STALL, PICK_Q0, PICK_Q1 };
-
-  place_t: enum { FREE, PREFETCH, OPEN, CLOSED, QUEUED, READING };
+  place_t: enum { FREE, PREFETCH, OPEN, CLOSED, DISCARDED, QUEUED, READING, RELEASED };
 
   list_t: record
-    cells: array[count_t] of cell_t;
+    cells: array[extra_t] of cell_t;
     count: count_t;
   end;
 
 var
   -- FREE CELLS
   free_map: array[cell_t] of boolean;
-  prefetch_valid: array[parity_t] of boolean;
-  prefetch: array[parity_t] of cell_t;
+  prefetch: array[bank_t] of array[0..PREFETCH_DEPTH-1] of cell_t;
+  prefetch_count: array[bank_t] of depth_t;
 
   -- WRITE SIDE
+  held: array[link_t] of input_t;         -- input register per link
   context: array[link_t] of context_t;
 
-  -- PORT A COMMAND FIFO
-  fifo: array[slot_t] of command_t;
+  -- COMMAND FIFO
+  slot_valid: array[bank_t] of boolean;   -- input slot per bank winner
+  slot: array[bank_t] of command_t;
+  fifo: array[fifo_index_t] of command_t;
   fifo_count: 0..FIFO_DEPTH;
+  head_valid: boolean;                    -- head register
+  head_command: command_t;
+  room: boolean;
 
-  -- DISCARD WALKER
-  walker_active: boolean;
-  walker_from_dout: boolean;        -- read last cycle, next cell is on port A DOUT
-  walker_cell: cell_t;
-  walker_last: cell_t;
+  -- PORT A
+  append_phase: boolean;
+  walk_active: boolean;
+  walk_from_dout: boolean;
+  walk_cell: cell_t;
+  walk_last: cell_t;
+  walk_remaining: extra_t;                -- cells after the one visited
 
   -- LINK RAM
   link_ram: array[cell_t] of descriptor_t;
-  dout_a: descriptor_t;
+  dout_a: cell_t;
   dout_b: descriptor_t;
-  bypass_valid: boolean;
+  bypass_valid: boolean;                  -- port A wrote the entry port B read
   bypass: descriptor_t;
 
-  -- QUEUES
+  -- QUEUES AND SCHEDULER
   head: array[queue_t] of descriptor_t;
   tail: array[queue_t] of cell_t;
-  packets: array[queue_t] of count_t;
+  packets: array[queue_t] of count_t;     -- packets not yet picked
+  seen: array[queue_t] of boolean;        -- holding last cycle, bounds the eligibility register
 
-  -- READ SIDE
-  picked_valid: boolean;            -- a pick last cycle, its next head is on DOUT
-  picked_queue: queue_t;
-  picked_drained: boolean;
+  -- DEQUEUE SEQUENCER
+  cell_active: boolean;
+  current_cell: cell_t;
+  beats_left: beats_t;
+  current_eop: boolean;
+  current_queue: queue_t;
+  packet_follows: boolean;
+  link_read_valid: boolean;
+  link_read_eop: boolean;
+  link_read_follows: boolean;
+  link_read_queue: queue_t;
+  next_desc: descriptor_t;
+
+  -- FREE REGISTERS
+  free_read_valid: boolean;
+  free_read: cell_t;
+  free_walk_valid: boolean;
+  free_walk: cell_t;
+
+  -- EGRESS
+  read_valid: boolean;                    -- read register
   read_cell: cell_t;
-  read_beats: beats_t;              -- beats still to issue
-  in_packet: boolean;
-  packet_queue: queue_t;
+  read_cell_end: boolean;
+  dout_valid: boolean;
+  capture_valid: boolean;
+  waiting: 0..SLOTS;                      -- skid buffer and output register
 
   -- REFERENCE
   place: array[cell_t] of place_t;
@@ -112,153 +147,208 @@ var
   cell_eop: array[cell_t] of boolean;
   expected: array[queue_t] of list_t;
 
--- FUNCTIONS
-procedure copy_descriptor(var target: descriptor_t; source: descriptor_t);
+-- INPUT DECODE
+function ending(i: input_t): boolean;
 begin
-  if isundefined(source.cell) then
-    undefine target;
-  else
-    target := source;
-  end;
+  return i = DATA_GOOD | i = DATA_ERROR;
 end;
 
-function dout_b_effective(): descriptor_t;
-var
-  result: descriptor_t;
+function good_end(i: input_t): boolean;
 begin
-  if bypass_valid then
-    result := bypass;
-  else
-    copy_descriptor(result, dout_b);
-  end;
-  return result;
+  return i = DATA_GOOD;
 end;
 
-function needs_cell(l: link_t; a: action_t): boolean;
+function error_end(i: input_t): boolean;
 begin
-  if a = IDLE | a = CLOSE then
-    return false;
-  end;
-  return !context[l].open | context[l].beats = BEATS;
+  return i = DATA_ERROR | i = CLOSE_MARKER;
 end;
 
-function free_prefetch(): 0..2;
-var
-  total: 0..2;
+function grant_bank(g: grant_t): bank_t;
 begin
-  total := 0;
-  for p: parity_t do
-    if prefetch_valid[p] then
-      total := total + 1;
-    end;
+  if g = BANK1 then
+    return 1;
   end;
-  return total;
+  return 0;
 end;
 
-function action_allowed(l: link_t; a: action_t; q: queue_t): boolean;
+-- WRITE SIDE REQUESTS
+function beat_index(l: link_t): beats_t;
 begin
   if context[l].open then
-    return q = 0;
+    if context[l].beats < BEATS then
+      return context[l].beats;
+    end;
   end;
-  if a = CLOSE then
+  return 0;
+end;
+
+function carries(l: link_t): boolean;
+begin
+  return held[l] != NO_BEAT & held[l] != CLOSE_MARKER;
+end;
+
+function opens_cell(l: link_t): boolean;
+begin
+  return carries(l) & beat_index(l) = 0;
+end;
+
+-- A beat inside a cell goes to the bank of its beat, a beat that opens a cell to
+-- a bank with a prefetched cell, and a close marker to either bank.
+function legal(l: link_t; b: bank_t): boolean;
+begin
+  if held[l] = NO_BEAT | !room then
     return false;
   end;
-  return a != IDLE | q = 0;
-end;
-
-function pick_allowed(): boolean;
-begin
-  return read_beats <= 1;
-end;
-
-function eligible(q: queue_t): boolean;
-begin
-  return packets[q] > 0;
-end;
-
-function read_allowed(go: boolean; q: queue_t): boolean;
-begin
-  if !go | !pick_allowed() | in_packet then
-    return q = 0;
+  if held[l] = CLOSE_MARKER then
+    return true;
   end;
-  if eligible(0) | eligible(1) then
-    return eligible(q);
+  if opens_cell(l) then
+    return prefetch_count[b] > 0;
   end;
-  return q = 0;
+  return b = (beat_index(l) + context[l].current) % 2;
 end;
 
-function input_action(i: input_t): action_t;
+function greedy_grant(l: link_t; other: grant_t): grant_t;
 begin
-  switch i
-  case NO_BEAT: return IDLE;
-  case DATA, START_Q1: return BEAT;
-  case DATA_GOOD, START_Q1_GOOD: return BEAT_GOOD;
-  case DATA_ERROR, START_Q1_ERROR: return BEAT_ERROR;
-  else return CLOSE;
+  if legal(l, 0) & other != BANK0 then
+    return BANK0;
+  elsif legal(l, 1) & other != BANK1 then
+    return BANK1;
   end;
+  return WAIT;
 end;
 
-function input_queue(i: input_t): queue_t;
-begin
-  if i = START_Q1 | i = START_Q1_GOOD | i = START_Q1_ERROR then
-    return 1;
-  end;
-  return 0;
-end;
-
-function read_queue(r: read_t): queue_t;
-begin
-  if r = PICK_Q1 then
-    return 1;
-  end;
-  return 0;
-end;
-
-function cycle_allowed(a0: action_t; q0: queue_t; a1: action_t; q1: queue_t;
-                       go: boolean; pick: queue_t): boolean;
+-- The arbiters' round-robin order and the links' bank preference are left free.
+-- A beat waits only while the other link holds a bank that it could use.
+function grants_allowed(g0: grant_t; g1: grant_t): boolean;
 var
-  cells: 0..2;
+  g: array[link_t] of grant_t;
 begin
-  if !action_allowed(0, a0, q0) | !action_allowed(1, a1, q1) then
+  if FILL_ONLY then
+    return g0 = greedy_grant(0, WAIT) & g1 = greedy_grant(1, g0);
+  end;
+  g[0] := g0;
+  g[1] := g1;
+  if g0 != WAIT & g0 = g1 then
     return false;
   end;
-  if (a0 != IDLE | a1 != IDLE) & FIFO_DEPTH - fifo_count < FIFO_STOP then
-    return false;
+  for l: link_t do
+    if g[l] != WAIT then
+      if !legal(l, grant_bank(g[l])) then
+        return false;
+      end;
+    elsif legal(l, 0) | legal(l, 1) then
+      if g[1-l] = WAIT then
+        return false;
+      end;
+      if !legal(l, grant_bank(g[1-l])) then
+        return false;
+      end;
+    end;
   end;
-  cells := 0;
-  if needs_cell(0, a0) then
-    cells := cells + 1;
-  end;
-  if needs_cell(1, a1) then
-    cells := cells + 1;
-  end;
-  if cells > free_prefetch() then
-    return false;
-  end;
-  if FILL_ONLY & (go | q0 != 0 | q1 != 0) then
-    return false;
-  end;
-  return read_allowed(go, pick);
+  return true;
 end;
 
+-- The staging head loads when the input register is empty or granted. What may
+-- follow depends on the context after the granted beat.
+function input_allowed(l: link_t; g: grant_t; i: input_t): boolean;
+var
+  open: boolean;
+  full: boolean;
+  beats: beats_t;
+  cells: 0..PACKET_CELLS+1;
+begin
+  if held[l] != NO_BEAT & g = WAIT then
+    return i = NO_BEAT;
+  end;
+  if i = NO_BEAT then
+    return true;
+  end;
+  open := context[l].open;
+  full := false;
+  beats := 0;
+  cells := 0;
+  if open then
+    beats := context[l].beats;
+    full := beats = BEATS;
+    cells := context[l].cells + 1;
+  end;
+  if g != WAIT then
+    if held[l] = CLOSE_MARKER | ending(held[l]) then
+      open := false;
+    elsif opens_cell(l) then
+      open := true;
+      beats := 1;
+      full := BEATS = 1;
+      cells := cells + 1;
+    else
+      beats := beats + 1;
+      full := beats = BEATS;
+    end;
+  end;
+  if i = CLOSE_MARKER then
+    return open;
+  end;
+  if FILL_ONLY then
+    if l = 1 | !open then
+      return i != DATA & (l = 1 | i != DATA_ERROR) | l = 0 & i = DATA;
+    end;
+    return (i = DATA_ERROR) = (full & cells = PACKET_CELLS) & i != DATA_GOOD;
+  end;
+  -- Link 1 sends packets of one cell to keep the state space within the run time.
+  if l = 1 then
+    return !(i = DATA & (open & !full ? beats + 1 = BEATS : BEATS = 1));
+  end;
+  if open & full & cells >= PACKET_CELLS then
+    return i = DATA_ERROR & cells = PACKET_CELLS;
+  end;
+  return true;
+end;
+
+-- SCHEDULER AND EGRESS
+function in_flight(): 0..SLOTS+3;
+begin
+  return waiting + (read_valid ? 1 : 0) + (dout_valid ? 1 : 0) + (capture_valid ? 1 : 0);
+end;
+
+function pick_enabled(): boolean;
+begin
+  return in_flight() < SLOTS & !cell_active & current_eop;
+end;
+
+-- The eligibility register holds the queue if it held a packet last cycle, so a
+-- pick needs a packet now and then.
+function pick_allowed(pick: boolean): boolean;
+begin
+  if !pick_enabled() | FILL_ONLY then
+    return !pick;
+  end;
+  return pick = (seen[0] & packets[0] > 0);
+end;
+
+-- REFERENCE HELPERS
 function packet_cells(first: cell_t; last: cell_t): list_t;
 var
   result: list_t;
   cell: cell_t;
   done: boolean;
 begin
+  undefine result;
   result.count := 0;
   cell := first;
   done := false;
-  while !done do
-    result.cells[result.count] := cell;
-    result.count := result.count + 1;
-    if cell = last then
-      done := true;
-    else
-      cell := successor[cell];
+  for step: extra_t do
+    if !done then
+      result.cells[result.count] := cell;
+      result.count := result.count + 1;
+      if cell = last then
+        done := true;
+      else
+        cell := successor[cell];
+      end;
     end;
   end;
+  assert done "packet list does not reach its last cell";
   return result;
 end;
 
@@ -267,7 +357,7 @@ var
   total: count_t;
 begin
   total := 0;
-  for i: count_t do
+  for i: extra_t do
     if i < list.count then
       if cell_eop[list.cells[i]] then
         total := total + 1;
@@ -290,27 +380,55 @@ begin
   return total;
 end;
 
+function queued_cells(): count_t;
+var
+  total: count_t;
+begin
+  total := 0;
+  for q: queue_t do
+    total := total + expected[q].count;
+  end;
+  return total;
+end;
+
+procedure copy_descriptor(var target: descriptor_t; source: descriptor_t);
+begin
+  if isundefined(source.cell) then
+    undefine target;
+  else
+    target := source;
+  end;
+end;
+
 -- START
 startstate "reset"
 begin
+  undefine prefetch;
   for c: cell_t do
     free_map[c] := true;
     place[c] := FREE;
   end;
-  for p: parity_t do
-    prefetch_valid[p] := false;
+  for b: bank_t do
+    prefetch_count[b] := 0;
+    slot_valid[b] := false;
   end;
-  undefine prefetch;
+  undefine context;
   for l: link_t do
-    undefine context[l];
+    held[l] := NO_BEAT;
     context[l].open := false;
   end;
+  undefine slot;
   undefine fifo;
   fifo_count := 0;
-  walker_active := false;
-  walker_from_dout := false;
-  undefine walker_cell;
-  undefine walker_last;
+  head_valid := false;
+  undefine head_command;
+  room := true;
+  append_phase := false;
+  walk_active := false;
+  walk_from_dout := false;
+  undefine walk_cell;
+  undefine walk_last;
+  undefine walk_remaining;
   undefine link_ram;
   undefine dout_a;
   undefine dout_b;
@@ -318,442 +436,650 @@ begin
   undefine bypass;
   undefine head;
   undefine tail;
+  undefine expected;
   for q: queue_t do
     packets[q] := 0;
-    undefine expected[q];
+    seen[q] := false;
     expected[q].count := 0;
   end;
-  picked_valid := false;
-  undefine picked_queue;
-  undefine picked_drained;
+  cell_active := false;
+  undefine current_cell;
+  beats_left := 0;
+  current_eop := true;
+  undefine current_queue;
+  undefine packet_follows;
+  link_read_valid := false;
+  undefine link_read_eop;
+  undefine link_read_follows;
+  undefine link_read_queue;
+  undefine next_desc;
+  free_read_valid := false;
+  undefine free_read;
+  free_walk_valid := false;
+  undefine free_walk;
+  read_valid := false;
   undefine read_cell;
-  read_beats := 0;
-  in_packet := false;
-  undefine packet_queue;
+  undefine read_cell_end;
+  dout_valid := false;
+  capture_valid := false;
+  waiting := 0;
   undefine successor;
   undefine cell_fill;
   undefine cell_eop;
 end;
 
 -- CYCLE
--- Every register is updated from its value at the start of the cycle, so each
--- block below reads the old state and the writes are collected and applied after.
-procedure clock(a0: action_t; q0: queue_t; a1: action_t; q1: queue_t; go: boolean; pick: queue_t);
+-- Every register is updated from its value at the start of the cycle: each
+-- block reads the old state into locals, and the registers are written at the end.
+procedure clock(i0: input_t; i1: input_t; g0: grant_t; g1: grant_t; ready: boolean; choice: boolean);
 var
-  actions: array[link_t] of action_t;
-  starts: array[link_t] of queue_t;
-
-  -- read side
-  picked: boolean;
-  pick_queue: queue_t;
-  picked_head: descriptor_t;
-  drained: boolean;
-  read_b: boolean;
-  read_b_address: cell_t;
-  freed_by_read: boolean;
-  freed_read_cell: cell_t;
-
-  -- write side
-  pushes: array[0..3] of command_t;
-  push_count: 0..4;
-  consumed: array[parity_t] of boolean;
-  new_cell: cell_t;
-  complete: boolean;
-  ending: boolean;
-  fill: fill_t;
-  parity: parity_t;
-  allocated: boolean;
+  inputs: array[link_t] of input_t;
+  grants: array[link_t] of grant_t;
 
   -- port A
   command: command_t;
-  executing: boolean;
-  from_push: boolean;
-  popped: boolean;
-  write_a: boolean;
-  write_a_address: cell_t;
-  write_a_data: descriptor_t;
-  read_a: boolean;
-  read_a_address: cell_t;
-  walk_cell: cell_t;
-  walker_load: boolean;
-  freed_by_walk: boolean;
-  appended: boolean;
+  queue_has: boolean;
+  chain_step: boolean;
+  append_step: boolean;
+  append_to_head: boolean;
   append_queue: queue_t;
-  head_write: boolean;
-  head_write_queue: queue_t;
+  append_desc: descriptor_t;
+  walk_load: boolean;
+  pop: boolean;
+  phase_next: boolean;
+  write_a: boolean;
+  write_address: cell_t;
+  write_data: descriptor_t;
   new_cells: list_t;
-  next_dout_b: descriptor_t;
-  found: boolean;
+
+  -- walker
+  visit: cell_t;
+  needs_read: boolean;
+  walk_step: boolean;
+  walk_read: boolean;
+
+  -- dequeue
+  issue_ok: boolean;
+  continue_beat: boolean;
+  need_cell: boolean;
+  start_next: boolean;
+  start_pick: boolean;
+  start_cell: boolean;
+  repick: boolean;
+  picked: queue_t;
+  dequeue_queue: queue_t;
+  link_data: descriptor_t;
+  new_desc: descriptor_t;
+  follows: boolean;
+  issue_valid: boolean;
+  issue_cell: cell_t;
+  issue_cell_end: boolean;
+  head_from_link: boolean;
+
+  -- egress read register
+  read_frees: boolean;
+  read_freed: cell_t;
+
+  -- write side
+  taken: array[bank_t] of boolean;
+  pushed: array[bank_t] of boolean;
+  pushes: array[bank_t] of command_t;
+  push_count: 0..2;
+  bank: bank_t;
+  h: input_t;
+  cell: cell_t;
+  new_cell: boolean;
+  start: boolean;
+  several: boolean;
+  first_after: cell_t;
+  previous_after: cell_t;
+  count_after: 0..PACKET_CELLS;
+  beats_after: beats_t;
+  queue: queue_t;
+  index: beats_t;
+
+  -- command FIFO
+  store_count: 0..2;
+  load: boolean;
+
+  -- free map
+  refill: array[bank_t] of boolean;
+  found: array[bank_t] of cell_t;
+  searching: boolean;
 begin
-  actions[0] := a0;
-  actions[1] := a1;
-  starts[0] := q0;
-  starts[1] := q1;
+  inputs[0] := i0;
+  inputs[1] := i1;
+  grants[0] := g0;
+  grants[1] := g1;
 
-  -- READ SIDE
-  picked := false;
-  drained := false;
-  read_b := false;
-  freed_by_read := false;
-  if go then
-    if read_beats > 0 then
-      assert place[read_cell] = READING "beat read from a cell that is not being read";
-      read_beats := read_beats - 1;
-      if read_beats = 0 then
-        freed_by_read := true;
-        freed_read_cell := read_cell;
-        undefine read_cell;
-      end;
-    end;
-    if read_beats = 0 then
-      if in_packet then
-        picked := true;
-        pick_queue := packet_queue;
-      elsif eligible(pick) then
-        picked := true;
-        pick_queue := pick;
-      end;
-    end;
-  end;
-
-  if picked then
-    if picked_valid & picked_queue = pick_queue then
-      cover "queue picked twice in a row" true;
-      picked_head := dout_b_effective();
-    else
-      picked_head := head[pick_queue];
-    end;
-    assert expected[pick_queue].count > 0 "pick of a queue that holds no cell";
-    assert picked_head.cell = expected[pick_queue].cells[0] "dequeued cell is not the next one appended";
-    assert picked_head.fill = cell_fill[picked_head.cell] "dequeued fill differs";
-    assert picked_head.eop = cell_eop[picked_head.cell] "dequeued end flag differs";
-    for i: count_t do
-      if i < CELLS then
-        if i + 1 < expected[pick_queue].count then
-          expected[pick_queue].cells[i] := expected[pick_queue].cells[i+1];
-        else
-          undefine expected[pick_queue].cells[i];
-        end;
-      end;
-    end;
-    undefine expected[pick_queue].cells[CELLS];
-    expected[pick_queue].count := expected[pick_queue].count - 1;
-    place[picked_head.cell] := READING;
-    read_b := true;
-    read_b_address := picked_head.cell;
-    read_cell := picked_head.cell;
-    read_beats := picked_head.fill;
-    if picked_head.eop then
-      in_packet := false;
-      undefine packet_queue;
-    else
-      in_packet := true;
-      packet_queue := pick_queue;
-    end;
-  end;
-
-  -- WRITE SIDE
-  push_count := 0;
-  undefine pushes;
-  for p: parity_t do
-    consumed[p] := false;
-  end;
-  for l: link_t do
-    if actions[l] != IDLE then
-      complete := false;
-      ending := actions[l] != BEAT;
-
-      -- new cell from a prefetch register
-      if needs_cell(l, actions[l]) then
-        allocated := false;
-        for p: parity_t do
-          if !allocated & prefetch_valid[p] & !consumed[p] then
-            new_cell := prefetch[p];
-            consumed[p] := true;
-            allocated := true;
-          end;
-        end;
-        assert allocated "no prefetched cell";
-        assert place[new_cell] = PREFETCH "allocated cell is not free";
-        place[new_cell] := OPEN;
-        if context[l].open then
-          successor[context[l].current] := new_cell;
-          context[l].previous := context[l].current;
-        else
-          context[l].open := true;
-          context[l].queue := starts[l];
-          context[l].first.cell := new_cell;
-        end;
-        context[l].current := new_cell;
-        context[l].beats := 1;
-        complete := ending | BEATS = 1;
-      elsif actions[l] = CLOSE then
-        complete := context[l].beats < BEATS;
-      else
-        context[l].beats := context[l].beats + 1;
-        complete := ending | context[l].beats = BEATS;
-      end;
-
-      -- completed cell is chained to its predecessor
-      if complete then
-        fill := context[l].beats;
-        cell_fill[context[l].current] := fill;
-        cell_eop[context[l].current] := ending;
-        if context[l].current = context[l].first.cell then
-          context[l].first.fill := fill;
-          context[l].first.eop := ending;
-        else
-          pushes[push_count].kind := CHAIN;
-          pushes[push_count].address := context[l].previous;
-          pushes[push_count].descriptor.cell := context[l].current;
-          pushes[push_count].descriptor.fill := fill;
-          pushes[push_count].descriptor.eop := ending;
-          push_count := push_count + 1;
-        end;
-      end;
-
-      -- packet end
-      if ending then
-        if actions[l] = BEAT_GOOD then
-          pushes[push_count].kind := APPEND;
-          pushes[push_count].descriptor := context[l].first;
-          pushes[push_count].queue := context[l].queue;
-        else
-          pushes[push_count].kind := DISCARD;
-          pushes[push_count].address := context[l].first.cell;
-        end;
-        pushes[push_count].last := context[l].current;
-        push_count := push_count + 1;
-        new_cells := packet_cells(context[l].first.cell, context[l].current);
-        for i: count_t do
-          if i < new_cells.count then
-            place[new_cells.cells[i]] := CLOSED;
-          end;
-        end;
-        undefine context[l];
-        context[l].open := false;
-      end;
-    end;
-  end;
-
-  -- A DISCARD can wait at the FIFO head behind a busy walker, so the commands
-  -- pushed in a cycle must fit in the free entries without counting on a pop.
-  assert push_count <= FIFO_DEPTH - fifo_count "commands pushed do not fit without a pop";
-
-  -- PORT A
-  -- The FIFO head executes, or with an empty FIFO the first command pushed this cycle.
-  executing := false;
-  from_push := false;
-  popped := false;
+  -- PORT A COMMAND
+  -- The head register's command executes. A chain-append into a queue that holds
+  -- packets takes two cycles: the chain write, then the tail write.
+  chain_step := false;
+  append_step := false;
+  append_to_head := false;
+  walk_load := false;
   write_a := false;
-  read_a := false;
-  freed_by_walk := false;
-  walker_load := false;
-  appended := false;
-  head_write := false;
-  if fifo_count > 0 then
-    command := fifo[0];
-    executing := true;
-  elsif push_count > 0 then
-    command := pushes[0];
-    executing := true;
-    from_push := true;
-  end;
-
-  if executing then
+  phase_next := append_phase;
+  if head_valid then
+    command := head_command;
+    if command.kind = APPEND | command.kind = CHAIN_APPEND then
+      append_queue := command.queue;
+      queue_has := packets[append_queue] > 0;
+    end;
     switch command.kind
     case CHAIN:
-      assert place[command.address] = OPEN | place[command.address] = CLOSED "chain write to a cell outside an open list";
-      write_a := true;
-      write_a_address := command.address;
-      write_a_data := command.descriptor;
-      popped := true;
-
+      chain_step := true;
     case APPEND:
-      append_queue := command.queue;
-      appended := true;
-      if packets[append_queue] = 0 then
-        cover "append to an empty queue" true;
-        cover "append the cycle after its queue drained" picked_valid & picked_drained & picked_queue = append_queue;
-        head_write := true;
-        head_write_queue := append_queue;
+      append_step := true;
+    case CHAIN_APPEND:
+      chain_step := !append_phase;
+      append_step := append_phase | !queue_has;
+      cover "chain-append finds its queue drained" append_phase & !queue_has;
+    case DISCARD:
+      walk_load := !walk_active;
+      cover "discard waits behind the walker" walk_active;
+    end;
+
+    if chain_step then
+      assert place[command.address] = OPEN | place[command.address] = CLOSED | place[command.address] = DISCARDED "chain write to a cell outside its packet";
+      assert command.descriptor.cell = successor[command.address] "chain names a cell that does not follow";
+      write_a := true;
+      write_address := command.address;
+      write_data := command.descriptor;
+    end;
+
+    if append_step then
+      if command.kind = APPEND then
+        append_desc := command.descriptor;
       else
-        assert place[tail[append_queue]] = QUEUED |
-               (picked & read_b_address = tail[append_queue]) "append behind a cell that has left the queue";
-        write_a := true;
-        write_a_address := tail[append_queue];
-        write_a_data := command.descriptor;
+        append_desc.cell := command.extra;
+        append_desc.fill := BEATS;
+        append_desc.eop := false;
       end;
-      new_cells := packet_cells(command.descriptor.cell, command.last);
-      for i: count_t do
+      if queue_has then
+        assert !write_a "two port A writes in one cycle";
+        assert place[tail[append_queue]] = QUEUED "append behind a cell that has left the queue";
+        write_a := true;
+        write_address := tail[append_queue];
+        write_data := append_desc;
+      else
+        cover "append to an empty queue" true;
+        append_to_head := true;
+      end;
+      new_cells := packet_cells(append_desc.cell, command.descriptor.cell);
+      for i: extra_t do
         if i < new_cells.count then
-          assert place[new_cells.cells[i]] = CLOSED "appended cell is not in a closed list";
+          assert place[new_cells.cells[i]] = CLOSED "appended cell is not in a closed packet";
           place[new_cells.cells[i]] := QUEUED;
           expected[append_queue].cells[expected[append_queue].count] := new_cells.cells[i];
           expected[append_queue].count := expected[append_queue].count + 1;
         end;
       end;
-      popped := true;
-
-    case DISCARD:
-      cover "discard waits behind the walker" walker_active;
-      if !walker_active then
-        walker_load := true;
-        popped := true;
-      end;
     end;
+
+    pop := command.kind = CHAIN | append_step | walk_load;
+    if command.kind = CHAIN_APPEND & !append_phase & queue_has then
+      cover "chain-append in two cycles" true;
+      phase_next := true;
+    elsif pop then
+      phase_next := false;
+    end;
+  else
+    pop := false;
   end;
 
   -- DISCARD WALKER
-  -- The walker reads port A only in a cycle that no command writes it, and keeps
-  -- the next cell from DOUT in its own register when it has to wait.
-  if walker_active then
-    if walker_from_dout then
-      walk_cell := dout_a.cell;
+  -- A visit that needs the next cell from port A waits for a cycle with no
+  -- command write. The last cell is not read, since its chain is never written.
+  walk_step := false;
+  walk_read := false;
+  if walk_active then
+    if walk_from_dout then
+      visit := dout_a;
     else
-      walk_cell := walker_cell;
+      visit := walk_cell;
     end;
-    if write_a then
-      cover "walker waits for port A" walker_from_dout;
-      walker_cell := walk_cell;
-      walker_from_dout := false;
-    else
-      assert place[walk_cell] = CLOSED "discard walk reaches a cell outside its list";
-      freed_by_walk := true;
-      if walk_cell = walker_last then
-        walker_active := false;
-        walker_from_dout := false;
-        undefine walker_cell;
-        undefine walker_last;
-      else
-        read_a := true;
-        read_a_address := walk_cell;
-        walker_from_dout := true;
-        undefine walker_cell;
+    needs_read := walk_remaining >= 2;
+    walk_step := !needs_read | !write_a;
+    walk_read := walk_step & needs_read;
+    if walk_step then
+      assert place[visit] = DISCARDED "discard walk reaches a cell outside its list";
+      if walk_remaining = 0 then
+        assert visit = walk_last "discard walk ends away from the last cell";
       end;
     end;
   end;
-  if walker_load then
-    walker_active := true;
-    walker_from_dout := false;
-    walker_cell := command.address;
-    walker_last := command.last;
-  end;
 
-  -- LINK RAM
-  -- A port B read of the address that port A writes in the same cycle returns
-  -- undefined data from the macro, so the written word is kept for it in the bypass register.
-  if read_b then
-    if write_a & write_a_address = read_b_address then
-      undefine next_dout_b;
+  -- DEQUEUE SEQUENCER
+  issue_ok := in_flight() < SLOTS;
+  cover "egress credit holds the read side" !issue_ok & (cell_active | !current_eop);
+  continue_beat := issue_ok & cell_active;
+  need_cell := issue_ok & !cell_active;
+  start_next := need_cell & !current_eop;
+  start_pick := need_cell & current_eop & choice;
+  start_cell := start_next | start_pick;
+  repick := false;
+  if link_read_valid then
+    if bypass_valid then
+      link_data := bypass;
     else
-      copy_descriptor(next_dout_b, link_ram[read_b_address]);
+      copy_descriptor(link_data, dout_b);
     end;
   else
-    undefine next_dout_b;
+    undefine link_data;
   end;
 
-  -- HEAD REGISTERS
-  if picked_valid & !picked_drained then
-    if head_write then
-      assert head_write_queue != picked_queue "head register loaded by append and by DOUT";
+  if start_pick then
+    picked := 0;
+    dequeue_queue := picked;
+    if link_read_valid then
+      repick := link_read_eop & link_read_follows & link_read_queue = picked;
     end;
-    if picked & pick_queue = picked_queue then
-      undefine head[picked_queue];
+    if repick then
+      cover "queue picked again from DOUT" !bypass_valid;
+      cover "queue picked again through the bypass" bypass_valid;
+      assert !isundefined(link_data.cell) "pick takes an undefined link RAM word";
+      new_desc := link_data;
     else
-      head[picked_queue] := dout_b_effective();
+      assert !isundefined(head[picked].cell) "pick takes a stale head register";
+      new_desc := head[picked];
     end;
+    follows := packets[picked] > 1 | (append_step & append_queue = picked);
   end;
-  if head_write then
-    head[head_write_queue] := command.descriptor;
+  if start_next then
+    dequeue_queue := current_queue;
+    assert !isundefined(next_desc.cell) "next cell taken from an undefined link RAM word";
+    new_desc := next_desc;
   end;
 
-  -- PACKET COUNTS AND TAILS
-  if picked then
-    if picked_head.eop then
-      packets[pick_queue] := packets[pick_queue] - 1;
+  if start_cell then
+    assert expected[dequeue_queue].count > 0 "cell started from a queue that holds none";
+    assert new_desc.cell = expected[dequeue_queue].cells[0] "dequeued cell is not the next one appended";
+    assert new_desc.fill = cell_fill[new_desc.cell] "dequeued fill differs";
+    assert new_desc.eop = cell_eop[new_desc.cell] "dequeued end flag differs";
+    assert place[new_desc.cell] = QUEUED "dequeued cell is not queued";
+    place[new_desc.cell] := READING;
+    for i: extra_t do
+      if i + 1 < expected[dequeue_queue].count then
+        expected[dequeue_queue].cells[i] := expected[dequeue_queue].cells[i+1];
+      end;
     end;
-    if picked_head.cell = tail[pick_queue] then
-      if !(appended & append_queue = pick_queue) then
-        drained := true;
-        assert packets[pick_queue] = 0 "queue drained with a packet counted";
-        undefine tail[pick_queue];
-        undefine head[pick_queue];
+    expected[dequeue_queue].count := expected[dequeue_queue].count - 1;
+    undefine expected[dequeue_queue].cells[expected[dequeue_queue].count];
+    issue_cell := new_desc.cell;
+    issue_cell_end := new_desc.fill = 1;
+  elsif continue_beat then
+    issue_cell := current_cell;
+    issue_cell_end := beats_left = 1;
+  end;
+  issue_valid := continue_beat | start_cell;
+
+  head_from_link := false;
+  if link_read_valid then
+    head_from_link := link_read_eop & link_read_follows;
+  end;
+
+  -- EGRESS READ REGISTER
+  read_frees := false;
+  if read_valid then
+    assert place[read_cell] = READING "beat read from a cell that is not being read";
+    if read_cell_end then
+      read_frees := true;
+      read_freed := read_cell;
+    end;
+  end;
+
+  -- WRITE SIDE
+  -- Each bank takes one beat, and each taken beat pushes at most one command
+  -- into the slot of its bank.
+  push_count := 0;
+  undefine pushes;
+  for b: bank_t do
+    taken[b] := false;
+    pushed[b] := false;
+  end;
+  for l: link_t do
+    if grants[l] != WAIT then
+      bank := grant_bank(grants[l]);
+      h := held[l];
+      index := beat_index(l);
+      new_cell := opens_cell(l);
+      start := carries(l) & !context[l].open;
+      if new_cell then
+        assert prefetch_count[bank] > 0 "cell taken from an empty prefetch queue";
+        cell := prefetch[bank][0];
+        taken[bank] := true;
+        assert place[cell] = PREFETCH "allocated cell is not prefetched";
+        place[cell] := OPEN;
+        if context[l].open then
+          successor[context[l].current] := cell;
+        end;
+        beats_after := 1;
+      else
+        cell := context[l].current;
+        if carries(l) then
+          beats_after := context[l].beats + 1;
+        else
+          beats_after := context[l].beats;
+        end;
+      end;
+      cover "both banks take a new cell" taken[0] & taken[1];
+
+      if start then
+        count_after := 0;
+        first_after := cell;
+        queue := 0;
+        undefine previous_after;
+      else
+        count_after := context[l].cells + (new_cell ? 1 : 0);
+        first_after := context[l].first;
+        queue := context[l].queue;
+        if new_cell then
+          previous_after := context[l].current;
+        elsif isundefined(context[l].previous) then
+          undefine previous_after;
+        else
+          previous_after := context[l].previous;
+        end;
+      end;
+      several := count_after != 0;
+
+      if carries(l) & (ending(h) | beats_after = BEATS) then
+        cell_fill[cell] := beats_after;
+        cell_eop[cell] := good_end(h);
+      end;
+
+      if error_end(h) then
+        pushes[bank].kind := DISCARD;
+        pushes[bank].address := first_after;
+        pushes[bank].descriptor.cell := cell;
+        pushes[bank].extra := count_after;
+        pushed[bank] := true;
+      elsif good_end(h) then
+        pushes[bank].kind := several ? CHAIN_APPEND : APPEND;
+        if several then
+          pushes[bank].address := previous_after;
+        end;
+        pushes[bank].descriptor.cell := cell;
+        pushes[bank].descriptor.fill := beats_after;
+        pushes[bank].descriptor.eop := true;
+        pushes[bank].extra := first_after;
+        pushes[bank].queue := queue;
+        pushed[bank] := true;
+      elsif index = BEATS - 1 & several then
+        pushes[bank].kind := CHAIN;
+        pushes[bank].address := previous_after;
+        pushes[bank].descriptor.cell := cell;
+        pushes[bank].descriptor.fill := BEATS;
+        pushes[bank].descriptor.eop := false;
+        pushed[bank] := true;
+      end;
+      if pushed[bank] then
+        push_count := push_count + 1;
+      end;
+
+      if ending(h) | h = CLOSE_MARKER then
+        new_cells := packet_cells(first_after, cell);
+        for i: extra_t do
+          if i < new_cells.count then
+            place[new_cells.cells[i]] := (error_end(h) ? DISCARDED : CLOSED);
+            if error_end(h) then
+              undefine cell_fill[new_cells.cells[i]];
+              undefine cell_eop[new_cells.cells[i]];
+            end;
+          end;
+        end;
+        undefine context[l];
+        context[l].open := false;
+      else
+        context[l].open := true;
+        context[l].queue := queue;
+        context[l].first := first_after;
+        if isundefined(previous_after) then
+          undefine context[l].previous;
+        else
+          context[l].previous := previous_after;
+        end;
+        context[l].current := cell;
+        context[l].cells := count_after;
+        context[l].beats := beats_after;
       end;
     end;
   end;
-  if appended then
-    packets[append_queue] := packets[append_queue] + 1;
-    tail[append_queue] := command.last;
-  end;
+  cover "room flag holds the write side" !room & (held[0] != NO_BEAT | held[1] != NO_BEAT);
 
-  -- port A effects
-  if read_a then
-    assert successor[read_a_address] = link_ram[read_a_address].cell "discard walk reads a wrong next cell";
-    copy_descriptor(dout_a, link_ram[read_a_address]);
+  -- LINK RAM
+  -- A port B read of the entry that port A writes in the same cycle gets
+  -- undefined data from the macro, so the written word goes to the bypass register.
+  if start_cell & !(new_desc.eop & !(start_pick ? follows : packet_follows)) then
+    if write_a & write_address = new_desc.cell then
+      cover "append behind the cell being dequeued" true;
+      undefine dout_b;
+      bypass_valid := true;
+      bypass := write_data;
+    else
+      copy_descriptor(dout_b, link_ram[new_desc.cell]);
+      bypass_valid := false;
+      undefine bypass;
+    end;
+  else
+    undefine dout_b;
+    bypass_valid := false;
+    undefine bypass;
+  end;
+  if walk_read then
+    assert !isundefined(link_ram[visit].cell) "discard walk reads an unwritten entry";
+    assert link_ram[visit].cell = successor[visit] "discard walk reads a wrong next cell";
+    dout_a := link_ram[visit].cell;
   else
     undefine dout_a;
   end;
   if write_a then
-    if read_b & write_a_address = read_b_address then
-      cover "append behind the cell being dequeued" true;
-      bypass_valid := true;
-      bypass := write_a_data;
-    else
-      bypass_valid := false;
-      undefine bypass;
-    end;
-    link_ram[write_a_address] := write_a_data;
-  else
-    bypass_valid := false;
-    undefine bypass;
+    link_ram[write_address] := write_data;
   end;
-  copy_descriptor(dout_b, next_dout_b);
 
-  -- PREFETCH REFILL
-  -- find-first-set over the map as it stood at the start of the cycle
-  for p: parity_t do
-    if !prefetch_valid[p] | consumed[p] then
-      found := false;
+  -- WALKER UPDATE
+  if walk_load then
+    walk_active := true;
+    walk_from_dout := false;
+    walk_cell := command.address;
+    walk_last := command.descriptor.cell;
+    walk_remaining := command.extra;
+  elsif walk_step then
+    if walk_remaining = 0 then
+      walk_active := false;
+      walk_from_dout := false;
+      undefine walk_cell;
+      undefine walk_last;
+      undefine walk_remaining;
+    else
+      walk_remaining := walk_remaining - 1;
+      walk_from_dout := needs_read;
+      if needs_read then
+        undefine walk_cell;
+      else
+        walk_cell := walk_last;
+      end;
+    end;
+  elsif walk_active then
+    walk_cell := visit;
+    walk_from_dout := false;
+  end;
+  append_phase := phase_next;
+
+  -- HEAD REGISTERS, COUNTS AND TAILS
+  for q: queue_t do
+    seen[q] := packets[q] > 0;
+  end;
+  if head_from_link then
+    assert !(append_to_head & append_queue = link_read_queue) "head register loaded by append and by DOUT";
+    if start_pick & picked = link_read_queue then
+      undefine head[link_read_queue];
+    else
+      cover "head register loaded from DOUT" true;
+      copy_descriptor(head[link_read_queue], link_data);
+    end;
+  end;
+  if start_pick then
+    if !repick then
+      undefine head[picked];
+    end;
+    packets[picked] := packets[picked] - 1;
+  end;
+  if append_to_head then
+    head[append_queue] := append_desc;
+  end;
+  if append_step then
+    packets[append_queue] := packets[append_queue] + 1;
+    tail[append_queue] := command.descriptor.cell;
+  end;
+  for q: queue_t do
+    if packets[q] = 0 then
+      undefine tail[q];
+    end;
+  end;
+
+  -- SEQUENCER UPDATE
+  if link_read_valid & !link_read_eop then
+    copy_descriptor(next_desc, link_data);
+  elsif start_next then
+    undefine next_desc;
+  end;
+  if start_cell then
+    link_read_valid := true;
+    link_read_eop := new_desc.eop;
+    if start_pick then
+      link_read_follows := follows;
+    else
+      link_read_follows := packet_follows;
+    end;
+    link_read_queue := dequeue_queue;
+    cell_active := new_desc.fill > 1;
+    beats_left := new_desc.fill - 1;
+    current_eop := new_desc.eop;
+    if new_desc.fill > 1 then
+      current_cell := new_desc.cell;
+    else
+      undefine current_cell;
+    end;
+    if new_desc.eop then
+      undefine current_queue;
+      undefine packet_follows;
+    elsif start_pick then
+      current_queue := picked;
+      packet_follows := follows;
+    end;
+  else
+    link_read_valid := false;
+    undefine link_read_eop;
+    undefine link_read_follows;
+    undefine link_read_queue;
+    if continue_beat then
+      beats_left := beats_left - 1;
+      cell_active := beats_left > 0;
+      if beats_left = 0 then
+        undefine current_cell;
+      end;
+    end;
+  end;
+
+  -- PREFETCH QUEUES
+  -- The refill searches the bitmap as it stood at the start of the cycle and
+  -- depends only on the registered queue counts.
+  for b: bank_t do
+    refill[b] := false;
+    undefine found[b];
+    if prefetch_count[b] != PREFETCH_DEPTH then
+      searching := true;
       for c: cell_t do
-        if !found & free_map[c] & c % 2 = p then
-          found := true;
-          prefetch[p] := c;
-          free_map[c] := false;
-          place[c] := PREFETCH;
+        if searching & free_map[c] & c % 2 = b then
+          searching := false;
+          refill[b] := true;
+          found[b] := c;
         end;
       end;
-      prefetch_valid[p] := found;
-      if !found then
-        undefine prefetch[p];
+    end;
+  end;
+  for b: bank_t do
+    if taken[b] then
+      for i: 0..PREFETCH_DEPTH-1 do
+        if i + 1 < prefetch_count[b] then
+          prefetch[b][i] := prefetch[b][i+1];
+        end;
       end;
+      prefetch_count[b] := prefetch_count[b] - 1;
+      undefine prefetch[b][prefetch_count[b]];
+    end;
+    if refill[b] then
+      prefetch[b][prefetch_count[b]] := found[b];
+      prefetch_count[b] := prefetch_count[b] + 1;
+      free_map[found[b]] := false;
+      place[found[b]] := PREFETCH;
     end;
   end;
 
   -- FREES
-  if freed_by_read then
-    assert !free_map[freed_read_cell] "cell freed twice";
-    free_map[freed_read_cell] := true;
-    place[freed_read_cell] := FREE;
-    undefine link_ram[freed_read_cell];
-    undefine successor[freed_read_cell];
-    undefine cell_fill[freed_read_cell];
-    undefine cell_eop[freed_read_cell];
+  -- Last cycle's free registers reach the bitmap, this cycle's frees enter them.
+  cover "two cells freed in one cycle" free_read_valid & free_walk_valid;
+  if free_read_valid then
+    assert place[free_read] = RELEASED "freed cell was not released";
+    free_map[free_read] := true;
+    place[free_read] := FREE;
   end;
-  cover "two cells freed in one cycle" freed_by_read & freed_by_walk;
-  if freed_by_walk then
-    assert !free_map[walk_cell] "cell freed twice";
-    free_map[walk_cell] := true;
-    place[walk_cell] := FREE;
-    undefine link_ram[walk_cell];
-    undefine successor[walk_cell];
-    undefine cell_fill[walk_cell];
-    undefine cell_eop[walk_cell];
+  if free_walk_valid then
+    assert place[free_walk] = RELEASED "freed cell was not released";
+    free_map[free_walk] := true;
+    place[free_walk] := FREE;
+  end;
+  free_read_valid := read_frees;
+  if read_frees then
+    place[read_freed] := RELEASED;
+    free_read := read_freed;
+  else
+    undefine free_read;
+  end;
+  free_walk_valid := walk_step;
+  if walk_step then
+    place[visit] := RELEASED;
+    free_walk := visit;
+  else
+    undefine free_walk;
+  end;
+  for c: cell_t do
+    if place[c] = RELEASED then
+      undefine link_ram[c];
+      undefine successor[c];
+      undefine cell_fill[c];
+      undefine cell_eop[c];
+    end;
   end;
 
-  -- FIFO
-  if popped & !from_push then
-    for i: slot_t do
+  -- COMMAND FIFO
+  -- Every valid slot is stored, and the head register loads the oldest entry,
+  -- which is a slot's own command when the storage was empty.
+  store_count := 0;
+  for b: bank_t do
+    if slot_valid[b] then
+      store_count := store_count + 1;
+    end;
+  end;
+  assert fifo_count + store_count <= FIFO_DEPTH "command FIFO overflows";
+  for b: bank_t do
+    if slot_valid[b] then
+      fifo[fifo_count] := slot[b];
+      fifo_count := fifo_count + 1;
+    end;
+  end;
+  load := fifo_count > 0 & (!head_valid | pop);
+  if !head_valid | pop then
+    head_valid := false;
+    undefine head_command;
+  end;
+  if load then
+    head_valid := true;
+    head_command := fifo[0];
+    for i: fifo_index_t do
       if i + 1 < fifo_count then
         fifo[i] := fifo[i+1];
       end;
@@ -761,71 +1087,182 @@ begin
     fifo_count := fifo_count - 1;
     undefine fifo[fifo_count];
   end;
-  for i: 0..3 do
-    if i < push_count & !(from_push & i = 0 & popped) then
-      assert fifo_count < FIFO_DEPTH "command FIFO overflows";
-      fifo[fifo_count] := pushes[i];
-      fifo_count := fifo_count + 1;
+  if ROOM_WITHOUT_SLOTS then
+    room := fifo_count <= FIFO_DEPTH - FIFO_STOP;
+  else
+    room := fifo_count + push_count <= FIFO_DEPTH - FIFO_STOP;
+  end;
+  for b: bank_t do
+    slot_valid[b] := pushed[b];
+    if pushed[b] then
+      slot[b] := pushes[b];
+    else
+      undefine slot[b];
     end;
   end;
 
-  -- pick state for the next cycle
-  picked_valid := picked;
-  if picked then
-    picked_queue := pick_queue;
-    picked_drained := drained;
-  else
-    undefine picked_queue;
-    undefine picked_drained;
-    undefine dout_b;
+  -- INPUT REGISTERS
+  for l: link_t do
+    if held[l] = NO_BEAT | grants[l] != WAIT then
+      held[l] := inputs[l];
+    end;
   end;
+
+  -- EGRESS PIPELINE
+  -- The port takes the output register's beat when ready. A captured beat joins
+  -- the skid buffer or the output register in the next cycle.
+  if ready & waiting > 0 then
+    waiting := waiting - 1;
+  end;
+  if capture_valid then
+    waiting := waiting + 1;
+  end;
+  capture_valid := dout_valid;
+  dout_valid := read_valid;
+  read_valid := issue_valid;
+  if issue_valid then
+    read_cell := issue_cell;
+    read_cell_end := issue_cell_end;
+  else
+    undefine read_cell;
+    undefine read_cell_end;
+  end;
+end;
+
+-- A beat that opens a cell is sent only with a credit, so a cell freed and not
+-- yet handed out must stand for it. Held beats that open a cell keep theirs.
+function opens_after(l: link_t; g: grant_t; i: input_t): boolean;
+var
+  open: boolean;
+  full: boolean;
+begin
+  if i = NO_BEAT | i = CLOSE_MARKER then
+    return false;
+  end;
+  if held[l] != NO_BEAT & g = WAIT then
+    return false;
+  end;
+  open := context[l].open;
+  full := false;
+  if open then
+    full := context[l].beats = BEATS;
+  end;
+  if g != WAIT then
+    if held[l] = CLOSE_MARKER | ending(held[l]) then
+      open := false;
+    elsif opens_cell(l) then
+      open := true;
+      full := BEATS = 1;
+    else
+      full := context[l].beats + 1 = BEATS;
+    end;
+  end;
+  return !open | full;
+end;
+
+function credits_allowed(i0: input_t; i1: input_t; g0: grant_t; g1: grant_t): boolean;
+var
+  spare: 0..CELLS;
+  wanted: 0..4;
+begin
+  spare := placed(FREE) + placed(PREFETCH) + placed(RELEASED);
+  wanted := 0;
+  for l: link_t do
+    if opens_cell(l) then
+      wanted := wanted + 1;
+    end;
+  end;
+  if opens_after(0, g0, i0) then
+    wanted := wanted + 1;
+  end;
+  if opens_after(1, g1, i1) then
+    wanted := wanted + 1;
+  end;
+  return wanted <= spare;
+end;
+
+-- Cheap tests come first, since the guard runs for every combination of choices.
+function cycle_allowed(i0: input_t; i1: input_t; g0: grant_t; g1: grant_t; ready: boolean; choice: boolean): boolean;
+begin
+  if ready & waiting = 0 then
+    return false;
+  end;
+  if g0 != WAIT & g0 = g1 then
+    return false;
+  end;
+  if (g0 != WAIT | g1 != WAIT) & !room then
+    return false;
+  end;
+  if (held[0] = NO_BEAT & g0 != WAIT) | (held[1] = NO_BEAT & g1 != WAIT) then
+    return false;
+  end;
+  if i0 = CLOSE_MARKER | i1 = CLOSE_MARKER then
+    return false;
+  end;
+  if (held[0] != NO_BEAT & g0 = WAIT & i0 != NO_BEAT) | (held[1] != NO_BEAT & g1 = WAIT & i1 != NO_BEAT) then
+    return false;
+  end;
+  if !pick_allowed(choice) then
+    return false;
+  end;
+  if !grants_allowed(g0, g1) then
+    return false;
+  end;
+  if !input_allowed(0, g0, i0) | !input_allowed(1, g1, i1) then
+    return false;
+  end;
+  return credits_allowed(i0, i1, g0, g1);
 end;
 
 function port_empty(): boolean;
 begin
-  return placed(FREE) + placed(PREFETCH) = CELLS & fifo_count = 0 & read_beats = 0 & !walker_active &
-         !context[0].open & !context[1].open;
+  return placed(FREE) + placed(PREFETCH) = CELLS & fifo_count = 0 & !head_valid &
+         !slot_valid[0] & !slot_valid[1] & held[0] = NO_BEAT & held[1] = NO_BEAT &
+         !context[0].open & !context[1].open & !walk_active & !append_phase &
+         !cell_active & current_eop & !link_read_valid &
+         !read_valid & !dout_valid & !capture_valid & waiting = 0 &
+         !free_read_valid & !free_walk_valid;
 end;
 
-ruleset i0: input_t; i1: input_t; r: read_t do
+ruleset i0: input_t; i1: input_t; g0: grant_t; g1: grant_t; ready: boolean; choice: boolean do
   rule "cycle"
-    cycle_allowed(input_action(i0), input_queue(i0), input_action(i1), input_queue(i1),
-                  r != STALL, read_queue(r))
+    cycle_allowed(i0, i1, g0, g1, ready, choice)
   ==>
   begin
-    clock(input_action(i0), input_queue(i0), input_action(i1), input_queue(i1),
-          r != STALL, read_queue(r));
+    clock(i0, i1, g0, g1, ready, choice);
   end;
 end;
 
 -- DRAIN
--- From every state the links close their open packets (as a silence timeout
--- would) and egress stays ready. The port must then empty within DRAIN_CYCLES.
+-- From every state the links close their open packets, as a silence timeout
+-- would, and the port stays ready. The port must then empty within DRAIN_CYCLES.
 rule "drain"
   !FILL_ONLY & !port_empty()
 ==>
 var
-  actions: array[link_t] of action_t;
-  pick: queue_t;
+  inputs: array[link_t] of input_t;
+  grants: array[link_t] of grant_t;
+  choice: boolean;
+  cycles: 0..DRAIN_CYCLES;
 begin
+  cycles := 0;
   for step: 1..DRAIN_CYCLES do
     if !port_empty() then
+      cycles := step;
+      grants[0] := greedy_grant(0, WAIT);
+      grants[1] := greedy_grant(1, grants[0]);
       for l: link_t do
-        if context[l].open & FIFO_DEPTH - fifo_count >= FIFO_STOP then
-          actions[l] := CLOSE;
-        else
-          actions[l] := IDLE;
+        inputs[l] := NO_BEAT;
+        if input_allowed(l, grants[l], CLOSE_MARKER) then
+          inputs[l] := CLOSE_MARKER;
         end;
       end;
-      pick := 0;
-      if pick_allowed() & !in_packet & !eligible(0) & eligible(1) then
-        pick := 1;
-      end;
-      assert cycle_allowed(actions[0], 0, actions[1], 0, true, pick) "drain step not allowed";
-      clock(actions[0], 0, actions[1], 0, true, pick);
+      choice := pick_allowed(true);
+      clock(inputs[0], inputs[1], grants[0], grants[1], waiting > 0, choice);
     end;
   end;
   assert port_empty() "port does not drain";
+  cover "drain takes every cycle allowed" cycles = DRAIN_CYCLES;
 end;
 
 -- PROPERTIES
@@ -834,24 +1271,29 @@ invariant "free map matches the free cells"
     free_map[c] = (place[c] = FREE)
   end;
 
-invariant "prefetch registers hold free cells"
-  forall p: parity_t do
-    prefetch_valid[p] -> (place[prefetch[p]] = PREFETCH & prefetch[p] % 2 = p)
-  end &
-  placed(PREFETCH) = (prefetch_valid[0] ? 1 : 0) + (prefetch_valid[1] ? 1 : 0);
+invariant "prefetch queues hold prefetched cells of their parity"
+  (forall b: bank_t do
+    forall i: 0..PREFETCH_DEPTH-1 do
+      i < prefetch_count[b] -> (place[prefetch[b][i]] = PREFETCH & prefetch[b][i] % 2 = b)
+    end
+  end) &
+  placed(PREFETCH) = prefetch_count[0] + prefetch_count[1];
 
 invariant "queued cells are the appended ones"
-  placed(QUEUED) = expected[0].count + expected[1].count;
+  placed(QUEUED) = queued_cells();
 
 invariant "packet count matches the queue"
   forall q: queue_t do
-    packets[q] = eop_cells(expected[q])
+    packets[q] + ((!current_eop & current_queue = q) ? 1 : 0) = eop_cells(expected[q])
   end;
 
 invariant "open contexts own their cells"
   forall l: link_t do
-    context[l].open -> (place[context[l].current] = OPEN & place[context[l].first.cell] = OPEN)
+    context[l].open -> (place[context[l].current] = OPEN & place[context[l].first] = OPEN)
   end;
 
-invariant "one cell being read"
-  placed(READING) = (read_beats > 0 ? 1 : 0);
+invariant "egress holds at most its slots"
+  in_flight() <= SLOTS;
+
+invariant "frees in flight are released cells"
+  placed(RELEASED) = (free_read_valid ? 1 : 0) + (free_walk_valid ? 1 : 0);
