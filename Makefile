@@ -4,6 +4,7 @@ THREADS ?= 4
 PDK_ROOT ?= /opt/pdk
 SIGNOFF_OUT ?= build/signoff
 SIGNOFF_CORES ?= $(THREADS)
+SIGNOFF_FLAGS ?=
 export PDK_ROOT
 export THREADS
 
@@ -51,8 +52,9 @@ ci: reference bench mutants global_place
 	$(MAKE) --no-print-directory -j 3 -O SIGNOFF_CORES=2 early floorplan-check flow-checks
 
 # SIGN-OFF
+# SIGNOFF_FLAGS=--record writes the run's figures to runs/signoff.csv for the record check of later runs.
 signoff-run: finish
-	signoff run $(CONFIG) -j $(SIGNOFF_CORES) --out $(SIGNOFF_OUT)/bisque_agg
+	signoff run $(CONFIG) -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/bisque_agg
 
 signoff: signoff-run own-checks
 

@@ -140,6 +140,8 @@ if {$step eq "global"} {
 
     estimate_parasitics -global_routing
     report_stage grt_repaired
+    source flow/long_nets.tcl
+    report_long_nets $reports/grt_long_nets.txt 20
     write_guides $::env(BUILD_DIR)/route.guide
     write_db $::env(BUILD_DIR)/5_1_grt.odb
 } else {
