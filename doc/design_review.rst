@@ -2,7 +2,7 @@
 Design review
 =============
 
-Bisque-AGG's plan was reviewed against the Bisque-AGG partition hand-off sheet before any design work, by readers who had no part in the plan. They worked concrete cases through it, recomputed its budgets and reported only faults they could show. Findings DR-1 to DR-12 came from that review. A second reading of the revised plan found DR-13 to DR-17, and every one of them held for the plan. The fixes below are those now in the specification.
+Bisque-AGG's plan was reviewed against the specification before any design work, by readers who had no part in the plan. They worked concrete cases through it, recomputed its budgets and reported only faults they could show. Findings DR-1 to DR-12 came from that review. A second reading of the revised plan found DR-13 to DR-17, and every one of them held for the plan. The fixes below are those now in the specification.
 
 The table is updated as each test lands. Every testbench run named below passed on commit 7bfb5e7, and both Murphi models pass under ``make model``. A test marked planned has not run yet. Runs are named by their plusargs.
 

@@ -3,7 +3,7 @@
 THREADS ?= 4
 ROUTE_THREADS ?= 8
 BACK_ENV = $(FLOW_ENV) THREADS=$(THREADS)
-ROUTE_KEY := $(call key,$(KEYS)/route,flow/route.tcl flow/checks.tcl flow/rc.tcl $(OPENROAD_COMMON) $(SDC_FILES))
+ROUTE_KEY := $(call key,$(KEYS)/route,flow/route.tcl flow/long_nets.tcl flow/checks.tcl flow/rc.tcl $(OPENROAD_COMMON) $(SDC_FILES))
 
 .PHONY: cts route finish eco
 
@@ -36,7 +36,7 @@ $(FLOW_BUILD)/5_route.odb: $(FLOW_BUILD)/5_1_grt.odb $(ROUTE_KEY)
 finish: $(FLOW_BUILD)/final.gds
 
 $(FLOW_BUILD)/final.odb: $(FLOW_BUILD)/5_route.odb \
-		$(call key,$(KEYS)/finish,flow/finish.tcl flow/checks.tcl flow/rc.tcl $(OPENROAD_COMMON) $(SDC_FILES))
+		$(call key,$(KEYS)/finish,flow/finish.tcl flow/extract.tcl flow/checks.tcl flow/rc.tcl $(OPENROAD_COMMON) $(SDC_FILES))
 	$(call timed,finish,$(BACK_ENV) FINISH_STEP=final openroad -no_init -exit flow/finish.tcl)
 	$(ODB_PYTHON) flow/off_list.py $@
 	$(call timed,finish_shift,$(BACK_ENV) FINISH_STEP=shift openroad -no_init -exit flow/finish.tcl)
@@ -51,5 +51,5 @@ $(FLOW_BUILD)/final.gds: $(FLOW_BUILD)/final.odb $(call key,$(KEYS)/gds,flow/gds
 eco: $(FLOW_BUILD)/6_1_eco.odb
 
 $(FLOW_BUILD)/6_1_eco.odb: $(FLOW_BUILD)/final.odb \
-		$(call key,$(KEYS)/eco,flow/eco.tcl flow/checks.tcl flow/rc.tcl $(OPENROAD_COMMON) $(SDC_FILES))
+		$(call key,$(KEYS)/eco,flow/eco.tcl flow/extract.tcl flow/checks.tcl flow/rc.tcl $(OPENROAD_COMMON) $(SDC_FILES))
 	$(call timed,eco,$(FLOW_ENV) THREADS=$(ROUTE_THREADS) openroad -no_init -exit flow/eco.tcl)

@@ -24,6 +24,6 @@ We synthesized each unit alone at QUEUES = 16 and then the whole RTL at QUEUES =
 
 The whole design came to about 63,000 cells at 16 queues. At QUEUES = 8 the netlist held 114,789 cells, of which 60,828 were ABC buffers (``RSZ-0026 Removed 60828 buffers``), leaving about 54,000 cells with 8,505 flip-flops. The flip-flop count is near the plan's 8,000, while the logic per flip-flop is about twice the plan's. The standard-cell area after buffer removal was 828,370 um2, against the plan's 0.70 mm2.
 
-Decision: QUEUES = 8, the setting nearest the sheet's 31,000 cells. The cell count stays about 1.7 times the sheet's estimate, and no function was removed to reach it. The locked planned size is 62,000 cells, which the synthesized count is within.
+Decision: QUEUES = 8, the setting nearest the specification's estimate of 31,000 cells. The cell count stays about 1.7 times the specification's estimate, and no function was removed to reach it. The locked planned size is 62,000 cells, which the synthesized count is within.
 
 Not done: an area pass on the units. The largest contributors are the csr counters and read mux, the command FIFO and the free-cell map.
