@@ -1,7 +1,7 @@
 Runs
 ====
 
-Each row is one run of the flow on the full RTL. ``signoff.csv`` holds the sign-off figures of run 7 as ``signoff run signoff/bisque_agg.toml --record`` wrote them (checks bench, size, placement, routing, power, slack, exceptions, constrained, clocks, ir and goals), for the record check of later runs. Timing is at the slow corner in mode ``func`` unless marked, with ideal clocks before the tree. Overflow is the global-route overflow (at placement, the congestion estimate). A dash means the stage was not reached. Runs 3 and 5 were synthesized from the tree of 5b01135 with an intermediate version of ``write_side.sv`` that was later replaced by 7bfb5e7, so they are not exactly reproducible from a commit.
+Each row is one run of the flow on the full RTL. ``signoff.csv`` holds the sign-off figures that the last run made with ``--record`` wrote (see the newest record), for the record check of later runs. Timing is at the slow corner in mode ``func`` unless marked, with ideal clocks before the tree. Overflow is the global-route overflow (at placement, the congestion estimate). A dash means the stage was not reached. Runs 3 and 5 were synthesized from the tree of 5b01135 with an intermediate version of ``write_side.sv`` that was later replaced by 7bfb5e7, so they are not exactly reproducible from a commit.
 
 .. list-table::
    :header-rows: 1
@@ -86,3 +86,13 @@ Each row is one run of the flow on the full RTL. ``signoff.csv`` holds the sign-
      - 0
      - 1,496,025
      - `07_first_full_pass.rst <07_first_full_pass.rst>`_
+   * - 8
+     - 3e07914 RTL, b2ffd47 flow
+     - GDS, full sign-off run
+     - met (extracted and sign-off)
+     - 0
+     - -0.007 (extracted, fast); met (sign-off)
+     - 0
+     - 0
+     - 1,503,161
+     - `08_second_full_pass.rst <08_second_full_pass.rst>`_
