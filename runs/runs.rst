@@ -1,7 +1,7 @@
 Runs
 ====
 
-Each row is one run of the flow on the full RTL. ``signoff.csv`` holds the sign-off figures that the last run made with ``--record`` wrote (see the newest record), for the record check of later runs. Timing is at the slow corner in mode ``func`` unless marked, with ideal clocks before the tree. Overflow is the global-route overflow (at placement, the congestion estimate). A dash means the stage was not reached. Runs 3 and 5 were synthesized from the tree of 5b01135 with an intermediate version of ``write_side.sv`` that was later replaced by 7bfb5e7, so they are not exactly reproducible from a commit.
+Each row is one run of the flow on the full RTL. ``signoff.csv`` holds the sign-off figures that run 9 wrote with ``--record``, for the record check of later runs. Timing is at the slow corner in mode ``func`` unless marked, with ideal clocks before the tree. Overflow is the global-route overflow (at placement, the congestion estimate). A dash means the stage was not reached. Runs 3 and 5 were synthesized from the tree of 5b01135 with an intermediate version of ``write_side.sv`` that was later replaced by 7bfb5e7, so they are not exactly reproducible from a commit.
 
 .. list-table::
    :header-rows: 1
@@ -96,3 +96,13 @@ Each row is one run of the flow on the full RTL. ``signoff.csv`` holds the sign-
      - 0
      - 1,503,161
      - `08_second_full_pass.rst <08_second_full_pass.rst>`_
+   * - 9 (release 1.0)
+     - 3e07914 RTL, 1bb27f2 flow, clean checkout
+     - GDS, full sign-off run, SIGNOFF PASS
+     - +0.249 (sign-off)
+     - 0
+     - +0.047 (sign-off, fast)
+     - 0
+     - 0
+     - 1,503,161
+     - `09_release.rst <09_release.rst>`_

@@ -1,23 +1,24 @@
 name,figure,value
-bisque_agg,bench_credit_cycles,-1
+bisque_agg,bench_credit_cycles,3
 bisque_agg,bench_cycles,8906
 bisque_agg,bench_discard_credit_cycles,8
+bisque_agg,bench_discard_free_credit_cycles,3
 bisque_agg,bench_full_end_ns,42724.5
 bisque_agg,bench_full_start_ns,22726
 bisque_agg,bench_idle_end_ns,75790.8
 bisque_agg,bench_idle_start_ns,65790.8
 bisque_agg,bench_latency_cycles,11
 bisque_agg,bench_port_gbps,7.521
-bisque_agg,cell_area_um2,1.49603e+06
+bisque_agg,cell_area_um2,1.50316e+06
 bisque_agg,core_area_um2,4.58536e+06
 bisque_agg,die_area_um2,4.68062e+06
-bisque_agg,excepted_endpoints,22472
+bisque_agg,excepted_endpoints,22478
 bisque_agg,exceptions,10
-bisque_agg,hold_slack_ns,-0.001249
+bisque_agg,hold_slack_ns,0.047149
 bisque_agg,max_delays_ns,8.5
 bisque_agg,period_ns,8.51
-bisque_agg,power_mw,163.14
-bisque_agg,setup_slack_ns,-1.46978
+bisque_agg,power_mw,164.914
+bisque_agg,setup_slack_ns,0.24873
 bisque_agg,synth_cells,142347
-bisque_agg,timed_endpoints,67938
-bisque_agg,wire_length_um,6.4143e+06
+bisque_agg,timed_endpoints,67941
+bisque_agg,wire_length_um,6.38634e+06

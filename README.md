@@ -2,31 +2,31 @@
 
 Bisque-AGG is the camera link aggregation hub of a four-link automotive camera deserializer. It takes packets from four camera links on the west edge, checks their CRC-16, stores them in the packet buffers of two output ports and sends them east to two CSI-2 transmitters as 64-bit valid/ready streams. Each port keeps one linked-list queue per stream in four 512x32 payload macros and one 256x16 link RAM, and serves its queues by deficit weighted round robin. Every freed cell returns a credit to its link. Configuration and counters sit behind an AHB-Lite slave on the fabric clock. The design is one flat level, `bisque_agg`, on IHP SG13G2 at 117.5 MHz.
 
-![Routed design, run 8](runs/08_final.png)
+![Routed design, runs 8 and 9 (the same layout)](runs/08_final.png)
 
-The design is **not signed off**. Run 8, the full flow from the frozen RTL to a routed, filled GDS, passes every measured item of the sign-off command in both modes at every corner: setup, hold, slew, load, clock pin slew, antennas, crossings, DRC, LVS, IR drop, gate-level simulation, mutants and the goals. Its sign-off run still ended in SIGNOFF FAIL, because the commit it was made from listed run 7's misses as pending and its record of figures was run 7's. A `make signoff` from a clean checkout with the emptied pending list is the release run. One target of the project's own scripts is missed: the core clock's insertion delay is 3.079 ns against 3.0 ns (see Open items). The RTL is frozen (see RTL freeze).
+**Release 1.0** is the design of commit 1bb27f2 with the layout of run 9, made by `make -k signoff` from a clean checkout of that commit. Its sign-off run gave **SIGNOFF PASS** in both modes at every corner (29 checks passed, none failed): setup, hold, slew, load, clock pin slew, antennas, crossings, DRC, LVS, IR drop, gate-level simulation, mutants and the goals. One target that the project's own scripts measure is missed: the core clock's insertion delay is 3.079 ns against 3.0 ns, and it stands in `signoff/pending` (see Open items). Every other own check passes. The RTL is frozen (see RTL freeze).
 
 ## Targets and results
 
-Run 8 is the layout of the frozen RTL (3e07914) made with the flow of b2ffd47 in a clean worktree; its sign-off run and the own checks are described in runs/08_second_full_pass.rst. Bench figures marked "current bench" come from the testbench of 9b5931a and later on the same RTL (`make bench`); run 8's sign-off ran the bench of b2ffd47.
+Run 9 is the release run (runs/09_release.rst): the frozen RTL (3e07914) with the flow of 1bb27f2 from a clean checkout. Its layout is the same byte for byte as run 8's (flow of b2ffd47, runs/08_second_full_pass.rst), whose own-check figures it repeats. Sign-off figures name run 9; own-check figures name the run they were measured on.
 
 | Target | Limit | Result | Run, commit |
 |---|---|---|---|
-| Port throughput (`bench_port_gbps`) | at least 7.5 Gb/s | 7.521 Gb/s | bench `+test=workload`, run 8, 3e07914 |
-| Last word in to first beat out, empty port (`bench_latency_cycles`) | at most 12 cycles | 11 cycles | bench `+test=latency`, run 8, 3e07914 |
-| Freed cell to credit out (`bench_credit_cycles`) | at most 4 cycles | 3, counted from the read issue of the cell's last beat (the free); discarded cells 3 from the walker's free (`discard_free_credit_cycles`) | current bench, 9b5931a |
-| Setup, every corner | slack at least 0 | met; worst +0.249 ns (func, slow corner), shift +0.535 ns | sign-off, run 8 |
-| Hold, every corner | slack at least 0 | met; worst +0.047 ns (fast corner, both modes) | sign-off, run 8 |
-| Slew, load and fan-out | the library's limits, fan-out 8 | met at every corner in both modes | sign-off, run 8 |
-| Clock pin slew | 150 ps at the typical corner | met | sign-off, run 8 |
-| Core insertion delay | at most 3.0 ns (latest register clock arrival, slow corner) | **3.079 ns, missed** (latest at `g_link[0].u_ingress.in_vc[1]`); mean 2.780 ns | `make clock-tree`, run 8 |
-| Core skew | at most 0.6 ns | 0.569 ns (late arrivals, slow corner); SRAM clock pins apart, 0.218 ns | `make clock-tree`, run 8 |
-| Root gate enable slack | positive at the slow corner | 4.490 ns | `make clock-tree`, run 8 |
-| DRC, LVS, antenna | clean | DRC clean (sign-off does not check density); LVS clean; antenna clean | sign-off, run 8 |
-| Static IR drop | 3% per rail | VDD 0.14% (1.66 mV), VSS 0.13% (1.50 mV) | sign-off, run 8 |
-| Testbench, coverage | every run passes; 90% lines and branches | 12 of 12 runs; lines 99.8%, branches 99.6% | sign-off, run 8; current bench the same (build of 9b5931a) |
-| Gate-level simulation | the bench on both netlists | 24 of 24 items pass | sign-off, run 8 |
-| Mutants | 26 of 30 main, 14 of 20 control | 26 of 30 main, 19 of 20 control | sign-off, run 8; current bench the same |
+| Port throughput (`bench_port_gbps`) | at least 7.5 Gb/s | 7.521 Gb/s | bench `+test=workload`, run 9, 1bb27f2 |
+| Last word in to first beat out, empty port (`bench_latency_cycles`) | at most 12 cycles | 11 cycles | bench `+test=latency`, run 9, 1bb27f2 |
+| Freed cell to credit out (`bench_credit_cycles`) | at most 4 cycles | 3, counted from the read issue of the cell's last beat (the free); discarded cells 3 from the walker's free (`discard_free_credit_cycles`) | sign-off bench, run 9, 1bb27f2 |
+| Setup, every corner | slack at least 0 | met; worst +0.249 ns (func, slow corner), shift +0.535 ns | sign-off, run 9, 1bb27f2 |
+| Hold, every corner | slack at least 0 | met; worst +0.047 ns (fast corner, both modes) | sign-off, run 9, 1bb27f2 |
+| Slew, load and fan-out | the library's limits, fan-out 8 | met at every corner in both modes | sign-off, run 9, 1bb27f2 |
+| Clock pin slew | 150 ps at the typical corner | met | sign-off, run 9, 1bb27f2 |
+| Core insertion delay | at most 3.0 ns (latest register clock arrival, slow corner) | **3.079 ns, missed** (latest at `g_link[0].u_ingress.in_vc[1]`); mean 2.780 ns | `make clock-tree`, runs 8 and 9 |
+| Core skew | at most 0.6 ns | 0.569 ns (late arrivals, slow corner); SRAM clock pins apart, 0.218 ns | `make clock-tree`, runs 8 and 9 |
+| Root gate enable slack | positive at the slow corner | 4.490 ns | `make clock-tree`, runs 8 and 9 |
+| DRC, LVS, antenna | clean | DRC clean (sign-off does not check density); LVS clean; antenna clean | sign-off, run 9, 1bb27f2 |
+| Static IR drop | 3% per rail | VDD 0.14% (1.66 mV), VSS 0.13% (1.50 mV) | sign-off, run 9, 1bb27f2 |
+| Testbench, coverage | every run passes; 90% lines and branches | 12 of 12 runs; lines 99.8%, branches 99.6% | sign-off, run 9, 1bb27f2 |
+| Gate-level simulation | the bench on both netlists | 24 of 24 items pass | sign-off, run 9, 1bb27f2 |
+| Mutants | 26 of 30 main, 14 of 20 control | 26 of 30 main, 19 of 20 control | sign-off, run 9, 1bb27f2 |
 | Idle standard-cell power | at most 15% of full load | 3.37% (4.89 of 144.94 mW of standard-cell power) | `make idle-power`, run 8 |
 | Hold buffers | under 8% of cell area | 0.58% (1,199 buffers, 8,716 um2); the count matches the repair logs | `make hold-area`, run 8 |
 | Reset, four-state simulation | no control output unknown after reset | pass on the synthesized and the final netlist | `make reset-xprop-synth reset-xprop-final`, run 8 |
