@@ -8,7 +8,7 @@ Bisque-AGG is the camera link aggregation hub of a four-link automotive camera d
 
 ## Targets and results
 
-Run 9 is the release run (runs/09_release.rst): the frozen RTL (3e07914) with the flow of 1bb27f2 from a clean checkout. Its layout is the same byte for byte as run 8's (flow of b2ffd47, runs/08_second_full_pass.rst), whose own-check figures it repeats. Sign-off figures name run 9; own-check figures name the run they were measured on.
+Run 9 is the release run (runs/09_release.rst): the frozen RTL (3e07914) with the flow of 1bb27f2 from a clean checkout. Its layout is the same byte for byte as run 8's (flow of b2ffd47, runs/08_second_full_pass.rst), whose own-check figures it repeats. Sign-off figures name run 9; the own checks ran on both runs with equal figures.
 
 | Target | Limit | Result | Run, commit |
 |---|---|---|---|
@@ -27,12 +27,12 @@ Run 9 is the release run (runs/09_release.rst): the frozen RTL (3e07914) with th
 | Testbench, coverage | every run passes; 90% lines and branches | 12 of 12 runs; lines 99.8%, branches 99.6% | sign-off, run 9, 1bb27f2 |
 | Gate-level simulation | the bench on both netlists | 24 of 24 items pass | sign-off, run 9, 1bb27f2 |
 | Mutants | 26 of 30 main, 14 of 20 control | 26 of 30 main, 19 of 20 control | sign-off, run 9, 1bb27f2 |
-| Idle standard-cell power | at most 15% of full load | 3.37% (4.89 of 144.94 mW of standard-cell power) | `make idle-power`, run 8 |
-| Hold buffers | under 8% of cell area | 0.58% (1,199 buffers, 8,716 um2); the count matches the repair logs | `make hold-area`, run 8 |
-| Reset, four-state simulation | no control output unknown after reset | pass on the synthesized and the final netlist | `make reset-xprop-synth reset-xprop-final`, run 8 |
-| Scan shift through every chain | every chain shifts | 8 of 8 chains, 11,078 registers | `make scan-shift`, run 8 |
-| Nothing on TopMetal2 | no shape | 0 shapes in the GDS and the database | `make top-metal2`, run 8 |
-| Utilization | 52% at the start | 52.0% at the start, 58.5% placed, 61.6% final (cells and macros over the core) | `make utilization`, run 8 |
+| Idle standard-cell power | at most 15% of full load | 3.37% (4.89 of 144.94 mW of standard-cell power) | `make idle-power`, runs 8 and 9 |
+| Hold buffers | under 8% of cell area | 0.58% (1,199 buffers, 8,716 um2); the count matches the repair logs | `make hold-area`, runs 8 and 9 |
+| Reset, four-state simulation | no control output unknown after reset | pass on the synthesized and the final netlist | `make reset-xprop-synth reset-xprop-final`, runs 8 and 9 |
+| Scan shift through every chain | every chain shifts | 8 of 8 chains, 11,078 registers | `make scan-shift`, runs 8 and 9 |
+| Nothing on TopMetal2 | no shape | 0 shapes in the GDS and the database | `make top-metal2`, runs 8 and 9 |
+| Utilization | 52% at the start | 52.0% at the start, 58.5% placed, 61.6% final (cells and macros over the core) | `make utilization`, runs 8 and 9 |
 | Instances off the approved list | 0 | 0 in the routed database (`flow/off_list.py`) | run 8 |
 | Outline | 3:2, 52% starting utilization; die area at most 4,680,700 um2 (locked goal) | 2,651.52 x 1,765.26 um die (4,680,622 um2), aspect 1.502 (frozen) | run 8, 3e07914 |
 | Standard cells | about 31,000 as placed in the specification's estimate | 68,237 after synthesis, 80,796 placed, 86,576 routed (1,503,161 um2), QUEUES = 8 | run 8 |
