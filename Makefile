@@ -6,6 +6,7 @@ SIGNOFF_OUT ?= build/signoff
 SIGNOFF_CORES ?= $(THREADS)
 SIGNOFF_FLAGS ?=
 export PDK_ROOT
+export FLOW_HOME
 export THREADS
 
 .DELETE_ON_ERROR:

@@ -13,6 +13,8 @@ KINDS = [
     ("clock tree delay buffer", r"^delaybuf_"),
     ("clock tree dummy load", r"^clkload"),
     ("clock tree buffer", r"^clkbuf_"),
+    ("clock balance buffer", r"^clkbalance_"),
+    ("clock root and gate driver", r"^(clkroot_pin|clkgate_driver_)"),
     ("hold buffer", r"^hold\d"),
     ("timing repair buffer", r"^(rebuffer|split\d|clone|gate_clone)"),
     ("slew, load and fanout buffer", r"^(fanout|wire\d|load_slew|max_length|max_cap|buffer\d)"),

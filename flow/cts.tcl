@@ -59,41 +59,72 @@ source flow/rc.tcl
 set_routing_layers -signal Metal2-Metal5 -clock Metal2-Metal5
 set block [ord::get_db_block]
 
-# ROOT CLOCK GATES AT THE DIE CENTRE
-# The placer leaves each root gate beside its enable flop. The gates go to the centre band instead, so the
-# clock from the west edge reaches all of them at once and every gated tree starts from the same point.
-set core_clock_net [[$block findBTerm core_clk] getNet]
+# ROOT BUFFER AT THE PIN
+# The clock port drives one buffer beside it rather than a wire to the middle of the die, which takes about
+# 0.16 ns off every arrival.
+set clock_port [$block findBTerm core_clk]
+set port_net [$clock_port getNet]
+set clock_buffer [[ord::get_db] findMaster sg13g2_buf_16]
+set pin_box [$clock_port getBBox]
+set root_buffer [odb::dbInst_create $block $clock_buffer clkroot_pin]
+$root_buffer setLocation [expr {[$pin_box xMax] + 5000}] [$pin_box yMin]
+$root_buffer setPlacementStatus PLACED
+set root_net [odb::dbNet_create $block clkroot_pin_net]
+$root_net setSigType CLOCK
+foreach iterm [$port_net getITerms] {
+    $iterm disconnect
+    $iterm connect $root_net
+}
+[$root_buffer findITerm A] connect $port_net
+[$root_buffer findITerm X] connect $root_net
+
+# ROOT GATE DRIVERS
+# A root gate (sg13g2_slgcp_1) drove the roots of its register and SRAM trees itself, up to 250 um apart, with
+# 0.5 ns of delay and 0.45 ns of slew at the slow corner. Each gate now drives one buffer at the centre of its
+# loads, and the tree builder, which moves a gate to the centre of what it drives, leaves the gate beside it.
 set root_gates {}
-foreach iterm [$core_clock_net getITerms] {
+foreach iterm [$root_net getITerms] {
     set inst [$iterm getInst]
     if {[[$inst getMaster] getName] eq "sg13g2_slgcp_1"} {
         lappend root_gates $inst
     }
 }
 set root_gates [lsort -command {apply {{a b} {string compare [$a getName] [$b getName]}}} $root_gates]
-
-set die [$block getDieArea]
-set centre_x [expr {([$die xMin] + [$die xMax]) / 2}]
-set centre_y [expr {([$die yMin] + [$die yMax]) / 2}]
-set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
-set columns 4
-set gate_pitch [expr {10 * [$block getDbUnitsPerMicron]}]
-set gate_rows [expr {([llength $root_gates] + $columns - 1) / $columns}]
 set index 0
-foreach inst $root_gates {
-    set column [expr {$index % $columns}]
-    set row [expr {$index / $columns}]
-    set x [expr {int($centre_x + ($column - $columns / 2.0) * $gate_pitch)}]
-    set y [expr {int($centre_y + ($row - $gate_rows / 2.0) * 2 * $row_height)}]
-    $inst setLocation $x $y
-    $inst setPlacementStatus PLACED
+foreach gate $root_gates {
+    set gate_output [$gate findITerm GCLK]
+    set gate_net [$gate_output getNet]
+    set sum_x 0
+    set sum_y 0
+    set loads 0
+    foreach iterm [$gate_net getITerms] {
+        if {[$iterm isInputSignal]} {
+            lassign [[$iterm getInst] getLocation] x y
+            incr sum_x $x
+            incr sum_y $y
+            incr loads
+        }
+    }
+    set x [expr {$sum_x / $loads}]
+    set y [expr {$sum_y / $loads}]
+    set driver [odb::dbInst_create $block $clock_buffer clkgate_driver_$index]
+    $driver setLocation $x $y
+    $driver setPlacementStatus PLACED
+    set driver_net [odb::dbNet_create $block clkgate_driver_net_$index]
+    $driver_net setSigType CLOCK
+    $gate_output disconnect
+    $gate_output connect $driver_net
+    [$driver findITerm A] connect $driver_net
+    [$driver findITerm X] connect $gate_net
+    $gate setLocation [expr {$x - 20000}] $y
     incr index
 }
+global_connect
 set_placement_padding -global -left 1 -right 1
 detailed_placement
-foreach inst $root_gates {
-    lassign [$inst getLocation] x y
-    puts [format "root gate %s at %.1f %.1f" [$inst getName] [expr {$x / 1000.0}] [expr {$y / 1000.0}]]
+foreach gate $root_gates {
+    lassign [$gate getLocation] x y
+    puts [format "root gate %s at %.1f %.1f" [$gate getName] [expr {$x / 1000.0}] [expr {$y / 1000.0}]]
 }
 
 # CLOCK TREE
@@ -214,6 +245,105 @@ foreach net [$block getNets] {
 puts "registers given a leaf buffer of their own: $far_sinks"
 global_connect
 
+detailed_placement
+
+# ROOT GATE BALANCE
+# The tree builder balances the root gates' trees with chains of delay buffers above the gates, but its own
+# delay model left the input registers 0.23 ns later than the latest port register, which no chain had
+# delayed. Chains above a tap are removed while a tap below them is late by more than half a buffer, taking
+# 0.12 ns a buffer, and the early taps then get buffers of their own ahead of their input, again 0.12 ns each, up to
+# the latest tap. Arrivals are the placement estimate at the slow corner with propagated clocks.
+source flow/clock_balance.tcl
+set_propagated_clock [all_clocks]
+set taps [dict create]
+foreach gate $root_gates {
+    dict set taps $gate {CLK GCLK}
+}
+set top_registers [$block findNet [$root_net getName]_regs]
+if {$top_registers eq "NULL"} {
+    error "no register net at the top of the tree"
+}
+dict set taps [[$top_registers getFirstOutput] getInst] {A X}
+set tap_list [lmap {inst pins} $taps {list $inst {*}$pins}]
+set table [tap_table $tap_list]
+report_taps tree $table
+
+set latest [dict create]
+foreach row $table {
+    dict set latest [lindex $row 0] [lindex $row 5]
+}
+set below [dict create]
+foreach inst [$block getInsts] {
+    if {[string match delaybuf* [$inst getName]]} {
+        set found [taps_below [[$inst findITerm X] getNet] $taps]
+        if {[llength $found]} {
+            dict set below $inst $found
+        }
+    }
+}
+set floor 0
+dict for {tap arrival} $latest {
+    set chained 0
+    dict for {inst found} $below {
+        if {$tap in $found} {
+            set chained 1
+        }
+    }
+    if {!$chained} {
+        set floor [expr {max($floor, $arrival)}]
+    }
+}
+set balance_step 0.12
+set removed {}
+set changed 1
+while {$changed} {
+    set changed 0
+    foreach entry [lsort -integer -index 1 [lmap {inst found} $below {list $inst [llength $found]}]] {
+        set inst [lindex $entry 0]
+        if {[$inst getName] in $removed} {
+            continue
+        }
+        set late 0
+        foreach tap [dict get $below $inst] {
+            set late [expr {max($late, [dict get $latest $tap])}]
+        }
+        if {$late <= $floor + $balance_step / 2} {
+            continue
+        }
+        foreach tap [dict get $below $inst] {
+            dict set latest $tap [expr {[dict get $latest $tap] - $balance_step}]
+        }
+        lappend removed [$inst getName]
+        set changed 1
+    }
+}
+puts [format "balance floor %.3f ns, tree delay buffers removed: %d" $floor [llength $removed]]
+if {[llength $removed]} {
+    remove_buffers {*}$removed
+}
+set table [tap_table $tap_list]
+report_taps trimmed $table
+
+set target [tcl::mathfunc::max {*}[lmap row $table {lindex $row 5}]]
+set ::balance_buffers 0
+for {set pass 0} {$pass < 2} {incr pass} {
+    set added 0
+    foreach row $table {
+        lassign $row inst input arrival count earliest latest_arrival
+        set count [expr {int(($target - $latest_arrival) / $balance_step)}]
+        if {$count > 0} {
+            insert_delay $inst $input $count
+            incr added $count
+        }
+    }
+    puts [format "balance target %.3f ns, pass %d: buffers added %d" $target $pass $added]
+    if {!$added} {
+        break
+    }
+    set table [tap_table $tap_list]
+    report_taps pass$pass $table
+}
+global_connect
 detailed_placement
 
 # PORT BUDGETS FOLLOW THE TREE

@@ -5,7 +5,7 @@ set design [json::json2dict [read [open $::env(DESIGN_JSON)]]]
 set top [dict get $design top]
 set out $::env(BUILD_DIR)
 set kit $::env(PDK_ROOT)/ihp-sg13g2/libs.ref
-set slow_cells $kit/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib
+set slow_cells $::env(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_slow_1p08V_125C.lib
 set dont_use {}
 foreach cell [split [string trim [read [open $::env(CELLS_DIR)/dont_use.txt]]] "\n"] {
     lappend dont_use -dont_use $cell

@@ -17,7 +17,7 @@ proc read_corner {corner} {
         typ_1p20V_25C   typ_1p20V_25C
         fast_1p32V_m40C fast_1p32V_m55C
     } $corner]
-    read_liberty $kit/sg13g2_stdcell/lib/sg13g2_stdcell_$corner.lib
+    read_liberty $::env(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_$corner.lib
     foreach macro $macros {
         read_liberty $kit/sg13g2_sram/lib/${macro}_$macro_view.lib
     }

@@ -18,7 +18,7 @@ proc give_up {message} {
     exit 1
 }
 
-foreach name {CLOCK_TREE_ODB CLOCK_TREE_SPEF_DIR} {
+foreach name {CLOCK_TREE_ODB CLOCK_TREE_SPEF_DIR FLOW_HOME} {
     if {![info exists ::env($name)]} {
         give_up "$name is not set"
     }
@@ -84,7 +84,7 @@ lassign [dict get $corners $corner] cell_view macro_view parasitics
 set kit $::env(PDK_ROOT)/ihp-sg13g2/libs.ref
 set odb_file $::env(CLOCK_TREE_ODB)
 set spef_file $::env(CLOCK_TREE_SPEF_DIR)/$parasitics.spef
-set liberty_files [list $kit/sg13g2_stdcell/lib/$cell_view.lib]
+set liberty_files [list $::env(FLOW_HOME)/platforms/ihp-sg13g2/lib/$cell_view.lib]
 foreach macro $macros {
     lappend liberty_files $kit/sg13g2_sram/lib/${macro}_$macro_view.lib
 }
@@ -262,7 +262,11 @@ if {[catch {
 
     set core_pins {}
     set sram_pins {}
-    foreach pin [arrivals core_clk] {
+    set core_arrivals [arrivals core_clk]
+    foreach pin $core_arrivals {
+        dict set arrival_of [lindex $pin 0] [lindex $pin 2]
+    }
+    foreach pin $core_arrivals {
         if {[lindex $pin 1]} {
             lappend sram_pins $pin
         } else {
@@ -315,6 +319,45 @@ if {[catch {
             }
         }
         puts "clock_tree: $line"
+
+        # Arrival at the gate's clock pin, and at the earliest and latest register or SRAM clock pin below it
+        set clk_pin [get_pins -of_objects $gate -filter "lib_pin_name == CLK"]
+        set path [sta::vertex_worst_arrival_path_rf [lindex [$clk_pin vertices] 0] rise max]
+        if {$path eq "NULL" || $path eq ""} {
+            error "no clock arrival at [get_full_name $clk_pin]"
+        }
+        set gate_arrival [expr {([$path arrival] - [[sta::find_clock core_clk] time rise]) * 1e9}]
+        lassign [$inst getLocation] gate_x gate_y
+        set below {}
+        set waiting [list [[$inst findITerm GCLK] getNet]]
+        while {[llength $waiting]} {
+            set net [lindex $waiting 0]
+            set waiting [lrange $waiting 1 end]
+            foreach iterm [$net getITerms] {
+                if {![$iterm isInputSignal]} {
+                    continue
+                }
+                set load [$iterm getInst]
+                set name [$load getName]/[[$iterm getMTerm] getName]
+                set plain [string map {\\ {}} $name]
+                if {[dict exists $arrival_of $plain]} {
+                    lappend below [list $plain [dict get $arrival_of $plain]]
+                } elseif {[dict exists $buffer_masters [[$load getMaster] getName]] &&
+                          [dict get $buffer_masters [[$load getMaster] getName]] eq "buffer"} {
+                    set out [[$load findITerm X] getNet]
+                    if {$out ne "NULL"} {
+                        lappend waiting $out
+                    }
+                }
+            }
+        }
+        if {![llength $below]} {
+            error "no clock pin below [get_full_name $gate]"
+        }
+        set below [lsort -real -index 1 $below]
+        puts [format "clock_tree: %s: root gate %s at (%.0f, %.0f) um: CLK %.3f ns, %d pins below from %.3f to %.3f ns (latest %s)" \
+            $corner [get_full_name $gate] [expr {$gate_x / 1000.0}] [expr {$gate_y / 1000.0}] $gate_arrival \
+            [llength $below] [lindex $below 0 1] [lindex $below end 1] [lindex $below end 0]]
     }
     if {$roots == 0 || $worst_slack eq ""} {
         error "no root clock gate with a timed enable"

@@ -65,7 +65,7 @@ proc read_kit {corner} {
     read_lef $kit/sg13g2_stdcell/lef/sg13g2_tech.lef
     read_lef $kit/sg13g2_stdcell/lef/sg13g2_stdcell.lef
     foreach macro $macros { read_lef $kit/sg13g2_sram/lef/$macro.lef }
-    read_liberty $kit/sg13g2_stdcell/lib/sg13g2_stdcell_$corner.lib
+    read_liberty $::env(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_$corner.lib
     foreach macro $macros { read_liberty $kit/sg13g2_sram/lib/${macro}_$macro_view.lib }
 }
 
