@@ -203,7 +203,8 @@ if {[catch {
     # ARRIVALS
     # The latest arrival at each clock pin is the late (derated) arrival of the edge that clocks the register.
     # Skew is taken between late arrivals as well: an early arrival would add the derate's spread over the
-    # common trunk, which no register pair sees.
+    # common trunk, which no register pair sees. The mean of the midpoints between early and late arrival is
+    # the mean that sign-off's port budgets count from.
     proc active_edge {master} {
         global active_edges
         if {![info exists active_edges($master)]} {
@@ -235,7 +236,12 @@ if {[catch {
             if {![string is double -strict $arrival] || $arrival > 1e3} {
                 error "no clock arrival at [get_full_name $pin]"
             }
-            lappend found [list [get_full_name $pin] [$master isBlock] $arrival]
+            set early_path [sta::vertex_worst_arrival_path_rf [lindex [$pin vertices] 0] rise min]
+            if {$early_path eq "NULL" || $early_path eq ""} {
+                error "no early clock arrival at [get_full_name $pin]"
+            }
+            set early [expr {([$early_path arrival] - $edge_time) * 1e9}]
+            lappend found [list [get_full_name $pin] [$master isBlock] $arrival $early]
         }
         return $found
     }
@@ -248,13 +254,16 @@ if {[catch {
         lassign [lindex $sorted 0] earliest_pin _ earliest
         lassign [lindex $sorted end] latest_pin _ latest
         set sum 0.0
+        set midpoints 0.0
         foreach pin $pins {
             set sum [expr {$sum + [lindex $pin 2]}]
+            set midpoints [expr {$midpoints + ([lindex $pin 2] + [lindex $pin 3]) / 2}]
         }
         puts [format "FIGURE %s_pins_%s %d" $label $corner [llength $pins]]
         puts [format "FIGURE %s_latency_max_ns_%s %.3f" $label $corner $latest]
         puts [format "FIGURE %s_latency_mean_ns_%s %.3f" $label $corner [expr {$sum / [llength $pins]}]]
         puts [format "FIGURE %s_latency_min_ns_%s %.3f" $label $corner $earliest]
+        puts [format "FIGURE %s_latency_midpoint_mean_ns_%s %.3f" $label $corner [expr {$midpoints / [llength $pins]}]]
         puts [format "FIGURE %s_skew_ns_%s %.3f" $label $corner [expr {$latest - $earliest}]]
         puts [format "clock_tree: %s: %s latest at %s (%.3f ns), earliest at %s (%.3f ns)" \
             $corner $label $latest_pin $latest $earliest_pin $earliest]
