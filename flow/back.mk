@@ -32,10 +32,25 @@ $(FLOW_BUILD)/5_1_grt.odb: $(FLOW_BUILD)/4_cts.odb $(ROUTE_KEY)
 $(FLOW_BUILD)/5_route.odb: $(FLOW_BUILD)/5_1_grt.odb $(ROUTE_KEY)
 	$(call timed,detailed_route,$(FLOW_ENV) THREADS=$(ROUTE_THREADS) ROUTE_STEP=detailed openroad -no_init -exit flow/route.tcl)
 
+# CLOCK BALANCE ON THE ROUTED DATABASE
+# The root gates' trees are measured again on extracted parasitics and balanced once more, and hold is repaired
+# on the extracted wires, in two rounds. In each round one session writes the parasitics and the next edits and
+# routes.
+CLOCK_ECO_KEY := $(call key,$(KEYS)/clock_eco,flow/clock_eco.tcl flow/clock_balance.tcl flow/extract.tcl flow/checks.tcl flow/rc.tcl $(OPENROAD_COMMON) $(SDC_FILES))
+
+$(FLOW_BUILD)/5_2_clock.odb: $(FLOW_BUILD)/5_route.odb $(CLOCK_ECO_KEY)
+	$(call timed,clock_eco_extract_1,$(BACK_ENV) CLOCK_ECO_ROUND=1 CLOCK_ECO_STEP=extract openroad -no_init -exit flow/clock_eco.tcl)
+	$(call timed,clock_eco_1,$(FLOW_ENV) THREADS=$(ROUTE_THREADS) CLOCK_ECO_ROUND=1 CLOCK_ECO_STEP=edit openroad -no_init -exit flow/clock_eco.tcl)
+	$(call check_log,$(FLOW_BUILD)/clock_eco_1.log)
+	$(call timed,clock_eco_extract_2,$(BACK_ENV) CLOCK_ECO_ROUND=2 CLOCK_ECO_STEP=extract openroad -no_init -exit flow/clock_eco.tcl)
+	$(call timed,clock_eco_2,$(FLOW_ENV) THREADS=$(ROUTE_THREADS) CLOCK_ECO_ROUND=2 CLOCK_ECO_STEP=edit openroad -no_init -exit flow/clock_eco.tcl)
+	$(call check_log,$(FLOW_BUILD)/clock_eco_2.log)
+	$(ODB_PYTHON) flow/off_list.py $@
+
 # FILL, FINAL DATABASE AND GDS
 finish: $(FLOW_BUILD)/final.gds
 
-$(FLOW_BUILD)/final.odb: $(FLOW_BUILD)/5_route.odb \
+$(FLOW_BUILD)/final.odb: $(FLOW_BUILD)/5_2_clock.odb \
 		$(call key,$(KEYS)/finish,flow/finish.tcl flow/extract.tcl flow/checks.tcl flow/rc.tcl $(OPENROAD_COMMON) $(SDC_FILES))
 	$(call timed,finish,$(BACK_ENV) FINISH_STEP=final openroad -no_init -exit flow/finish.tcl)
 	$(ODB_PYTHON) flow/off_list.py $@

@@ -15,7 +15,7 @@ if {$::env(FINISH_STEP) eq "shift"} {
     exit
 }
 
-read_db $::env(BUILD_DIR)/5_route.odb
+read_db $::env(BUILD_DIR)/5_2_clock.odb
 source flow/dont_use.tcl
 set ::clock_tree_built 1
 read_sdc constraints/func.sdc

@@ -1,0 +1,213 @@
+set read_physical 0
+source flow/libraries.tcl
+source flow/checks.tcl
+if {[info exists ::env(THREADS)]} {
+    set_thread_count $::env(THREADS)
+}
+set reports $::env(BUILD_DIR)/reports
+file mkdir $reports
+source flow/extract.tcl
+source flow/clock_balance.tcl
+
+set round $::env(CLOCK_ECO_ROUND)
+read_db $::env(BUILD_DIR)/[dict get {1 5_route.odb 2 5_2_clock_1.odb} $round]
+source flow/dont_use.tcl
+set ::scan_enable_free 1
+set ::clock_tree_built 1
+read_sdc constraints/func.sdc
+source flow/rc.tcl
+
+# EXTRACTION
+# A session that extracts leaves wires that the router refuses (DRT-1010), so the first session only writes the
+# parasitics and the second reads them.
+if {$::env(CLOCK_ECO_STEP) eq "extract"} {
+    report_extracted clock_eco_$round
+    exit
+}
+
+set_routing_layers -signal Metal2-Metal5 -clock Metal2-Metal5
+set_global_routing_layer_adjustment Metal2 0.65
+set_global_routing_layer_adjustment Metal3 0.5
+set_global_routing_layer_adjustment Metal4 0.15
+set_global_routing_layer_adjustment Metal5 0.15
+read_extracted clock_eco_$round
+
+# TAPS ON EXTRACTED PARASITICS
+# The balance of the clock tree stage reads the placement estimate, which put the long port branches about
+# 0.3 ns later against the short ones than the extracted wires do (run 12). The taps are measured again here
+# on the routed wires.
+proc tap_table {taps} {
+    sta::find_timing
+    set table {}
+    foreach tap $taps {
+        lassign $tap inst input output
+        set arrivals [lsort -real [lmap pin [tap_registers [[$inst findITerm $output] getNet]] {late_arrival $pin}]]
+        set input_arrival [late_arrival [get_pins "[$inst getName]/$input"]]
+        lappend table [list $inst $input $input_arrival [llength $arrivals] [lindex $arrivals 0] [lindex $arrivals end]]
+    }
+    return $table
+}
+
+set block [ord::get_db_block]
+set taps [dict create]
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] eq "sg13g2_slgcp_1"} {
+        dict set taps $inst {CLK GCLK}
+    }
+}
+set top_registers [$block findNet clkroot_pin_net_regs]
+if {$top_registers eq "NULL"} {
+    error "no register net at the top of the tree"
+}
+dict set taps [[$top_registers getFirstOutput] getInst] {A X}
+set tap_list [lmap {inst pins} $taps {list $inst {*}$pins}]
+set table [tap_table $tap_list]
+report_taps round$round $table
+
+# MOVES
+# In the first round each tap whose latest register lies a step or more below the latest tap gets buffers ahead
+# of its input, up to the latest tap without passing it. A step is 0.10 ns on routed wires. Buffers are only
+# added: removing one inside the incremental route stops the global router (GRT-0703). The second round
+# repairs hold only, on the wires of the first.
+set step 0.10
+if {$round == 2} {
+    set step 1e9
+}
+set target [tcl::mathfunc::max {*}[lmap row $table {lindex $row 5}]]
+set additions [dict create]
+foreach row $table {
+    set count [expr {int(($target - [lindex $row 5]) / $step)}]
+    if {$count > 0} {
+        dict set additions [lindex $row 0] $count
+    }
+}
+puts [format "clock eco: target %.3f ns, %d balance buffers to add" $target [tcl::mathop::+ 0 {*}[dict values $additions]]]
+
+# EDITS
+set before [dict create]
+foreach inst [$block getInsts] {
+    dict set before [$inst getName] [$inst getLocation]
+}
+set touched [dict create]
+global_route -start_incremental
+set ::balance_buffers 0
+while {[$block findInst clkbalance_$::balance_buffers] ne "NULL"} {
+    incr ::balance_buffers
+}
+dict for {tap count} $additions {
+    insert_delay $tap [lindex [dict get $taps $tap] 0] $count
+}
+
+# HOLD ON EXTRACTED PARASITICS
+# After the tree's own repair on global-route parasitics, run 12 still missed hold by up to 0.11 ns at the port
+# RAMs' inputs once the wires were extracted, since the RAM hold time is 0.59 ns at the fast corner. Each pin
+# under 0.05 ns of hold slack at either corner gets a chain of buf_1 ahead of it, counted at 0.04 ns a buffer
+# in the first round and 0.03 ns in the second, on the extracted wires.
+set hold_buffer [[ord::get_db] findMaster sg13g2_buf_1]
+set hold_index 0
+while {[$block findInst clkeco_hold_$hold_index] ne "NULL"} {
+    incr hold_index
+}
+set hold_pins [dict create]
+foreach corner {slow fast} {
+    foreach path_end [find_timing_paths -path_delay min -scenes $corner -group_path_count 2000 -endpoint_path_count 1 -slack_max 0.05] {
+        set pin [$path_end pin]
+        set slack [sta::time_sta_ui [$path_end slack]]
+        set name [get_full_name $pin]
+        if {![dict exists $hold_pins $name] || $slack < [lindex [dict get $hold_pins $name] 1]} {
+            dict set hold_pins $name [list $pin $slack]
+        }
+    }
+}
+set hold_added 0
+dict for {name entry} $hold_pins {
+    lassign $entry pin slack
+    set inst [sta::sta_to_db_inst [$pin instance]]
+    set iterm [$inst findITerm [get_property $pin lib_pin_name]]
+    if {![$iterm isInputSignal] || [[$iterm getNet] getSigType] ne "SIGNAL"} {
+        continue
+    }
+    set count [expr {int(ceil((0.05 - $slack) / ($round == 1 ? 0.04 : 0.03)))}]
+    lassign [$iterm getAvgXY] found x y
+    for {set index 0} {$index < $count} {incr index} {
+        set net [$iterm getNet]
+        set buffer [odb::dbInst_create $block $hold_buffer clkeco_hold_$hold_index]
+        set buffer_net [odb::dbNet_create $block clkeco_hold_net_$hold_index]
+        incr hold_index
+        incr hold_added
+        $buffer setLocation $x $y
+        $buffer setPlacementStatus PLACED
+        $iterm disconnect
+        [$buffer findITerm A] connect $net
+        [$buffer findITerm X] connect $buffer_net
+        $iterm connect $buffer_net
+        dict set touched [$net getName] 1
+    }
+}
+puts "clock eco: [dict size $hold_pins] pins under 0.05 ns of hold slack, $hold_added hold buffers added"
+
+# PLACEMENT OF THE NEW BUFFERS
+# Cells more than 50 um from a new buffer are locked while the legalizer runs.
+set near [dict create]
+set bucket [expr {50 * [$block getDbUnitsPerMicron]}]
+foreach inst [$block getInsts] {
+    if {![dict exists $before [$inst getName]]} {
+        lassign [$inst getLocation] x y
+        for {set dx -1} {$dx <= 1} {incr dx} {
+            for {set dy -1} {$dy <= 1} {incr dy} {
+                dict set near [expr {$x / $bucket + $dx}],[expr {$y / $bucket + $dy}] 1
+            }
+        }
+    }
+}
+set locked {}
+foreach inst [$block getInsts] {
+    lassign [$inst getLocation] x y
+    if {[$inst getPlacementStatus] eq "PLACED" && ![dict exists $near [expr {$x / $bucket}],[expr {$y / $bucket}]]} {
+        $inst setPlacementStatus LOCKED
+        lappend locked $inst
+    }
+}
+set_placement_padding -global -left 0 -right 0
+detailed_placement -max_displacement {50 50}
+foreach inst $locked {
+    $inst setPlacementStatus PLACED
+}
+global_connect
+
+# NETS TO ROUTE AGAIN
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[dict exists $before $name] && [dict get $before $name] eq [$inst getLocation]} {
+        continue
+    }
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net ne "NULL" && ![$net isSpecial]} {
+            dict set touched [$net getName] 1
+        }
+    }
+}
+set rerouted 0
+dict for {name _} $touched {
+    set net [$block findNet $name]
+    if {$net ne "NULL" && [$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+        incr rerouted
+    }
+}
+puts "clock eco: $rerouted nets to route again"
+global_route -end_incremental -congestion_report_file $reports/clock_eco_congestion.rpt
+detailed_route -output_drc $reports/clock_eco_drt_violations.rpt -droute_end_iter 30 -verbose 1
+for {set pass 0} {$pass < 3 && [check_antennas]} {incr pass} {
+    repair_antennas sg13g2_antennanp -ratio_margin 10
+    detailed_route -output_drc $reports/clock_eco_drt_violations.rpt -droute_end_iter 30 -verbose 1
+}
+set violations [detailed_route_num_drvs]
+check_antennas -report_file $reports/clock_eco_antennas.rpt
+check_macros
+check_supplies
+write_db $::env(BUILD_DIR)/[dict get {1 5_2_clock_1.odb 2 5_2_clock.odb} $round]
+if {$violations > 0} {
+    error "clock eco route left $violations violations (see $reports/clock_eco_drt_violations.rpt)"
+}
