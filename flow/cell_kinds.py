@@ -15,7 +15,7 @@ KINDS = [
     ("clock tree buffer", r"^clkbuf_"),
     ("clock balance buffer", r"^clkbalance_"),
     ("clock root and gate driver", r"^(clkroot_pin|clkgate_driver_)"),
-    ("hold buffer", r"^hold\d"),
+    ("hold buffer", r"^(hold\d|clkeco_hold_)"),
     ("timing repair buffer", r"^(rebuffer|split\d|clone|gate_clone)"),
     ("slew, load and fanout buffer", r"^(fanout|wire\d|load_slew|max_length|max_cap|buffer\d)"),
     ("port buffer", r"^(input\d|output\d)"),

@@ -27,7 +27,7 @@ if {[catch {
     set units [expr {double([$block getDbUnitsPerMicron])}]
 
     # AREAS
-    # Hold repair names its buffers hold<N>. Each of them must also be a buffer or delay cell, or the count is not trusted.
+    # Hold repair names its buffers hold<N>, and the repair on the routed database clkeco_hold_<N>. Each of them must also be a buffer or delay cell, or the count is not trusted.
     set cell_area 0.0
     set hold_area 0.0
     set hold_count 0
@@ -42,7 +42,7 @@ if {[catch {
         set area [expr {[$master getWidth] * double([$master getHeight]) / ($units * $units)}]
         set cell_area [expr {$cell_area + $area}]
         incr cell_count
-        if {![regexp {^hold[0-9]+$} [$inst getName]]} {
+        if {![regexp {^(hold|clkeco_hold_)[0-9]+$} [$inst getName]]} {
             continue
         }
         set master_name [$master getName]
@@ -196,6 +196,59 @@ if {[catch {
             give_up "[llength $lost] hold buffers of the repair stages are gone from $odb_file: [lrange $lost 0 9]"
         }
         puts "hold_area: $odb_file holds the hold buffers of the last repair stage, none added or removed since"
+
+        # ROUTED DATABASE ROUNDS
+        # Each round's database must gain exactly the buffers that its log reports, keep the earlier ones, and the
+        # final database must hold the last round's set.
+        set previous [dict create]
+        foreach {stage log} {5_2_clock_1.odb clock_eco_1.log 5_2_clock.odb clock_eco_2.log} {
+            foreach file [list $::env(HOLD_AREA_DESIGN)/$stage $::env(HOLD_AREA_DESIGN)/$log] {
+                if {![file isfile $file]} {
+                    give_up "missing file $file"
+                }
+            }
+            set stage_db [odb::dbDatabase_create]
+            odb::read_db $stage_db $::env(HOLD_AREA_DESIGN)/$stage
+            set names [dict create]
+            foreach inst [[[$stage_db getChip] getBlock] getInsts] {
+                if {[regexp {^clkeco_hold_[0-9]+$} [$inst getName]]} {
+                    dict set names [$inst getName] 1
+                }
+            }
+            odb::dbDatabase_destroy $stage_db
+            set channel [open $::env(HOLD_AREA_DESIGN)/$log]
+            set reported ""
+            foreach line [split [read $channel] "\n"] {
+                regexp {^clock eco: .* ([0-9]+) hold buffers added$} $line -> reported
+            }
+            close $channel
+            if {$reported eq ""} {
+                give_up "$log reports no hold buffer count"
+            }
+            set lost [lmap name [dict keys $previous] {
+                if {[dict exists $names $name]} continue
+                set name
+            }]
+            if {[llength $lost]} {
+                give_up "[llength $lost] hold buffers of an earlier round are gone from $stage: [lrange $lost 0 9]"
+            }
+            set added [expr {[dict size $names] - [dict size $previous]}]
+            if {$added != $reported} {
+                give_up "$stage gains $added hold buffers, and $log reports $reported"
+            }
+            puts "hold_area: $stage gains $added hold buffers, and $log reports $reported"
+            incr logged_total $reported
+            set previous $names
+        }
+        set final_names [dict create]
+        foreach inst [$block getInsts] {
+            if {[regexp {^clkeco_hold_[0-9]+$} [$inst getName]]} {
+                dict set final_names [$inst getName] 1
+            }
+        }
+        if {[lsort [dict keys $final_names]] ne [lsort [dict keys $previous]]} {
+            give_up "$odb_file does not hold exactly the hold buffers of the last round on the routed database"
+        }
         puts [format "FIGURE hold_buffers_logged %d" $logged_total]
         puts [format "FIGURE hold_buffers_rolled_back %d" $rolled_back_total]
     } else {
