@@ -4,17 +4,17 @@ Integration notes
 
 Bisque-AGG is one hard block, ``bisque_agg``, placed once on the die. The four link receivers sit to its west, the two CSI-2 transmitters to its east and the control block to its north. Its ports, registers and protocols are given in the Bisque-AGG interface specification and its function in the Bisque-AGG specification.
 
-The figures on this page were read from the routed database of run 8 (the frozen RTL 3e07914 with the flow of b2ffd47), from its sign-off run and from the project's own clock-tree script on it, and each says so. They are refreshed from the release run.
+The figures on this page were read from the routed database of run 12, the release run of 1.1 (the frozen RTL 3e07914 with the flow of e059855), from its sign-off run and from the project's own clock-tree script on it, and each says so. They are refreshed from the release run.
 
 Outline and layers
 ==================
 
-The die is 2,651.52 x 1,765.26 um with its origin at the lower-left corner, and the core runs from (10.08, 11.34) to (2,641.44, 1,753.92) um. The block uses Metal1 through TopMetal1. Signals are routed on Metal2 to Metal5, and TopMetal1 carries only the supply straps. Nothing is drawn on TopMetal2, which belongs to the chip (0 shapes in the GDS and the database of run 8, ``make top-metal2``).
+The die is 2,650.08 x 1,765.26 um with its origin at the lower-left corner, and the core runs from (10.08, 11.34) to (2,640.00, 1,753.92) um (release 1.1; release 1.0 was 1.44 um wider). The block uses Metal1 through TopMetal1. Signals are routed on Metal2 to Metal5, and TopMetal1 carries only the supply straps. Nothing is drawn on TopMetal2, which belongs to the chip (0 shapes in the GDS and the database of run 12, ``make top-metal2``).
 
 Pins
 ====
 
-Every signal pin lies on the edge that faces the neighbour it serves, and the south edge has none. Coordinates are pin centres along the edge, in um from the die's lower-left corner, as placed in run 8, which places them exactly as run 7 did. East and west pins are Metal3 shapes of 1.0 x 0.2 um at a 2.52 um pitch. North pins are Metal2 shapes of 0.2 x 1.0 um at a 2.4 um pitch.
+Every signal pin lies on the edge that faces the neighbour it serves, and the south edge has none. Coordinates are pin centres along the edge, in um from the die's lower-left corner, as placed in run 12, which places them exactly as runs 7 and 8 did. East and west pins are Metal3 shapes of 1.0 x 0.2 um at a 2.52 um pitch. North pins are Metal2 shapes of 0.2 x 1.0 um at a 2.4 um pitch.
 
 .. list-table::
    :header-rows: 1
@@ -92,21 +92,21 @@ Clocks
      - Functional
      - Shift
      - Source
-     - Arrival at the block's registers, run 8 (slow, typical, fast)
+     - Arrival at the block's registers, run 12 (slow, typical, fast)
    * - ``core_clk``
      - 117.5 MHz (8.51 ns)
      - 25 MHz
      - The link receivers' core clock, west edge. The CSI-2 transmitters' interface runs on it too.
-     - 2.51 to 3.08 ns, 1.60 to 1.95 ns, 1.06 to 1.35 ns
+     - 2.39 to 2.94 ns, 1.55 to 1.96 ns, 1.07 to 1.41 ns
    * - ``fabric_clk``
      - 50 MHz
      - 25 MHz
      - The control block, north edge
-     - 0.44 to 0.47 ns, 0.28 to 0.31 ns, 0.18 to 0.21 ns
+     - 0.43 to 0.55 ns, 0.27 to 0.35 ns, 0.18 to 0.24 ns
 
-The two clocks are asynchronous, and no path is timed between them. The arrivals are those of the project's clock-tree script on run 8 with sign-off's parasitics, at every register clock pin. The tree taps the ten SRAM macros' clocks earlier, at 1.83 to 2.05 ns at the slow corner. The mean arrival of ``core_clk`` at the registers is 2.780 ns at the slow corner, 1.776 ns at typical and 1.210 ns at fast, and that of ``fabric_clk`` is 0.458, 0.295 and 0.198 ns.
+The two clocks are asynchronous, and no path is timed between them. The arrivals are those of the project's clock-tree script on run 12 with sign-off's parasitics, at every register clock pin. The tree taps the ten SRAM macros' clocks earlier, at 1.74 to 2.04 ns at the slow corner. The mean late arrival of ``core_clk`` at the registers is 2.701 ns at the slow corner, 1.762 ns at typical and 1.230 ns at fast, and that of ``fabric_clk`` is 0.451, 0.288 and 0.192 ns.
 
-Sign-off's port budgets in run 8 count from a reference register whose clock arrives at 2.615, 1.667 and 1.132 ns (``core_clk``) and 0.427, 0.274 and 0.183 ns (``fabric_clk``) at the three corners. These lie about 6% below the script's means. We have not traced that difference.
+Sign-off's port budgets count from a reference register whose clock arrives at 2.572, 1.678 and 1.171 ns (``core_clk``) and 0.430, 0.275 and 0.183 ns (``fabric_clk``) at the three corners. Sign-off takes, at each of the same 11,016 ``core_clk`` and 62 ``fabric_clk`` register clock pins (clock gates and SRAMs left out), the midpoint between the early and the late arrival, each with its 5% derate, averages those midpoints, and then picks the register nearest that mean. The clock-tree script's mean is of the late arrivals, which lie about 5% above the midpoints. The script now also prints the mean of the midpoints, 2.572, 1.678 and 1.171 ns for ``core_clk`` and 0.430, 0.275 and 0.183 ns for ``fabric_clk``, which agrees with sign-off's reference within the step to the nearest register. The rest of the 6% seen on release 1.0 came from the kit's Liberty (0.1.4) that the script then read, whose input capacitance ranges made the late arrivals 34 ps later at the slow corner.
 
 Ports and their budgets
 =======================
@@ -191,14 +191,14 @@ Scan
      - 1
      - Both at 25 MHz
 
-There are eight chains from ``scan_in[7:0]`` to ``scan_out[7:0]``. Chains 0 to 6 hold the ``core_clk`` registers (1,573 or 1,574 each) and chain 7 the 62 ``fabric_clk`` registers (run 8, 11,078 registers in all, each chain shifted end to end by ``make scan-shift``). In shift mode ``scan_en`` opens every clock gate. ``test_mode`` and ``scan_en`` must be tied or driven to 0 in functional mode.
+There are eight chains from ``scan_in[7:0]`` to ``scan_out[7:0]``. Chains 0 to 6 hold the ``core_clk`` registers (1,573 or 1,574 each) and chain 7 the 62 ``fabric_clk`` registers (run 12, 11,078 registers in all, each chain shifted end to end by ``make scan-shift``). In shift mode ``scan_en`` opens every clock gate. ``test_mode`` and ``scan_en`` must be tied or driven to 0 in functional mode.
 
 Power
 =====
 
 The supply pins are ``VDD`` and ``VSS``, each 35 TopMetal1 straps 2.2 um wide that run north-south across the core (``VDD`` from y = 11.12 um, ``VSS`` from y = 10.71 um, both to at most 1,754.55 um). The ``VDD`` straps are centred at x = 61.48 + 75.6 k um and the ``VSS`` straps at x = 23.68 + 75.6 k um (k = 0 to 34), so the two nets alternate every 37.8 um. The chip's TopMetal2 grid connects to them through TopVia2, and stripes that run east-west cross every strap.
 
-The block's static drop limit of 3% per rail counts from its TopMetal1 pins inward, with ideal supplies at those pins. Run 8 measured 0.138% (1.66 mV) on ``VDD`` and 0.125% (1.50 mV) on ``VSS`` at the typical corner with the workload's average power (164.9 mW, the macros' share from their Liberty views). The drops of the two levels add, so the chip's grid down to the TopMetal1 pins may take at most the die's limit less the block's share. With a die limit of 3% that leaves 2.86% on ``VDD`` and 2.87% on ``VSS``. The share is taken again from each release run.
+The block's static drop limit of 3% per rail counts from its TopMetal1 pins inward, with ideal supplies at those pins. Run 12 measured 0.12% (1.49 mV) on ``VDD`` and 0.15% (1.81 mV) on ``VSS`` at the typical corner with the workload's average power (160.3 mW, the macros' share from their Liberty views). The drops of the two levels add, so the chip's grid down to the TopMetal1 pins may take at most the die's limit less the block's share. With a die limit of 3% that leaves 2.88% on ``VDD`` and 2.85% on ``VSS``. The share is taken again from each release run.
 
 Link words should stay invalid in blanking. The idle power target is measured with the links in blanking and the clocks running, and a valid word wakes its link's clock gate.
 
@@ -250,4 +250,4 @@ Notes on the views:
 Cell list
 =========
 
-The block uses only the approved cell list, whose rule is given in the specification, section Approved cells. A script derives the list from the installed kit at build time and reports every routed instance off it. The hand-off includes the list and the off-list report, and the report must show no instance (none in run 8). Any ECO cell that the chip team adds inside the block is bound by the same list.
+The block uses only the approved cell list, whose rule is given in the specification, section Approved cells. A script derives the list from the installed kit at build time and reports every routed instance off it. The hand-off includes the list and the off-list report, and the report must show no instance (none in run 12). Any ECO cell that the chip team adds inside the block is bound by the same list.

@@ -4,7 +4,7 @@ Bisque-AGG specification
 
 Bisque-AGG is the camera link aggregation hub of our four-link automotive camera deserializer. It takes packets from four camera links on the west edge, checks them, stores them in the packet buffers of two output ports and sends them east to two CSI-2 transmitters. Each port keeps one linked-list queue per stream and serves its queues by deficit weighted round robin (DWRR). Every freed buffer cell goes back to its sending link as a credit. Configuration and counters sit behind an AHB-Lite slave on the north edge.
 
-The design is one flat level, ``bisque_agg``, on IHP SG13G2. Its core clock is 117.5 MHz (8.51 ns), and setup must be met at the slow corner with 5% OCV and hold at the slow and fast corners. Closure is not reached yet. The last full sign-off run (run 7) failed setup by 1.470 ns, and slew and load, clock pin slew, one antenna ratio and two crossing entries failed as well. At QUEUES = 8 synthesis gives about 54,000 logic cells (1,064,136 um2 of standard cells), and the routed design of run 7 holds 87,887 standard cells and ten SRAM macros. Each port has four ``RM_IHPSG13_2P_512x32_c2_bm_bist`` for payload and one ``RM_IHPSG13_2P_256x16_c2_bm_bist`` link RAM. We harden no partitions, because at this size a flat run is shorter than building and balancing abstracts.
+The design is one flat level, ``bisque_agg``, on IHP SG13G2. Its core clock is 117.5 MHz (8.51 ns), and setup must be met at the slow corner with 5% OCV and hold at the slow and fast corners. At QUEUES = 8 synthesis gives about 68,000 logic cells (1,062,689 um2 of standard cells with the Liberty that sign-off reads), and the routed design of release 1.1 (run 12) holds 85,375 standard cells and ten SRAM macros. Each port has four ``RM_IHPSG13_2P_512x32_c2_bm_bist`` for payload and one ``RM_IHPSG13_2P_256x16_c2_bm_bist`` link RAM. We harden no partitions, because at this size a flat run is shorter than building and balancing abstracts.
 
 What is seen at the ports and registers, and the outcome wherever requests meet, is specified in `Bisque-AGG interface <interface.rst>`_. See also `Murphi models <models.rst>`_ and `Reference model <reference_model.rst>`_.
 
@@ -401,19 +401,19 @@ The core area is (1.320 + 1.064) / 0.52 = 4.585 mm2. The outline was fixed from 
 RTL freeze
 ----------
 
-The RTL is frozen at commit 3e07914. Synthesis of that commit gives 1,064,136 um2 of standard cells. With the macros' 1,320,242 um2 at 52% utilization, the core is 4.585 mm2.
+The RTL is frozen at commit 3e07914. Synthesis of that commit gives 1,062,689 um2 of standard cells with the flow platform's Liberty, which sign-off reads (1,064,136 um2 with the kit's Liberty, up to release 1.0). With the macros' 1,320,242 um2 at 52% utilization, the core is 4.583 mm2. The floorplan takes the outline from the synthesized area, so the die of release 1.1 is 1.44 um narrower than that of release 1.0 (2,651.52 x 1,765.26 um).
 
-.. list-table::
+.. list-table:: Outline of release 1.1 (run 12)
    :header-rows: 1
 
    * - Item
      - Width x height (um)
    * - Die
-     - 2,651.52 x 1,765.26
+     - 2,650.08 x 1,765.26
    * - Core
-     - 2,631.36 x 1,742.58, from (10.08, 11.34) to (2,641.44, 1,753.92)
+     - 2,629.92 x 1,742.58, from (10.08, 11.34) to (2,640.00, 1,753.92)
 
-The aspect is 1.502. Standard cells came out at 1.5 times the plan's first estimate of 0.70 mm2, so the core is larger than the 2,410 x 1,610 um first planned. A later RTL change needs a reason from a report, a review or a failing test.
+The aspect is 1.501. Standard cells came out at 1.5 times the plan's first estimate of 0.70 mm2, so the core is larger than the 2,410 x 1,610 um first planned. A later RTL change needs a reason from a report, a review or a failing test.
 
 Placement
 ---------

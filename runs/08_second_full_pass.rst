@@ -179,9 +179,9 @@ The project's own script (``make clock-tree``) times every core_clk register clo
      - 2.049 / 0.218
      - 4.490
 
-Skew now passes and insertion delay misses by 79 ps. The latest registers are the link input registers at the west edge (``g_link[0].u_ingress.in_vc[1]``), whose clock runs from the west pin to the always-enabled input gates at the die centre and back west; the tree builder then balances the other trees towards them. At the typical and fast corners the latest arrivals are 1.954 and 1.350 ns. Sign-off's own clock checks (clock pin slew, port register skew, goals) pass.
+Skew now passes and insertion delay misses by 79 ps. The latest registers are the link input registers at the west edge (``g_link[0].u_ingress.in_vc[1]``), whose always-enabled input gates the tree builder delays with up to 13 delay buffers to match its estimate of the port trees, and overshoots (runs/10_root_gates.rst; the gates stand at the west edge, not at the die centre as first read). At the typical and fast corners the latest arrivals are 1.954 and 1.350 ns. Sign-off's own clock checks (clock pin slew, port register skew, goals) pass.
 
-We also tried placing the root gates at the centre of their own registers instead of the die centre, on run 8's placed database (clock tree stage only): the tree builder's result was the same to the picosecond, latency 3.280 ns and the same buffer and dummy counts, so the change was not kept.
+We also tried placing the root gates at the centre of their own registers instead of the die centre, on run 8's placed database (clock tree stage only), and the tree builder gave the same tree. That trial was no attempt: the tree builder moves every clock gate to the centre of the net that the gate drives, so both runs had their gates in the same places, and run 8's input gates already stood at the west edge. runs/10_root_gates.rst shows the locations.
 
 Repair on the routed database
 -----------------------------

@@ -169,6 +169,7 @@ In the balanced tree the tap maxima lie between 2.903 and 2.978 ns. The floor is
 Not done or not checked here
 ----------------------------
 
-- The balance judges the placement estimate. Run 12 shows the same figures with sign-off's parasitics.
+- The balance judges the placement estimate. Routed and extracted, this tree read 2.905 ns and 0.707 ns of skew, since the estimate puts the long port branches too late against the short ones. Run 12 measures the taps again on the routed database and balances them there.
 - The root gates' enable timing with the new tree is checked by ``make clock-tree`` in run 12, not here.
-- The trees below the gates are the tree builder's own. The spread inside the port trees (up to 0.44 ns) was not worked on.
+- The trees below the gates are the tree builder's own. The spread inside the port trees (up to 0.49 ns) was not worked on.
+- The trial scripts that stopped after the tree are not in the repository. Each row is the committed ``flow/cts.tcl`` of the commit named, or of the change described, cut off before timing repair.

@@ -26,4 +26,4 @@ Two faults of the first version were found and mended before the figures below. 
 
 Before the balance the trunk brought the link and input gates in at 0.2 to 0.7 ns and the port gates at 1.07 ns, so the early taps needed 1.3 to 1.8 ns of delay each, and the balance added 121 ``buf_16``. The port trees set the floor with either top (2.945 and 2.978 ns), and below their gates they are the tree builder's trees in both cases. The trunk gained 33 ps of latency and 9 ps of skew, less than one balance step (0.12 ns), for 84 more clock buffers switching every cycle. It also left ``fabric_clk`` without a tree, since that net was not in the list. We kept the tree builder's top with the balance of run 10 for the release run.
 
-Not done: the trunk on wider wires (a non-default rule on Metal4 and Metal5), a trunk that reaches the port gates sooner than the tree builder's top, and routing of this tree.
+Not done: the trunk on wider wires (a non-default rule on Metal4 and Metal5), a trunk that reaches the port gates sooner than the tree builder's top, and routing of this tree. The trial script, a copy of ``flow/cts.tcl`` with the trunk in place of the tree builder's top, is not in the repository.

@@ -1,7 +1,7 @@
 Runs
 ====
 
-Each row is one run of the flow on the full RTL. ``signoff.csv`` holds the sign-off figures that run 9 wrote with ``--record``, for the record check of later runs. Timing is at the slow corner in mode ``func`` unless marked, with ideal clocks before the tree. Overflow is the global-route overflow (at placement, the congestion estimate). A dash means the stage was not reached. Runs 3 and 5 were synthesized from the tree of 5b01135 with an intermediate version of ``write_side.sv`` that was later replaced by 7bfb5e7, so they are not exactly reproducible from a commit.
+Each row is one run of the flow on the full RTL. ``signoff.csv`` holds the sign-off figures that the last release run wrote with ``--record``, for the record check of later runs. Timing is at the slow corner in mode ``func`` unless marked, with ideal clocks before the tree. Overflow is the global-route overflow (at placement, the congestion estimate). A dash means the stage was not reached. Runs 3 and 5 were synthesized from the tree of 5b01135 with an intermediate version of ``write_side.sv`` that was later replaced by 7bfb5e7, so they are not exactly reproducible from a commit.
 
 .. list-table::
    :header-rows: 1
@@ -106,3 +106,33 @@ Each row is one run of the flow on the full RTL. ``signoff.csv`` holds the sign-
      - 0
      - 1,503,161
      - `09_release.rst <09_release.rst>`_
+   * - 10
+     - 3e07914 RTL, run 8's placement, 8cd3df0 tree
+     - clock tree stage only (trials)
+     - -0.265 before repair
+     - -
+     - -
+     - -
+     - -
+     - -
+     - `10_root_gates.rst <10_root_gates.rst>`_
+   * - 11
+     - 3e07914 RTL, run 8's placement, planned trunk
+     - clock tree stage only (trial)
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - `11_planned_trunk.rst <11_planned_trunk.rst>`_
+   * - 12 (release 1.1)
+     - 3e07914 RTL, 8cd3df0 flow from a clean checkout through finish, then e059855 from the routed database
+     - GDS, full sign-off run, SIGNOFF PASS
+     - +0.137 (sign-off)
+     - 0
+     - +0.043 (sign-off, fast)
+     - 0
+     - 0
+     - 1,486,705
+     - `12_release.rst <12_release.rst>`_

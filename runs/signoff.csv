@@ -9,16 +9,16 @@ bisque_agg,bench_idle_end_ns,75790.8
 bisque_agg,bench_idle_start_ns,65790.8
 bisque_agg,bench_latency_cycles,11
 bisque_agg,bench_port_gbps,7.521
-bisque_agg,cell_area_um2,1.50316e+06
-bisque_agg,core_area_um2,4.58536e+06
-bisque_agg,die_area_um2,4.68062e+06
-bisque_agg,excepted_endpoints,22478
+bisque_agg,cell_area_um2,1.4867e+06
+bisque_agg,core_area_um2,4.58285e+06
+bisque_agg,die_area_um2,4.67808e+06
+bisque_agg,excepted_endpoints,22498
 bisque_agg,exceptions,10
-bisque_agg,hold_slack_ns,0.047149
+bisque_agg,hold_slack_ns,0.043241
 bisque_agg,max_delays_ns,8.5
 bisque_agg,period_ns,8.51
-bisque_agg,power_mw,164.914
-bisque_agg,setup_slack_ns,0.24873
+bisque_agg,power_mw,160.255
+bisque_agg,setup_slack_ns,0.137329
 bisque_agg,synth_cells,142347
-bisque_agg,timed_endpoints,67941
-bisque_agg,wire_length_um,6.38634e+06
+bisque_agg,timed_endpoints,67951
+bisque_agg,wire_length_um,6.37995e+06
