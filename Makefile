@@ -10,7 +10,8 @@ export FLOW_HOME
 export THREADS
 
 .DELETE_ON_ERROR:
-.PHONY: all ci lock bench mutants reference early floorplan-check flow-checks signoff signoff-run clean
+.PHONY: all ci lock bench mutants reference early floorplan-check flow-checks signoff signoff-run signoff-base \
+	signoff-eco1 clean
 
 all: finish
 
@@ -58,7 +59,18 @@ ci: reference bench mutants eco1-reference eco1-bench global_place
 signoff-run: finish
 	signoff run $(CONFIG) -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/bisque_agg
 
-signoff: signoff-run own-checks eco1-signoff-run eco1-own-checks
+# make -j 2 signoff: release 1.1's sign-off and own checks run beside the ECO's build, sign-off and own checks, once
+# release 1.1's final database stands. Each side's own checks read its sign-off parasitics, so they follow its run,
+# and run even when sign-off fails. Each side fails when either of its steps fails.
+signoff: signoff-base signoff-eco1
+
+signoff-base: finish
+	@status=0; $(MAKE) --no-print-directory signoff-run || status=1; \
+		$(MAKE) --no-print-directory own-checks || status=1; exit $$status
+
+signoff-eco1: finish
+	@status=0; $(MAKE) --no-print-directory eco1-signoff-run || status=1; \
+		$(MAKE) --no-print-directory eco1-own-checks || status=1; exit $$status
 
 clean:
 	rm -rf $(FLOW_BUILD) $(CELLS_DIR) $(SIGNOFF_OUT)

@@ -5,6 +5,8 @@ ECO1_BUILD ?= build/eco1
 ECO1_SOURCE = $(ECO1_BUILD)/src
 ECO1_KEYS = $(ECO1_BUILD)/keys
 ECO1_CONFIG = signoff/bisque_agg_eco1.toml
+# Sign-off flags of the ECO's run alone, such as --record for its first row in runs/signoff.csv
+ECO1_SIGNOFF_FLAGS ?= $(SIGNOFF_FLAGS)
 ECO1_ENV = env CELLS_DIR=$(CELLS_DIR) BUILD_DIR=$(ECO1_BUILD) FLOW_HOME=$(FLOW_HOME) PYTHONPATH=flow:eco \
 	PYTHONHASHSEED=0 TMPDIR=/tmp
 ECO1_BASE = design.json $(RTL_FILES) tb/bisque_agg_tb.sv model/reference.py tests/test_reference.py \
@@ -98,7 +100,7 @@ $(ECO1_BUILD)/final.gds: $(ECO1_BUILD)/final.odb $(call key,$(ECO1_KEYS)/gds,flo
 
 # SIGN-OFF OF THE ECO LAYOUT
 eco1-signoff-run: $(ECO1_BUILD)/final.gds $(ECO1_SOURCE)/design.json
-	signoff run $(ECO1_CONFIG) -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/bisque_agg_eco1
+	signoff run $(ECO1_CONFIG) -j $(SIGNOFF_CORES) $(ECO1_SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/bisque_agg_eco1
 
 # OWN CHECKS OF THE ECO LAYOUT
 # Release 1.1's own checks run on the ECO's build folder, with the off-list check added, since the ECO steps do
