@@ -59,10 +59,12 @@ ci: reference bench mutants eco1-reference eco1-bench global_place
 signoff-run: finish
 	signoff run $(CONFIG) -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/bisque_agg
 
-# make -j 2 signoff: release 1.1's sign-off and own checks run beside the ECO's build, sign-off and own checks, once
-# release 1.1's final database stands. Each side's own checks read its sign-off parasitics, so they follow its run,
-# and run even when sign-off fails. Each side fails when either of its steps fails.
-signoff: signoff-base signoff-eco1
+# Release 1.1's flow runs alone; then its sign-off and own checks run beside the ECO's build, sign-off and own
+# checks. Each side's own checks read its sign-off parasitics, so they follow its run, and run even when sign-off
+# fails. Each side fails when either of its steps fails.
+signoff:
+	$(MAKE) --no-print-directory finish
+	$(MAKE) --no-print-directory -j 2 signoff-base signoff-eco1
 
 signoff-base: finish
 	@status=0; $(MAKE) --no-print-directory signoff-run || status=1; \

@@ -59,7 +59,7 @@ The test command is `make ci`, which `.ci/run` calls. It runs the reference mode
 | `make eco1-bench` | lock, design, bench and coverage of `signoff/bisque_agg_eco1.toml` on the patched copy, with the directed remap run |
 | `make eco1-signoff-run eco1-own-checks eco1-views` | sign-off, the project's own checks and the hand-off views of the ECO layout |
 | `make routed-repair` | repair on the routed database, written beside the final database as `6_1_repair.odb` (not part of the signed-off flow; runs/08; named `make eco` until release 1.2) |
-| `make -k -j 2 signoff` | the whole flow and the ECO, `signoff run` on every check of both configurations, and the project's own checks on both layouts; once release 1.1's final database stands, its sign-off runs beside the ECO's build; `SIGNOFF_FLAGS=--record` also writes the figures to `runs/signoff.csv`, and `ECO1_SIGNOFF_FLAGS` sets the ECO's run alone |
+| `make -k signoff` | the whole flow and the ECO, `signoff run` on every check of both configurations, and the project's own checks on both layouts; once release 1.1's final database stands, its sign-off and own checks run beside the ECO's build; `SIGNOFF_FLAGS=--record` also writes the figures to `runs/signoff.csv`, and `ECO1_SIGNOFF_FLAGS` sets the ECO's run alone |
 | `make model` | the two Murphi models and their fault runs, under 5 minutes at 4 threads (needs the Debian package `rumur`; not part of CI) |
 
 Tools: the `signoff` command (the project's sign-off; only SIGNOFF PASS is signed off), OpenROAD, Yosys with read_slang, Verilator, Icarus Verilog, KLayout, Python 3, and the IHP SG13G2 kit under `$PDK_ROOT`.
