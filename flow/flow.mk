@@ -31,10 +31,11 @@ endef
 # command line.
 # A new key takes the date of its newest file, so that a build folder made before the keys is judged by dates
 # once more rather than rebuilt from synthesis.
-key = $(shell mkdir -p $(dir $(1)) && { echo "$(3)"; sha256sum $(2); } > $(1).next && \
-	if [ ! -f $(1).sha256 ]; then mv $(1).next $(1).sha256 && touch -r "$$(ls -t $(2) | head -1)" $(1).sha256; \
-	elif cmp -s $(1).next $(1).sha256; then rm $(1).next; else mv $(1).next $(1).sha256; fi || \
-	rm -f $(1).next $(1).sha256)$(1).sha256
+# Makes that run side by side (make signoff) each hash into a file of their own, named by the shell's process.
+key = $(shell mkdir -p $(dir $(1)) && next=$(1).next.$$$$ && { echo "$(3)"; sha256sum $(2); } > $$next && \
+	if [ ! -f $(1).sha256 ]; then mv $$next $(1).sha256 && touch -r "$$(ls -t $(2) | head -1)" $(1).sha256; \
+	elif cmp -s $$next $(1).sha256; then rm $$next; else mv $$next $(1).sha256; fi || \
+	rm -f $$next $(1).sha256)$(1).sha256
 
 # A key is missing when one of its files could not be read, and the stage then stops here.
 %.sha256:
