@@ -26,21 +26,82 @@ proc eco_open {database} {
 # PLACEMENT OF NEW CELLS
 # Every cell of the start database is locked while the legalizer runs, so only new cells move, and it is set
 # back to placed afterwards.
-proc eco_legalize {} {
-    set block [ord::get_db_block]
+proc eco_lock {} {
     set locked {}
-    foreach inst [$block getInsts] {
+    foreach inst [[ord::get_db_block] getInsts] {
         if {[$inst getPlacementStatus] eq "PLACED" && ![dict exists $::eco_new [$inst getName]]} {
             $inst setPlacementStatus LOCKED
             lappend locked $inst
         }
     }
-    set_placement_padding -global -left 0 -right 0
-    detailed_placement
+    return $locked
+}
+
+proc eco_unlock {locked} {
     foreach inst $locked {
         $inst setPlacementStatus PLACED
     }
+}
+
+proc eco_legalize {} {
+    set locked [eco_lock]
+    set_placement_padding -global -left 0 -right 0
+    detailed_placement
+    eco_unlock $locked
     check_placement
+}
+
+# CELLS THAT A REPAIR ROUND CHANGES
+# A round routes again only the nets of cells that it added, resized or moved, and the nets that it split, so
+# that the router disturbs as few wires of release 1.1 as it can. The snapshot holds each cell's master, place
+# and nets.
+proc eco_snapshot {} {
+    set snapshot [dict create]
+    foreach inst [[ord::get_db_block] getInsts] {
+        set nets {}
+        foreach iterm [$inst getITerms] {
+            set net [$iterm getNet]
+            if {$net ne "NULL" && ![$net isSpecial]} {
+                lappend nets [$net getName]
+            }
+        }
+        dict set snapshot [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient] $nets]
+    }
+    return $snapshot
+}
+
+proc eco_changed_nets {snapshot touched} {
+    set block [ord::get_db_block]
+    set changed 0
+    set now [dict create]
+    foreach inst [$block getInsts] {
+        set name [$inst getName]
+        dict set now $name 1
+        if {[dict exists $snapshot $name]} {
+            lassign [dict get $snapshot $name] master location orient
+            if {$master eq [[$inst getMaster] getName] && $location eq [$inst getLocation] && \
+                    $orient eq [$inst getOrient]} {
+                continue
+            }
+        }
+        incr changed
+        foreach iterm [$inst getITerms] {
+            set net [$iterm getNet]
+            if {$net ne "NULL" && ![$net isSpecial]} {
+                dict set touched [$net getName] 1
+            }
+        }
+    }
+    dict for {name entry} $snapshot {
+        if {![dict exists $now $name]} {
+            incr changed
+            foreach net [lindex $entry 3] {
+                dict set touched $net 1
+            }
+        }
+    }
+    puts "eco: $changed cells added, resized, moved or removed in this round"
+    return $touched
 }
 
 proc eco_new_cells {names} {
@@ -156,9 +217,13 @@ proc eco_repair {touched steps} {
 }
 
 # ROUTE OF THE TOUCHED NETS
-proc eco_route {touched} {
+# With whole set to 1 (the patch) every net of a new cell is routed again; a repair round passes 0 and only its
+# own nets.
+proc eco_route {touched {whole 1}} {
     set block [ord::get_db_block]
-    set touched [eco_patch_nets $touched]
+    if {$whole} {
+        set touched [eco_patch_nets $touched]
+    }
     set rerouted 0
     dict for {name _} $touched {
         set net [$block findNet $name]
@@ -177,8 +242,12 @@ proc eco_route {touched} {
     detailed_route -output_drc $::eco_reports/eco_drt_violations.rpt -droute_end_iter 30 -verbose 1
     # Long new nets break the antenna rule again after each route: 75, 13 and 1 of them in three passes at a
     # margin of 10%, and 15, 3 and 1 at 30% over five iterations. Up to five passes are allowed.
+    # The diodes' legalization moved five cells of release 1.1 on the first make eco1 (repair_antennas legalizes
+    # every cell from its second iteration), so the start database's cells are locked around it.
     for {set pass 0} {$pass < 5 && [check_antennas]} {incr pass} {
+        set locked [eco_lock]
         repair_antennas sg13g2_antennanp -iterations 5 -ratio_margin 30
+        eco_unlock $locked
         detailed_route -output_drc $::eco_reports/eco_drt_violations.rpt -droute_end_iter 30 -verbose 1
     }
     set violations [detailed_route_num_drvs]
@@ -387,10 +456,11 @@ if {[info exists ::env(ECO_STEP)]} {
         read_extracted eco1_route
         eco_read_new $::eco_build/2_route.new.txt
         global_route -start_incremental
+        set snapshot [eco_snapshot]
         set touched [eco_repair_hold]
         set touched [eco_repair $touched {setup estimate design}]
         eco_legalize
-        set violations [eco_route $touched]
+        set violations [eco_route [eco_changed_nets $snapshot $touched] 0]
         eco_write_new $::eco_build/3_repair.new.txt
         write_db $::eco_build/3_repair.odb
         if {$violations > 0} {
@@ -404,9 +474,10 @@ if {[info exists ::env(ECO_STEP)]} {
         read_extracted eco1_repair
         eco_read_new $::eco_build/3_repair.new.txt
         global_route -start_incremental
+        set snapshot [eco_snapshot]
         set touched [dict merge [eco_drive_failing] [eco_repair_hold]]
         eco_legalize
-        set violations [eco_route $touched]
+        set violations [eco_route [eco_changed_nets $snapshot $touched] 0]
         eco_write_new $::eco_build/4_repair.new.txt
         write_db $::eco_build/4_repair.odb
         if {$violations > 0} {
