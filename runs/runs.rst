@@ -166,3 +166,23 @@ Each row is one run of the flow on the full RTL. ``signoff.csv`` holds the sign-
      - 0
      - 1,499,801
      - `14_eco1_development.rst <14_eco1_development.rst>`_
+   * - 15
+     - 7b2a55a from an empty build folder, release 1.1's sign-off at 96f1a84 (same databases)
+     - release 1.1: GDS, full sign-off run, SIGNOFF PASS (30 checks, lock and record against run 12)
+     - +0.137 (sign-off)
+     - 0
+     - +0.043 (sign-off, fast)
+     - 0
+     - 0
+     - 1,486,705
+     - `15_release_run.rst <15_release_run.rst>`_
+   * - 15 (ECO)
+     - 104de47, ECO 1 on run 15's release 1.1 database
+     - ECO patch, two repair rounds, GDS, full sign-off run, SIGNOFF FAIL (29 pass; clock pin slew 211.4 ps at five new registers)
+     - +0.039 (sign-off)
+     - 0
+     - +0.050 (sign-off, fast)
+     - 0
+     - 0
+     - 1,500,228
+     - `15_release_run.rst <15_release_run.rst>`_

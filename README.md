@@ -6,7 +6,7 @@ Bisque-AGG is the camera link aggregation hub of a four-link automotive camera d
 
 **Release 1.1** is the design of commit e059855 with the layout of run 12, made by `make -k signoff` from a clean checkout (runs/12_release.rst says how the run was made). Its sign-off run gave **SIGNOFF PASS** in both modes at every corner (28 checks passed, none failed; lock, frozen, rebuilt, levels, faults and record not applicable): setup, hold, slew, load, clock pin slew, antennas, crossings, DRC, LVS, IR drop, gate-level simulation, mutants and the goals. Every target that the project's own scripts measure is met, the core clock's insertion delay among them (2.936 ns against 3.0 ns). Release 1.0 (commit 1bb27f2, run 9) still builds from its own commit. The RTL is frozen (see RTL freeze). Run 13 rebuilt release 1.1 from an empty build folder: every database equals run 12's, and sign-off passed again with all 25 record figures within 2% of run 12's (runs/13_release11_rebuild.rst).
 
-**Release 1.2 is in development and not signed off.** It adds a virtual-channel remap per stream (MAP bits [14:12], ID 0xB15CA602) as a functional ECO on release 1.1's final database. `eco/eco1.patch` changes the RTL, testbench and reference model in a copy under `build/eco1/src`, and `make eco1` copies the gates in front of the changed and new registers from the patched synthesis into the routed database (doc/spec.rst, Releases). On run 14's development layouts, sign-off under `signoff/bisque_agg_eco1.toml` passed equivalence, LVS, DRC, gate-level simulation, the bench, coverage, mutants, placement, antenna, routing and the frozen check; the first layout missed setup by 0.351 ns on release 1.1's worst path and the slew limit at five pins, and the second repair round met both (runs/14_eco1_development.rst). Those layouts were made step by step outside make, and the current scripts, which also give each group of registers its own copy of the new gates, have not run through make. No clean-checkout run of the ECO has been made. `make` without the ECO targets builds release 1.1 unchanged.
+**Release 1.2 is in development and not signed off.** It adds a virtual-channel remap per stream (MAP bits [14:12], ID 0xB15CA602) as a functional ECO on release 1.1's final database. `eco/eco1.patch` changes the RTL, testbench and reference model in a copy under `build/eco1/src`, and `make eco1` copies the gates in front of the changed and new registers from the patched synthesis into the routed database (doc/spec.rst, Releases). Run 15 built release 1.1 from an empty build folder (SIGNOFF PASS again, with run 12's figures) and then the ECO through make (104de47). Sign-off of the ECO layout under `signoff/bisque_agg_eco1.toml` passed 29 checks, among them equivalence, LVS, DRC, timing in both modes (setup +0.039 ns, hold +0.050 ns), frozen (0 cells moved, 1,122 added, 132 removed, 2,458 nets rerouted, within the goals) and the bench with the directed remap run, and failed one: clock pin slew at the typical corner, 211.4 ps against 150 ps at five new registers whose clock leaves lie far from them (signoff/pending; runs/15_release_run.rst). Run 15 was also three make invocations over three commits, not the single clean-checkout run that marks the release. `make` without the ECO targets builds release 1.1 unchanged.
 
 ## Targets and results
 
@@ -45,7 +45,7 @@ The RTL is frozen at commit 3e07914. Synthesis of that commit with sign-off's Li
 
 ## Use
 
-The test command is `make ci`, which `.ci/run` calls. It runs the reference model's cases, `signoff run signoff/bisque_agg.toml --only lock,design,bench,coverage`, the mutant check, the patched copy's reference cases and `signoff run signoff/bisque_agg_eco1.toml --only lock,design,bench,coverage`, the flow through global placement and scan stitching, and then, on that database, `signoff run --early`, the floorplan and scan check (`flow/check_floorplan.py`) and the flow's own failing-input checks. A clean-checkout run took 17.9 minutes at four threads on 1e1e710, against an aim of 20. Each flow stage is keyed to the content of the files it reads (`build/bisque_agg/keys`), so a checkout laid anew over an existing build folder redoes only stages whose inputs changed.
+The test command is `make ci`, which `.ci/run` calls. It runs the reference model's cases, `signoff run signoff/bisque_agg.toml --only lock,design,bench,coverage`, the mutant check, the patched copy's reference cases and `signoff run signoff/bisque_agg_eco1.toml --only lock,design,bench,coverage`, the flow through global placement and scan stitching, and then, on that database, `signoff run --early`, the floorplan and scan check (`flow/check_floorplan.py`) and the flow's own failing-input checks. A clean-checkout run took 17.6 minutes at four threads on 104de47, against an aim of 20. Each flow stage is keyed to the content of the files it reads (`build/bisque_agg/keys`), so a checkout laid anew over an existing build folder redoes only stages whose inputs changed.
 
 | Command | What it does |
 |---|---|
@@ -82,16 +82,18 @@ Tools: the `signoff` command (the project's sign-off; only SIGNOFF PASS is signe
 
 ## Open items
 
-Release 1.1 has no open target, and `signoff/pending` is empty. Release 1.2 is open as a whole: it needs one clean-checkout `make -k signoff SIGNOFF_FLAGS=--record` that builds both layouts and passes both configurations, and its views (`make eco1-views`).
+Release 1.1 has no open target. Release 1.2 is open: `signoff/pending` lists the clock pin slew of five new registers on run 15's ECO layout (211.4 ps against 150 ps at the typical corner), and the release needs one clean-checkout `make -k signoff ECO1_SIGNOFF_FLAGS=--record` that builds both layouts and passes both configurations, then its views (`make eco1-views`).
 
 Release 1.2, known:
 
 - Run 14's first layout missed setup by 0.351 ns on `u_csr.access_write` to `quantum_commit[1]`, release 1.1's worst path (+0.137 ns in run 12). None of its nets was rerouted; new wires beside them added about 10% of coupling capacitance, and its single-drive gates turn that into slew. Release 1.1's cells may not move or change width, so the second repair round puts a `buf_4` behind each single-drive gate on a failing path, and behind new gates that drive nets over 250 um. On the second layout timing and slew were met.
-- The copied gates of run 14 were shared between the registers block and both egress units, so the VC lookup of port 1 was built between them (-0.723 ns before repair). The script now gives each group of registers within 300 um its own copy; this has not run yet.
+- Each new register joins the clock leaf of its nearest register on the same clock that has room under the fan-out limit of 8. On run 15's layout the leaves so chosen for the remap registers had their buffers 200 to 413 um away, and five clock pins missed the 150 ps slew limit at the typical corner. The fix (nearest leaf buffer with room, or a clock buffer of the ECO's own for registers far from every such leaf) is not written yet.
+- Release 1.1's worst path (`u_csr.access_write` to `quantum_commit[1]`, +0.137 ns) keeps +0.039 ns on run 15's ECO layout, against +0.234 ns on run 14's layout E.
+- Run 15's first `make eco1` of the grouped copies moved five cells of release 1.1 (antenna repair legalized every cell) and rerouted 2,662 nets against the goal of 2,570, since each repair round routed every net of the patch again. 104de47 locks release 1.1's cells around antenna repair and routes only each round's own nets; the ECO of 104de47 moved none and rerouted 2,458.
+- The ECO's figures in `runs/signoff.csv` are not committed, since its layout is not signed off; the release run writes them with `ECO1_SIGNOFF_FLAGS=--record`.
 - The directed remap run is an extra bench in the ECO's configuration, since the design file allows twelve runs and all twelve are release 1.1's. Coverage and mutants run it and fail when it fails; the bench check does not run it, and a `--release` run would not count it.
 - Changed registers are found by random simulation of generic netlists plus every register that reads new state. A change that only a rare input shows and that reads no new register could be missed; sign-off's equivalence check would then fail.
 - On run 14's first layout the clock tree met its limits with 36 ps and 28 ps to spare (2.964 ns, skew 0.572 ns, on the flow's extraction), and antenna repair took four detailed routes after each ECO route.
-- The record check of `bisque_agg_eco1` needs its row in `runs/signoff.csv`, which the release run's `--record` writes.
 
 Release 1.1, known and left as they are:
 
