@@ -87,9 +87,9 @@ Sign-off of the ECO layout
      - 211.4 ps at five new registers
      - 68.9 ps
      - at most 150 ps
-   * - Core insertion delay and skew, sign-off's figures
+   * - Core clock, sign-off's goal figures
      - mean arrival 2.584 ns, skew 0.533 ns
-     - see run 12
+     - 
      - goals pass
    * - Cells added, removed, moved, resized
      - 1,122, 132, 0, 0
@@ -117,6 +117,36 @@ Sign-off of the ECO layout
      - 
 
 Release 1.1's worst setup path is the registers block's ``access_write`` to ``quantum_commit[1]``, which the change touches. Its slack went from +0.137 to +0.039 ns on sign-off; run 14's layout E, whose repair rounds routed every net of the patch again, had +0.234 ns. Which of the two differences (the grouped copies, or the rounds' smaller routes) cost the margin was not measured.
+
+Own checks of the ECO layout
+----------------------------
+
+``make eco1-own-checks`` ran after the ECO's sign-off, on its parasitics, as the second step of ``make signoff-eco1``. Every check passed. That make ended with status 2, since the sign-off run before it failed.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - ECO layout, run 15
+     - Release 1.1, run 15 (equal to run 12)
+   * - Clock tree, slow corner, sign-off parasitics
+     - latest register 2.949 ns, skew 0.559 ns, root-gate enable slack 4.390 ns
+     - 2.936 ns, 0.551 ns, 4.595 ns
+   * - Hold buffers
+     - 1,070 (10 of the ECO: 8 in the first round, 2 in the second, each matching its log), 0.518% of cell area
+     - 1,060, 0.517%
+   * - Idle power
+     - 3.67%
+     - 3.68%
+   * - Scan shift
+     - 8 chains, 11,132 registers (core chains 1,582 to 1,581, chain 7 at 62)
+     - 11,078
+   * - Utilization, final
+     - 61.54%
+     - 61.2%
+   * - Reset four-state (both netlists), TopMetal2, off-list
+     - pass
+     - pass
 
 Hand-off views of the ECO layout
 --------------------------------

@@ -93,7 +93,7 @@ Release 1.2, known:
 - The ECO's figures in `runs/signoff.csv` are not committed, since its layout is not signed off; the release run writes them with `ECO1_SIGNOFF_FLAGS=--record`.
 - The directed remap run is an extra bench in the ECO's configuration, since the design file allows twelve runs and all twelve are release 1.1's. Coverage and mutants run it and fail when it fails; the bench check does not run it, and a `--release` run would not count it.
 - Changed registers are found by random simulation of generic netlists plus every register that reads new state. A change that only a rare input shows and that reads no new register could be missed; sign-off's equivalence check would then fail.
-- On run 14's first layout the clock tree met its limits with 36 ps and 28 ps to spare (2.964 ns, skew 0.572 ns, on the flow's extraction), and antenna repair took four detailed routes after each ECO route.
+- On run 15's ECO layout the clock tree meets its limits with 51 ps and 41 ps to spare (2.949 ns, skew 0.559 ns, on sign-off's parasitics), and every own check passes. Antenna repair took one or two detailed routes after each ECO route.
 
 Release 1.1, known and left as they are:
 
