@@ -263,7 +263,7 @@ Release 1.2 adds a virtual-channel remap (MAP bits [14:12]) to release 1.1. It i
 - The ports, the pin positions, the outline and the supply straps are those of release 1.1.
 - The layout has no spare cells, so the new logic is placed as new cells. The ECO is therefore an all-layer ECO, which changes the base layers as well as the metal. The new cells come from the approved cell list.
 - Release 1.1's cells keep their places, and the clock tree keeps its cells. Gates that the change leaves without a load are removed.
-- Each new register joins the clock, reset and scan-enable nets of its nearest register on the same clock and reset, so it runs on the gated clock of its neighbours.
+- Each new register joins the reset and scan-enable nets of its nearest register on the same reset, and a clock leaf of the gated clock of its neighbours. New registers far from every leaf with room get clock leaf buffers of their own, fed from the tree's level above the leaves. These buffers are the clock tree's only new cells.
 - The new registers are on the ``core_clk`` chains, so the scan chain lengths change. The seven core chains stay within one register of each other, and chain 7 keeps its 62 ``fabric_clk`` registers. Scan patterns must be generated again from the ECO netlist.
 
 A chip integrator must take every hand-off view again, written from the ECO layout: the GDS, the abstract, the netlists, the SPEF, the timing models of both modes and the SDC. The chip's timing, LVS and DRC must then be run again with them. Software that sets MAP bit 14 should first check that ID reads 0xB15CA602, and the CSI-2 transmitters must take the VC of each packet from ``portN_vc``, since the packet's header is not rewritten.

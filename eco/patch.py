@@ -10,6 +10,11 @@ from netlist import Netlist, is_boundary, is_output, is_register
 
 FANOUT_LIMIT = 8
 REACH = 300   # um, registers nearer than this share copied gates
+# um. The farthest register from its leaf buffer in release 1.1's tree: 34 um at the median, 79 um at the 99th
+# percentile, 98 um at most (1,877 leaves, measured on release 1.1's final database). A new register joins an
+# existing leaf only if that leaf's buffer lies within this reach.
+CLOCK_REACH = 80
+CLOCK_CLUSTER = 60   # um, new registers of one new leaf lie within this distance of its first register
 
 
 def escaped(name):
@@ -45,6 +50,7 @@ class Patch:
         self.touched = set()
         self.copies = {}
         self.taps = {}
+        self.clock_cells = []
         self.count = 0
 
     # NAMES AND OBJECTS
@@ -243,8 +249,15 @@ class Patch:
             raise SystemExit(f"eco patch: new cells without a place, e.g. {unplaced[:3]}")
 
     # CLOCK, RESET AND SCAN ENABLE OF THE NEW REGISTERS
-    # A new register joins the nearest register on the same clock and reset of the new netlist, on that
-    # register's leaf nets in the database, where the leaf still has room under the fanout limit.
+    # A new register joins the nearest register on the same reset of the new netlist, and the nearest register
+    # for scan enable, on that register's nets in the database, where the net still has room under the fanout
+    # limit. Clock: a new register joins the leaf of a register on the same clock of the new netlist (the same
+    # clock gate) whose leaf buffer is nearest, if that buffer lies within CLOCK_REACH and the leaf has room.
+    # Release 1.1's leaves are mostly full, and joining the nearest leaf with room once put new registers 200 to
+    # 413 um from their buffer (clock pin slew 211 ps at the typical corner, against 150 ps). The new registers
+    # that no such leaf takes get leaves of their own: a buffer of the nearest leaf buffer's kind, fed from that
+    # buffer's input net (the tree's level above the leaf), placed among at most eight new registers within
+    # CLOCK_CLUSTER of each other. Its arrival is that of a leaf of the same level, so the tree stays balanced.
     def join_nets(self):
         by_net = {}
         for name, (cell, pins) in self.netlist.cells.items():
@@ -258,7 +271,7 @@ class Patch:
         for name, inst in sorted(self.new_registers.items()):
             cell, pins = self.netlist.cells[name]
             x, y = center(inst)
-            for pin in ("CLK", "RESET_B", "SCE"):
+            for pin in ("RESET_B", "SCE"):
                 if pin == "SCE":
                     candidates = registers
                 else:
@@ -276,6 +289,78 @@ class Patch:
                     raise SystemExit(f"eco patch: no {pin} net with room near {name}")
                 inst.findITerm(pin).connect(chosen)
                 joined.append({"register": name, "pin": pin, "net": chosen.getName()})
+        joined += self.join_clocks(by_net)
+        return joined
+
+    def leaves_of(self, by_net, clock):
+        leaves = {}
+        for other in by_net.get(("CLK", clock), []):
+            net = self.find_inst(other).findITerm("CLK").getNet()
+            drivers = [iterm for iterm in net.getITerms() if iterm.isOutputSignal()]
+            if len(drivers) != 1:
+                raise SystemExit(f"eco patch: clock leaf {net.getName()} has {len(drivers)} drivers")
+            leaves[net.getName()] = (net, drivers[0].getInst())
+        return sorted(leaves.values(), key=lambda leaf: leaf[0].getName())
+
+    def join_clocks(self, by_net):
+        reach = CLOCK_REACH * self.block.getDbUnitsPerMicron()
+        joined, homeless = [], {}
+        for name, inst in sorted(self.new_registers.items()):
+            clock = self.netlist.cells[name][1]["CLK"]
+            leaves = self.leaves_of(by_net, clock)
+            if not leaves:
+                raise SystemExit(f"eco patch: no register shares CLK with {name}")
+            point = center(inst)
+            chosen = None
+            for net, driver in sorted(leaves, key=lambda leaf: math.dist(point, center(leaf[1]))):
+                if math.dist(point, center(driver)) > reach:
+                    break
+                if len(loads(net)) < FANOUT_LIMIT:
+                    chosen = net
+                    break
+            if chosen is None:
+                homeless.setdefault(clock, []).append(name)
+                continue
+            inst.findITerm("CLK").connect(chosen)
+            joined.append({"register": name, "pin": "CLK", "net": chosen.getName()})
+        cluster_reach = CLOCK_CLUSTER * self.block.getDbUnitsPerMicron()
+        for clock, names in sorted(homeless.items()):
+            leaves = self.leaves_of(by_net, clock)
+            left = list(names)
+            while left:
+                seed = center(self.new_registers[left[0]])
+                members = [name for name in left if math.dist(seed, center(self.new_registers[name])) <= cluster_reach]
+                members = members[:FANOUT_LIMIT]
+                left = [name for name in left if name not in members]
+                points = [center(self.new_registers[name]) for name in members]
+                middle = (sum(p[0] for p in points) // len(points), sum(p[1] for p in points) // len(points))
+                feed = None
+                for net, driver in sorted(leaves, key=lambda leaf: math.dist(middle, center(leaf[1]))):
+                    inputs = [iterm for iterm in driver.getITerms() if iterm.isInputSignal()]
+                    if len(inputs) == 1 and inputs[0].getNet() is not None \
+                            and len(loads(inputs[0].getNet())) < FANOUT_LIMIT:
+                        feed = (inputs[0].getNet(), driver)
+                        break
+                if feed is None:
+                    raise SystemExit(f"eco patch: no clock net with room above a leaf near {members[0]}")
+                upper, sibling = feed
+                master = sibling.getMaster()
+                buffer = self.create_inst(master.getName(), self.new_name("clkleaf"))
+                leaf = self.create_net(buffer.getName() + "_net")
+                leaf.setSigType("CLOCK")
+                in_pin = next(m.getName() for m in master.getMTerms() if m.getIoType() == "INPUT"
+                              and m.getSigType() not in ("POWER", "GROUND"))
+                out_pin = next(m.getName() for m in master.getMTerms() if m.getIoType() == "OUTPUT")
+                buffer.findITerm(in_pin).connect(upper)
+                buffer.findITerm(out_pin).connect(leaf)
+                buffer.setLocation(*middle)
+                buffer.setPlacementStatus("PLACED")
+                self.clock_cells.append(buffer.getName())
+                for name in members:
+                    self.new_registers[name].findITerm("CLK").connect(leaf)
+                    joined.append({"register": name, "pin": "CLK", "net": leaf.getName(),
+                                   "leaf_buffer": buffer.getName(), "fed_from": upper.getName(),
+                                   "beside": sibling.getName()})
         return joined
 
     # SWEEP
@@ -470,8 +555,9 @@ def main(start, old_generic, new_generic, mapped_path, chains_in, target, chains
     report = {
         "changed_registers": changed,
         "added_registers": added,
+        "added_clock_cells": patch.clock_cells,
         "cells_added_by_patch": len(patch.new_insts),
-        "gates_added_by_patch": len(patch.new_insts) - len(added),
+        "gates_added_by_patch": len(patch.new_insts) - len(added) - len(patch.clock_cells),
         "cells_added_with_repair": new_cells,
         "cells_removed": len(removed),
         "removed": [name for name, master in removed],
@@ -485,7 +571,7 @@ def main(start, old_generic, new_generic, mapped_path, chains_in, target, chains
     with open(report_path, "w") as file:
         json.dump(report, file, indent=1)
     print(f"eco patch: {len(changed)} registers changed, {len(added)} added, {report['gates_added_by_patch']} gates "
-          f"copied, {new_cells} cells new after repair, {len(removed)} cells removed, {relinked} scan links changed, "
+          f"copied, {len(patch.clock_cells)} clock leaf buffers, {new_cells} cells new after repair, {len(removed)} cells removed, {relinked} scan links changed, "
           f"chains {report['chain_lengths']}, {rerouted} nets routed, {violations} route violations")
     if violations:
         raise SystemExit(f"eco patch: the route left {violations} violations")

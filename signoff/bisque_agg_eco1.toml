@@ -110,6 +110,12 @@ except = [
     "u_csr.u_csr_regs.target_vc_map[0]$_DFF_PN0_",
     "u_csr.u_csr_regs.target_vc_map[1]$_DFF_PN0_",
     "u_csr.u_csr_regs.target_vc_map[2]$_DFF_PN0_",
+    # 5 clock leaf buffers added for new registers far from every leaf with room
+    "eco1_clkleaf_1899",
+    "eco1_clkleaf_1900",
+    "eco1_clkleaf_1901",
+    "eco1_clkleaf_1902",
+    "eco1_clkleaf_1903",
     # 132 gates and buffers of release 1.1 in front of the changed registers, removed
     "_219263_",
     "_243021_",

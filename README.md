@@ -82,12 +82,12 @@ Tools: the `signoff` command (the project's sign-off; only SIGNOFF PASS is signe
 
 ## Open items
 
-Release 1.1 has no open target. Release 1.2 is open: `signoff/pending` lists the clock pin slew of five new registers on run 15's ECO layout (211.4 ps against 150 ps at the typical corner), and the release needs one clean-checkout `make -k signoff ECO1_SIGNOFF_FLAGS=--record` that builds both layouts and passes both configurations, then its views (`make eco1-views`).
+Release 1.1 has no open target. Release 1.2 is open until one clean-checkout `make -k signoff ECO1_SIGNOFF_FLAGS=--record` builds both layouts and passes both configurations, then its views (`make eco1-views`). Run 15's ECO layout failed the clock pin slew at five new registers (211.4 ps against 150 ps at the typical corner); the clock join below is written against it, and `signoff/pending` is empty for the release run, which is the first to build the ECO with it.
 
 Release 1.2, known:
 
 - Run 14's first layout missed setup by 0.351 ns on `u_csr.access_write` to `quantum_commit[1]`, release 1.1's worst path (+0.137 ns in run 12). None of its nets was rerouted; new wires beside them added about 10% of coupling capacitance, and its single-drive gates turn that into slew. Release 1.1's cells may not move or change width, so the second repair round puts a `buf_4` behind each single-drive gate on a failing path, and behind new gates that drive nets over 250 um. On the second layout timing and slew were met.
-- Each new register joins the clock leaf of its nearest register on the same clock that has room under the fan-out limit of 8. On run 15's layout the leaves so chosen for the remap registers had their buffers 200 to 413 um away, and five clock pins missed the 150 ps slew limit at the typical corner. The fix (nearest leaf buffer with room, or a clock buffer of the ECO's own for registers far from every such leaf) is not written yet.
+- Run 15's ECO joined each new register to the clock leaf of its nearest register on the same clock that had room under the fan-out limit of 8. The leaves so chosen for the remap registers had their buffers 200 to 413 um away, and five clock pins missed the 150 ps slew limit at the typical corner. `eco/patch.py` now joins a leaf only if its buffer lies within 80 um (release 1.1's leaves reach 79 um at the 99th percentile), and gives the others clock leaf buffers of their own fed from the tree's level above the leaves. On run 15's start database this gives 5 such buffers for 29 new registers (placement step only; the routed result is the release run's).
 - Release 1.1's worst path (`u_csr.access_write` to `quantum_commit[1]`, +0.137 ns) keeps +0.039 ns on run 15's ECO layout, against +0.234 ns on run 14's layout E.
 - Run 15's first `make eco1` of the grouped copies moved five cells of release 1.1 (antenna repair legalized every cell) and rerouted 2,662 nets against the goal of 2,570, since each repair round routed every net of the patch again. 104de47 locks release 1.1's cells around antenna repair and routes only each round's own nets; the ECO of 104de47 moved none and rerouted 2,458.
 - The ECO's figures in `runs/signoff.csv` are not committed, since its layout is not signed off; the release run writes them with `ECO1_SIGNOFF_FLAGS=--record`.
