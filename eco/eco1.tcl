@@ -240,6 +240,11 @@ proc eco_route {touched {whole 1}} {
     set before [eco_names]
     set protected [eco_protect_clocks $touched]
     global_route -end_incremental -congestion_report_file $::eco_reports/eco_congestion.rpt
+    # The global router keeps guides for every net it read at -start_incremental; a held net must have none, or
+    # the detailed router stops on it (DRT-0218).
+    foreach net $protected {
+        $net clearGuides
+    }
     detailed_route -output_drc $::eco_reports/eco_drt_violations.rpt -droute_end_iter 30 -verbose 1
     # Long new nets break the antenna rule again after each route: 75, 13 and 1 of them in three passes at a
     # margin of 10%, and 15, 3 and 1 at 30% over five iterations. Up to five passes are allowed.
@@ -266,12 +271,12 @@ proc eco_route {touched {whole 1}} {
 # layout the first repair round rerouted port 1's RAM clock net, whose slew at the RAM clock pins rose from 0.28 to
 # 0.43 ns at the fast corner; hold at 87 RAM inputs then fell under its margin, and 227 hold buffers took the
 # rerouted nets to 2,876 (goal 2,570). So every clock net of the start database that a route does not touch is
-# held as fixed special wiring while the route runs (its segments and vias exactly), and given back afterwards.
+# held as fixed special wiring while the route runs (its segments, vias and patches exactly), and given back
+# afterwards.
 proc eco_protect_clocks {touched} {
     set block [ord::get_db_block]
     set protected {}
     set boxes 0
-    set margin [expr {int(0.8 * [$block getDbUnitsPerMicron])}]
     foreach net [$block getNets] {
         if {[$net getSigType] ne "CLOCK" || [$net isSpecial] || [$net getWire] eq "NULL"} {
             continue
@@ -300,12 +305,22 @@ proc eco_protect_clocks {touched} {
                 incr boxes
             }
         }
-        # Patches (RECT) cannot be read back exactly here, so each is held as a square of 1.6 um around its point.
+        # Patches: the decoder gives a patch's layer and point but not its rectangle, which is read from the
+        # wire's raw operands (a patch is one opcode 14 and three operands: the corner offsets from the point).
+        set wire [$net getWire]
+        set rects {}
+        for {set index 0} {$index < [$wire length]} {incr index} {
+            if {([$wire getOpcode $index] & 31) == 14} {
+                lappend rects [list [$wire getData $index] [$wire getData [expr {$index + 1}]] \
+                                   [$wire getData [expr {$index + 2}]] [$wire getData [expr {$index + 3}]]]
+            }
+        }
         set dec [odb::dbWireDecoder]
-        $dec begin [$net getWire]
+        $dec begin $wire
         set layer NULL
         set x 0
         set y 0
+        set patch 0
         while {1} {
             set op [$dec next]
             if {$op == $odb::dbWireDecoder_END_DECODE} {
@@ -322,10 +337,15 @@ proc eco_protect_clocks {touched} {
                 set bottom [$via getBottomLayer]
                 set layer [expr {$layer eq $bottom ? [$via getTopLayer] : $bottom}]
             } elseif {$op == $odb::dbWireDecoder_RECT} {
-                odb::dbSBox_create $swire $layer [expr {$x - $margin}] [expr {$y - $margin}] \
-                    [expr {$x + $margin}] [expr {$y + $margin}] NONE
+                lassign [lindex $rects $patch] dx1 dy1 dx2 dy2
+                incr patch
+                odb::dbSBox_create $swire $layer [expr {$x + min($dx1, $dx2)}] [expr {$y + min($dy1, $dy2)}] \
+                    [expr {$x + max($dx1, $dx2)}] [expr {$y + max($dy1, $dy2)}] NONE
                 incr boxes
             }
+        }
+        if {$patch != [llength $rects]} {
+            error "eco: [$net getName] has [llength $rects] patches in its wire and $patch in its decoding"
         }
         $net setSpecial
         lappend protected $net
