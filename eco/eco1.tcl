@@ -238,13 +238,7 @@ proc eco_route {touched {whole 1}} {
     puts "eco: $rerouted nets to route"
     set ::eco_rerouted $rerouted
     set before [eco_names]
-    set protected [eco_protect_clocks $touched]
     global_route -end_incremental -congestion_report_file $::eco_reports/eco_congestion.rpt
-    # The global router keeps guides for every net it read at -start_incremental; a held net must have none, or
-    # the detailed router stops on it (DRT-0218).
-    foreach net $protected {
-        $net clearGuides
-    }
     detailed_route -output_drc $::eco_reports/eco_drt_violations.rpt -droute_end_iter 30 -verbose 1
     # Long new nets break the antenna rule again after each route: 75, 13 and 1 of them in three passes at a
     # margin of 10%, and 15, 3 and 1 at 30% over five iterations. Up to five passes are allowed.
@@ -257,108 +251,12 @@ proc eco_route {touched {whole 1}} {
         detailed_route -output_drc $::eco_reports/eco_drt_violations.rpt -droute_end_iter 30 -verbose 1
     }
     set violations [detailed_route_num_drvs]
-    eco_release_clocks $protected
     eco_collect_added $before
     check_antennas -report_file $::eco_reports/eco_antennas.rpt
     check_macros
     global_connect
     check_supplies
     return $violations
-}
-
-# CLOCK NETS HELD DURING A ROUTE
-# The detailed router's repair passes reroute nets of release 1.1 far from the change: on run 16's development
-# layout the first repair round rerouted port 1's RAM clock net, whose slew at the RAM clock pins rose from 0.28 to
-# 0.43 ns at the fast corner; hold at 87 RAM inputs then fell under its margin, and 227 hold buffers took the
-# rerouted nets to 2,876 (goal 2,570). So every clock net of the start database that a route does not touch is
-# held as fixed special wiring while the route runs (its segments, vias and patches exactly), and given back
-# afterwards.
-proc eco_protect_clocks {touched} {
-    set block [ord::get_db_block]
-    set protected {}
-    set boxes 0
-    foreach net [$block getNets] {
-        if {[$net getSigType] ne "CLOCK" || [$net isSpecial] || [$net getWire] eq "NULL"} {
-            continue
-        }
-        if {[dict exists $touched [$net getName]]} {
-            continue
-        }
-        set swire [odb::dbSWire_create $net FIXED]
-        set pitr [odb::dbWirePathItr]
-        $pitr begin [$net getWire]
-        set path [odb::dbWirePath]
-        set ps [odb::dbWirePathShape]
-        while {[$pitr getNextPath $path]} {
-            while {[$pitr getNextShape $ps]} {
-                set s [$ps cget -shape]
-                if {[$s isVia]} {
-                    lassign [$s getViaXY] x y
-                    if {[$s getTechVia] ne "NULL"} {
-                        odb::dbSBox_create $swire [$s getTechVia] $x $y NONE
-                    } else {
-                        odb::dbSBox_create $swire [$s getVia] $x $y NONE
-                    }
-                } else {
-                    odb::dbSBox_create $swire [$s getTechLayer] [$s xMin] [$s yMin] [$s xMax] [$s yMax] NONE
-                }
-                incr boxes
-            }
-        }
-        # Patches: the decoder gives a patch's layer and point but not its rectangle, which is read from the
-        # wire's raw operands (a patch is one opcode 14 and three operands: the corner offsets from the point).
-        set wire [$net getWire]
-        set rects {}
-        for {set index 0} {$index < [$wire length]} {incr index} {
-            if {([$wire getOpcode $index] & 31) == 14} {
-                lappend rects [list [$wire getData $index] [$wire getData [expr {$index + 1}]] \
-                                   [$wire getData [expr {$index + 2}]] [$wire getData [expr {$index + 3}]]]
-            }
-        }
-        set dec [odb::dbWireDecoder]
-        $dec begin $wire
-        set layer NULL
-        set x 0
-        set y 0
-        set patch 0
-        while {1} {
-            set op [$dec next]
-            if {$op == $odb::dbWireDecoder_END_DECODE} {
-                break
-            } elseif {$op == $odb::dbWireDecoder_PATH || $op == $odb::dbWireDecoder_JUNCTION ||
-                      $op == $odb::dbWireDecoder_SHORT || $op == $odb::dbWireDecoder_VWIRE} {
-                set layer [$dec getLayer]
-            } elseif {$op == $odb::dbWireDecoder_POINT} {
-                lassign [$dec getPoint] x y
-            } elseif {$op == $odb::dbWireDecoder_POINT_EXT} {
-                lassign [$dec getPoint_ext] x y
-            } elseif {$op == $odb::dbWireDecoder_TECH_VIA || $op == $odb::dbWireDecoder_VIA} {
-                set via [expr {$op == $odb::dbWireDecoder_TECH_VIA ? [$dec getTechVia] : [$dec getVia]}]
-                set bottom [$via getBottomLayer]
-                set layer [expr {$layer eq $bottom ? [$via getTopLayer] : $bottom}]
-            } elseif {$op == $odb::dbWireDecoder_RECT} {
-                lassign [lindex $rects $patch] dx1 dy1 dx2 dy2
-                incr patch
-                odb::dbSBox_create $swire $layer [expr {$x + min($dx1, $dx2)}] [expr {$y + min($dy1, $dy2)}] \
-                    [expr {$x + max($dx1, $dx2)}] [expr {$y + max($dy1, $dy2)}] NONE
-                incr boxes
-            }
-        }
-        if {$patch != [llength $rects]} {
-            error "eco: [$net getName] has [llength $rects] patches in its wire and $patch in its decoding"
-        }
-        $net setSpecial
-        lappend protected $net
-    }
-    puts "eco: [llength $protected] clock nets of release 1.1 held fixed during the route ($boxes shapes)"
-    return $protected
-}
-
-proc eco_release_clocks {protected} {
-    foreach net $protected {
-        $net destroySWires
-        $net clearSpecial
-    }
 }
 
 # DRIVERS ON FAILING PATHS
