@@ -186,3 +186,13 @@ Each row is one run of the flow on the full RTL. ``signoff.csv`` holds the sign-
      - 0
      - 1,500,228
      - `15_release_run.rst <15_release_run.rst>`_
+   * - 16 (ECO)
+     - 8cc145b, ECO 1 on run 13's release 1.1 database; a release attempt of 8cc145b from an empty build folder was stopped
+     - ECO patch with the new clock join, two repair rounds, GDS, full sign-off run, SIGNOFF FAIL (clock pin slew passes at 69.7 ps; nets rerouted 2,876 against 2,570 and port 1's RAM clock pin slew fail)
+     - +0.228 (sign-off)
+     - 0
+     - +0.029 (sign-off, fast)
+     - 0
+     - 0
+     - see run record
+     - `16_eco1_clock_join.rst <16_eco1_clock_join.rst>`_
