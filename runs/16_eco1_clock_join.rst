@@ -39,12 +39,12 @@ The ECO of 8cc145b
    * - Final
      - fill put back, GDS; the flow's own timing met in both modes at both corners
 
-Sign-off of that layout (``signoff run signoff/bisque_agg_eco1.toml``, excerpt in ``16_signoff.txt``):
+Sign-off of that layout (``signoff run signoff/bisque_agg_eco1.toml -j 8``, excerpt in ``16_signoff.txt``): **SIGNOFF FAIL**.
 
 - ``clocks`` passes: clock pin slew 69.7 ps at worst, at a register of release 1.1 (``g_link[0].u_ingress.stage_data[48]``), none of the 11,132 over 150 ps. On the flow's extraction at the slow corner after the patch's route, the worst new register reads 88.6 ps (run 15: 261 ps).
 - ``goals`` fails on ``nets_rerouted``: 2,876 against at most 2,570. cells_added 1,356 (at most 1,480), cells_removed 132, cells_moved 0, core skew 0.545 ns and mean arrival 2.586 ns pass.
 - ``electrical`` fails on slew at port 1's bank 0 RAM clock pins, in both modes at every corner: 0.601 ns against 0.5952 ns at the slow corner, 0.5034 against 0.476 at the typical, 0.4293 against 0.38 at the fast (three or four pins).
-- Setup +0.228 ns, hold +0.029 ns (both pass). Every other check that had finished when this record was written passed: design, size, structure, bench, placement, antenna, crossings, grid, parasitics, slack, corners, macros, equiv, coverage, frozen (6 of 6), exceptions, constrained, sdc, gatesim, power, routing, rtl, mutants, ir and lvs. DRC: see ``16_signoff.txt``.
+- Setup +0.228 ns, hold +0.029 ns (both pass). 27 checks passed in all: design, size, structure, bench (the directed remap run among its 16 items), placement, antenna, crossings, grid, parasitics, slack, corners, macros, equiv, coverage, frozen (6 of 6), exceptions, clocks, constrained, sdc, gatesim, power (161.03 mW), routing, rtl, mutants, ir, lvs and drc. ``record`` failed as well, since ``runs/signoff.csv`` has no row of ``bisque_agg_eco1`` and the run was made without ``--record``. Standard-cell area 1,502,227 um2.
 
 The cause
 ---------
@@ -57,6 +57,11 @@ A fix tried and taken back
 --------------------------
 
 fd72eee and 2db133f held every untouched clock net of release 1.1 as fixed special wiring while each ECO route ran (its segments, vias and patches, with its global-route guides cleared). On the first repair round of this run's database, the detailed router stopped at once on the guides (DRT-0218) until they were cleared, and then had 3,687 violations after its first repair pass (2,416 of them Metal2 spacing) and did not converge, against 276 after the first pass and none after the fourth without the held nets. adeeae5 reverts both; the ECO is again that of 8cc145b.
+
+A second experiment
+-------------------
+
+Outside make, the first repair round was run again on the same patch database with a script that saved every clock net's wire before the round's route and, after it, put back the wires of the untouched clock nets that had changed, then ran the detailed router again, three times over. The round's route changed 26 untouched clock nets, port 1's RAM clock net and the core clock's root net among them. After each restore the router closed with no violation and had changed the same 26 nets again, to the same wires as before (the RAM clock net 1,795 um with 396 path points each time). The router therefore follows a new plan for those nets rather than mending local conflicts: the likely source is the incremental global route, which hands the detailed router new guides for them. Neither taking the nets out of the route nor putting their wires back keeps them; their guides would have to follow their wires. This was not tried.
 
 .. image:: 16_final.png
    :alt: Run 16's development ECO layout of 8cc145b (image of its final DEF)

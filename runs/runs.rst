@@ -194,5 +194,5 @@ Each row is one run of the flow on the full RTL. ``signoff.csv`` holds the sign-
      - +0.029 (sign-off, fast)
      - 0
      - 0
-     - see run record
+     - 1,502,227
      - `16_eco1_clock_join.rst <16_eco1_clock_join.rst>`_
