@@ -219,6 +219,68 @@ proc eco_repair {touched steps} {
 # ROUTE OF THE TOUCHED NETS
 # With whole set to 1 (the patch) every net of a new cell is routed again; a repair round passes 0 and only its
 # own nets.
+# GUIDES OF RELEASE 1.1'S CLOCK NETS
+# The incremental global route plans some nets again that the ECO does not touch, and the detailed router follows
+# the new guides. On run 16's development layout it so rerouted port 1's RAM clock net in the first repair round:
+# the slew at the RAM clock pins rose from 0.28 to 0.43 ns at the fast corner, hold at 87 RAM inputs fell under
+# its margin, and the hold buffers that followed took the rerouted nets to 2,876 (goal 2,570). Putting the wires
+# back after the route did not hold, since the router drew the same new wires from the same guides. So each
+# untouched clock net of the start database gets its own guides back after the global route. On that round's
+# database the RAM clock net then kept a wire close to its old one (2,007 um against 1,995 um), its slew stayed
+# at 0.28 ns, and no pin was left under the hold margin.
+proc eco_save_clock_guides {touched} {
+    set saved [dict create]
+    foreach net [[ord::get_db_block] getNets] {
+        if {[$net getSigType] ne "CLOCK" || [$net isSpecial] || [$net getWire] eq "NULL" ||
+                [dict exists $touched [$net getName]]} {
+            continue
+        }
+        set guides {}
+        foreach guide [$net getGuides] {
+            lappend guides [list [$guide getLayer] [$guide getViaLayer] [$guide getBox] [$guide isCongested] \
+                                [$guide isJumper] [$guide isConnectedToTerm]]
+        }
+        dict set saved [$net getName] [list $net $guides]
+    }
+    return $saved
+}
+
+proc eco_guide_names {guides} {
+    set names {}
+    foreach guide $guides {
+        set box [lindex $guide 2]
+        lappend names "[[lindex $guide 0] getName] [$box xMin] [$box yMin] [$box xMax] [$box yMax]"
+    }
+    return [lsort $names]
+}
+
+proc eco_restore_clock_guides {saved} {
+    set restored 0
+    dict for {name entry} $saved {
+        lassign $entry net guides
+        set now {}
+        foreach guide [$net getGuides] {
+            lappend now [list [$guide getLayer] [$guide getViaLayer] [$guide getBox]]
+        }
+        if {[eco_guide_names $guides] eq [eco_guide_names $now]} {
+            continue
+        }
+        incr restored
+        $net clearGuides
+        foreach guide $guides {
+            lassign $guide layer via_layer box congested jumper term
+            set new [odb::dbGuide_create $net $layer $via_layer $box $congested]
+            if {$jumper} {
+                $new setIsJumper 1
+            }
+            if {$term} {
+                $new setIsConnectedToTerm 1
+            }
+        }
+    }
+    puts "eco: guides of $restored untouched clock nets of the start database put back after the global route"
+}
+
 proc eco_route {touched {whole 1}} {
     set block [ord::get_db_block]
     if {$whole} {
@@ -238,7 +300,9 @@ proc eco_route {touched {whole 1}} {
     puts "eco: $rerouted nets to route"
     set ::eco_rerouted $rerouted
     set before [eco_names]
+    set clock_guides [eco_save_clock_guides $touched]
     global_route -end_incremental -congestion_report_file $::eco_reports/eco_congestion.rpt
+    eco_restore_clock_guides $clock_guides
     detailed_route -output_drc $::eco_reports/eco_drt_violations.rpt -droute_end_iter 30 -verbose 1
     # Long new nets break the antenna rule again after each route: 75, 13 and 1 of them in three passes at a
     # margin of 10%, and 15, 3 and 1 at 30% over five iterations. Up to five passes are allowed.
