@@ -548,6 +548,6 @@ Release 1.2 is ECO 1 on release 1.1's final routed database. It adds the VC rema
 - ``eco/patch.py`` compares generic netlists of the two RTLs by random simulation to find the registers that are new or whose next state changed, and copies the gates in front of them from the patched synthesis into release 1.1's database. Registers within 300 um of each other share one copy, and each copy is placed beside the registers it feeds. A register of release 1.1 that the copies read feeds them through a buffer of its own. Gates that no longer drive a load are removed.
 - New cells are legalized with every cell of release 1.1 locked, so those cells keep their places. The clock tree keeps its cells. Each new register joins the reset and scan-enable nets of its nearest register on the same reset whose net has room under the fan-out limit of 8. For its clock, a new register joins the leaf of a register on the same gated clock whose leaf buffer is nearest, if that buffer lies within 80 um (release 1.1's leaves reach 34 um from their buffer at the median and 79 um at the 99th percentile) and the leaf has room. New registers that no such leaf takes get leaves of their own: a buffer of the same kind as the nearest leaf buffer of their gated clock, fed from that buffer's input net (the tree's level above the leaves, where it has room), placed among at most eight of them within 60 um. These buffers are the only clock cells that the ECO adds, and the frozen check's except list names them.
 - The new registers join the core scan chains after their nearest core register, and the seven core chains are split again to within one register of each other. The fabric chain is unchanged. The script writes the new chain description, which the scan-shift check of the ECO layout reads.
-- ``eco/eco1.tcl`` routes the touched nets on Metal2 to Metal5 and repairs on extracted parasitics in two rounds: sizing and hold buffers on the patch's paths first, then a buffer behind each weak driver of a failing path or a long new net, and hold again. Each round routes again only the nets of the cells that it added, resized or moved and the nets that it split. Release 1.1's cells keep their sizes, and they are locked while antenna repair places its diodes. The fill of release 1.1 goes back where no cell stands.
+- ``eco/eco1.tcl`` routes the touched nets on Metal2 to Metal5 and repairs on extracted parasitics in two rounds: sizing and hold buffers on the patch's paths first, then a buffer behind each weak driver of a failing path or a long new net, and hold again. Each round routes again only the nets of the cells that it added, resized or moved and the nets that it split. In every ECO route, the clock nets of release 1.1 that the route does not touch get back the global-route guides that they had before it, since the incremental global route otherwise plans some of them again and the detailed router follows the new plan. Release 1.1's cells keep their sizes, and they are locked while antenna repair places its diodes. The fill of release 1.1 goes back where no cell stands.
 
 The layout has no spare cells, so the new gates and registers are placed as new cells and the ECO can change every layer. ``make eco1`` builds the ECO layout. Its sign-off configuration has release 1.1's limits, a frozen table that keeps the pins, their order, the outline, the placement and the clock tree, and its own goals of no moved cell, core skew at most 0.6 ns, insertion delay at most 3.0 ns, and cells added, cells removed and nets rerouted each at most about twice the patch's estimate from synthesis.

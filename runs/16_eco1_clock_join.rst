@@ -63,5 +63,12 @@ A second experiment
 
 Outside make, the first repair round was run again on the same patch database with a script that saved every clock net's wire before the round's route and, after it, put back the wires of the untouched clock nets that had changed, then ran the detailed router again, three times over. The round's route changed 26 untouched clock nets, port 1's RAM clock net and the core clock's root net among them. After each restore the router closed with no violation and had changed the same 26 nets again, to the same wires as before (the RAM clock net 1,795 um with 396 path points each time). The router therefore follows a new plan for those nets rather than mending local conflicts: the likely source is the incremental global route, which hands the detailed router new guides for them. Neither taking the nets out of the route nor putting their wires back keeps them; their guides would have to follow their wires. This was not tried.
 
+The guides
+----------
+
+The guides confirmed it: port 1's RAM clock net had the same 64 global-route guides in release 1.1's database and after the patch's route, and 47 other ones after the first repair round. The same experiment then put back, after the incremental global route, the guides that each untouched net had had before it. With the clock nets' guides put back (the global route had replanned 2 of them), the router closed with no violation; 27 untouched clock nets still had other wires, but port 1's RAM clock net kept one close to its old wire (2,007 um and 272 path points, against 1,995 um and 245 after the patch). On that round's extraction the slew at bank 0's clock pin stayed at 0.28 ns at the fast corner, and no pin at either corner was under the 0.05 ns hold margin, against 90 before. Putting back every untouched net's guides (17 had been replanned) left 134 untouched nets with other wires, 27 of them clock nets, as many as with the clock nets' guides alone; how many signal nets the clock-only variant changed was not counted. The script puts back the clock nets' guides only.
+
+1da8ed1 puts this into ``eco/eco1.tcl``: every ECO route saves the guides of the start database's untouched clock nets before the incremental global route and puts back those that it changed. A ``make eco1`` of 1da8ed1 was started on the same release 1.1 database at 13:25, about 1 h 45 min before the end of this session's work; its result is not part of this record.
+
 .. image:: 16_final.png
    :alt: Run 16's development ECO layout of 8cc145b (image of its final DEF)
