@@ -68,7 +68,7 @@ The guides
 
 The guides confirmed it: port 1's RAM clock net had the same 64 global-route guides in release 1.1's database and after the patch's route, and 47 other ones after the first repair round. The same experiment then put back, after the incremental global route, the guides that each untouched net had had before it. With the clock nets' guides put back (the global route had replanned 2 of them), the router closed with no violation; 27 untouched clock nets still had other wires, but port 1's RAM clock net kept one close to its old wire (2,007 um and 272 path points, against 1,995 um and 245 after the patch). On that round's extraction the slew at bank 0's clock pin stayed at 0.28 ns at the fast corner, and no pin at either corner was under the 0.05 ns hold margin, against 90 before. Putting back every untouched net's guides (17 had been replanned) left 134 untouched nets with other wires, 27 of them clock nets, as many as with the clock nets' guides alone; how many signal nets the clock-only variant changed was not counted. The script puts back the clock nets' guides only.
 
-1da8ed1 puts this into ``eco/eco1.tcl``: every ECO route saves the guides of the start database's untouched clock nets before the incremental global route and puts back those that it changed. A ``make eco1`` of 1da8ed1 was started on the same release 1.1 database at 13:25, about 1 h 45 min before the end of this session's work; its result is not part of this record.
+1da8ed1 puts this into ``eco/eco1.tcl``: every ECO route saves the guides of the start database's untouched clock nets before the incremental global route and puts back those that it changed. A ``make eco1`` of 1da8ed1 was started on the same release 1.1 database at 13:25. Its patch route put back no clock net's guides and routed 1,414 nets. Its first repair round put back the guides of 2 clock nets, added 11 hold buffers on 10 pins and routed 98 nets, as before. Its second round then found 2 pins under the hold margin and added 2 hold buffers and 6 ``buf_4``, changing 38 cells and routing 68 nets, against 87 pins, 227 hold buffers and 408 nets without the fix (run 15: 2 hold buffers, 71 nets). The run was stopped during the second round's route when this session's work ended, so no sign-off figure of 1da8ed1's layout exists yet.
 
 .. image:: 16_final.png
    :alt: Run 16's development ECO layout of 8cc145b (image of its final DEF)
