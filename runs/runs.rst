@@ -196,3 +196,23 @@ Each row is one run of the flow on the full RTL. ``signoff.csv`` holds the sign-
      - 0
      - 1,502,227
      - `16_eco1_clock_join.rst <16_eco1_clock_join.rst>`_
+   * - 17
+     - 6050871 from an empty build folder, one ``make -k signoff``
+     - release 1.1: GDS, full sign-off run, SIGNOFF PASS (30 checks, lock and record against run 12), own checks pass
+     - +0.137 (sign-off)
+     - 0
+     - +0.043 (sign-off, fast)
+     - 0
+     - 0
+     - 1,486,705
+     - `17_release12.rst <17_release12.rst>`_
+   * - 17 (ECO), release 1.2
+     - 6050871, ECO 1 on run 17's release 1.1 database
+     - ECO patch, two repair rounds, GDS, full sign-off run, SIGNOFF PASS (30 checks; nets rerouted 2,505 of at most 2,570), own checks and views pass
+     - +0.231 (sign-off)
+     - 0
+     - +0.051 (sign-off, fast)
+     - 0
+     - 0
+     - 1,500,583
+     - `17_release12.rst <17_release12.rst>`_

@@ -2,15 +2,51 @@
 
 Bisque-AGG is the camera link aggregation hub of a four-link automotive camera deserializer. It takes packets from four camera links on the west edge, checks their CRC-16, stores them in the packet buffers of two output ports and sends them east to two CSI-2 transmitters as 64-bit valid/ready streams. Each port keeps one linked-list queue per stream in four 512x32 payload macros and one 256x16 link RAM, and serves its queues by deficit weighted round robin. Every freed cell returns a credit to its link. Configuration and counters sit behind an AHB-Lite slave on the fabric clock. The design is one flat level, `bisque_agg`, on IHP SG13G2 at 117.5 MHz.
 
-![Routed design, run 12 (release 1.1)](runs/12_final.png)
+![Routed design, run 17 (release 1.2, the ECO layout)](runs/17_final.png)
 
-**Release 1.1** is the design of commit e059855 with the layout of run 12, made by `make -k signoff` from a clean checkout (runs/12_release.rst says how the run was made). Its sign-off run gave **SIGNOFF PASS** in both modes at every corner (28 checks passed, none failed; lock, frozen, rebuilt, levels, faults and record not applicable): setup, hold, slew, load, clock pin slew, antennas, crossings, DRC, LVS, IR drop, gate-level simulation, mutants and the goals. Every target that the project's own scripts measure is met, the core clock's insertion delay among them (2.936 ns against 3.0 ns). Release 1.0 (commit 1bb27f2, run 9) still builds from its own commit. The RTL is frozen (see RTL freeze). Run 13 rebuilt release 1.1 from an empty build folder: every database equals run 12's, and sign-off passed again with all 25 record figures within 2% of run 12's (runs/13_release11_rebuild.rst).
+**Release 1.2** is the design of commit 6050871: release 1.1 with a virtual-channel remap per stream (MAP bits [14:12], ID 0xB15CA602), made as a functional ECO on release 1.1's final database. `eco/eco1.patch` changes the RTL, testbench and reference model in a copy under `build/eco1/src`, and `make eco1` copies the gates in front of the changed and new registers from the patched synthesis into the routed database (doc/spec.rst, Releases). Its layout is that of run 17: one `make -k signoff THREADS=4 ROUTE_THREADS=8 SIGNOFF_CORES=8 ECO1_SIGNOFF_FLAGS=--record` from a clean checkout of 6050871 with an empty build folder, which built release 1.1's layout and then the ECO's, and gave **SIGNOFF PASS** for both configurations: `bisque_agg_eco1` with 30 checks passed (rebuilt, levels, faults and record not applicable; that run wrote the ECO's first rows of `runs/signoff.csv`) and `bisque_agg` with 30 (its record check on all 25 figures against run 12). Every own check passed on both layouts (runs/17_release12.rst, runs/17_signoff.txt). The ECO moves no cell of release 1.1, adds 1,131 cells, removes 132 and reroutes 2,505 nets, against goals of 0, 1,480, 240 and 2,570.
 
-**Release 1.2 is in development and not signed off.** It adds a virtual-channel remap per stream (MAP bits [14:12], ID 0xB15CA602) as a functional ECO on release 1.1's final database. `eco/eco1.patch` changes the RTL, testbench and reference model in a copy under `build/eco1/src`, and `make eco1` copies the gates in front of the changed and new registers from the patched synthesis into the routed database (doc/spec.rst, Releases). Run 15's ECO layout failed one sign-off item, the clock pin slew at five new registers whose clock leaves lay far from them (211.4 ps against 150 ps). Run 16 built the ECO of 8cc145b, whose new clock join gives new registers far from every leaf with room clock leaf buffers of their own: the clock pin slew passes (69.7 ps at worst), and equivalence, LVS, timing (setup +0.228 ns, hold +0.029 ns), frozen and the bench pass. It failed two items from one cause: the first repair round's detailed route rerouted port 1's RAM clock net, whose slew at the RAM clock pins went over the RAM's limit, and the hold buffers that followed took the rerouted nets to 2,876 against the goal of 2,570 (runs/16_eco1_clock_join.rst). 1da8ed1 gives the untouched clock nets their global-route guides back in every ECO route. No sign-off of an ECO layout with that fix exists yet: the release run of this commit (run 17, one clean-checkout `make -k signoff`) is its first full build and sign-off, and its result is recorded in runs/runs.rst. `make` without the ECO targets builds release 1.1 unchanged.
+**Release 1.1** is what `make` builds without the ECO targets, unchanged. It is the design of commit e059855 with the layout of run 12, made by `make -k signoff` from a clean checkout (runs/12_release.rst says how the run was made). Its sign-off run gave **SIGNOFF PASS** in both modes at every corner (28 checks passed, none failed; lock, frozen, rebuilt, levels, faults and record not applicable): setup, hold, slew, load, clock pin slew, antennas, crossings, DRC, LVS, IR drop, gate-level simulation, mutants and the goals. Every target that the project's own scripts measure is met, the core clock's insertion delay among them (2.936 ns against 3.0 ns). Release 1.0 (commit 1bb27f2, run 9) still builds from its own commit. The RTL is frozen (see RTL freeze). Run 13 rebuilt release 1.1 from an empty build folder: every database equals run 12's, and sign-off passed again with all 25 record figures within 2% of run 12's (runs/13_release11_rebuild.rst). Run 17 built release 1.1 from an empty build folder again, with databases equal to run 13's, and passed sign-off with the record check against run 12.
 
 ## Targets and results
 
-Run 12 is the release run of 1.1 (runs/12_release.rst): the frozen RTL (3e07914) with the flow of e059855. Sign-off figures and the project's own checks both name run 12.
+### Release 1.2, the ECO layout
+
+Run 17 is the release run of 1.2 (runs/17_release12.rst): the ECO of 6050871 on release 1.1's final database, both built from a clean checkout with an empty build folder. Every figure below names run 17.
+
+| Target | Limit | Result | Run, commit |
+|---|---|---|---|
+| Port throughput (`bench_port_gbps`) | at least 7.5 Gb/s | 7.521 Gb/s | bench `+test=workload` on the patched copy, run 17, 6050871 |
+| Last word in to first beat out, empty port (`bench_latency_cycles`) | at most 12 cycles | 11 cycles | bench `+test=latency` on the patched copy, run 17, 6050871 |
+| Freed cell to credit out (`bench_credit_cycles`) | at most 4 cycles | 3; discarded cells 3 from the walker's free | sign-off bench, run 17, 6050871 |
+| Setup, every corner | slack at least 0 | met; worst +0.231 ns (func, slow corner, `g_port[1].u_port.u_write_side.carries_data[0]` to `u_command_fifo.slot_data[17]`), shift +1.499 ns; release 1.1's worst path (`u_csr.access_write` to `quantum_commit[1]`) is not among the five worst core-clock endpoints, so at least +0.437 ns | sign-off, run 17, 6050871 |
+| Hold, every corner | slack at least 0 | met; worst +0.051 ns (fast corner, both modes, `g_port[0].u_port.u_dwrr.seen[0]` to `quantum[52]`) | sign-off, run 17, 6050871 |
+| Slew, load and fan-out | the library's limits, fan-out 8 | met at every corner in both modes, the SRAM clock pins among them | sign-off, run 17, 6050871 |
+| Clock pin slew | 150 ps at the typical corner | met; worst 69.7 ps | sign-off, run 17, 6050871 |
+| Core insertion delay | at most 3.0 ns (latest register clock arrival, slow corner) | 2.961 ns (latest at `u_csr.u_csr_regs.write_data[14]`); mean 2.715 ns | `make eco1-own-checks` (clock tree), run 17, 6050871 |
+| Core skew | at most 0.6 ns | 0.572 ns (late arrivals, slow corner); SRAM clock pins apart, 0.297 ns; sign-off's goal figure 0.545 ns | `make eco1-own-checks` (clock tree), run 17, 6050871 |
+| Root gate enable slack | positive at the slow corner | 4.458 ns | `make eco1-own-checks` (clock tree), run 17, 6050871 |
+| ECO size (goals of `bisque_agg_eco1`) | cells moved 0; added at most 1,480, removed at most 240, nets rerouted at most 2,570 (twice the estimate from synthesis: 741, 120, 1,284) | 0 moved, 0 resized; 1,131 added, 132 removed, 2,505 nets rerouted; pins, pin order, outline, placement and clock tree of release 1.1 kept (frozen, 6 of 6) | sign-off, run 17, 6050871 |
+| DRC, LVS, antenna | clean | DRC clean (sign-off does not check density); LVS clean; antenna clean | sign-off, run 17, 6050871 |
+| Static IR drop | 3% per rail | VDD 0.124% (1.49 mV), VSS 0.153% (1.83 mV) | sign-off, run 17, 6050871 |
+| Testbench, coverage | every run passes; 90% lines and branches | 16 of 16 bench items (release 1.1's twelve runs on the patched copy and the directed remap run); lines 99.8%, branches 99.4% by the design's own bench | sign-off, run 17, 6050871 |
+| Equivalence | the ECO netlists against the patched RTL | equiv 6 of 6 and rtl 6 of 6 | sign-off, run 17, 6050871 |
+| Gate-level simulation | the bench on both netlists | 24 of 24 items pass | sign-off, run 17, 6050871 |
+| Mutants | 26 of 30 main, 14 of 20 control | 26 of 30 main (86.7%), 19 of 20 control (95%) | sign-off, run 17, 6050871 |
+| Idle standard-cell power | at most 15% of full load | 3.67% (5.18 of 141.01 mW of standard-cell power) | `make eco1-own-checks` (idle power), run 17, 6050871 |
+| Hold buffers | under 8% of cell area | 0.519% (1,073 buffers, 7,787 um2; 13 of them the ECO's, counted from its databases); the count matches the repair logs | `make eco1-own-checks` (hold area), run 17, 6050871 |
+| Reset, four-state simulation | no control output unknown after reset | pass on the ECO's synthesized and final netlists | `make eco1-own-checks`, run 17, 6050871 |
+| Scan shift through every chain | every chain shifts | 8 of 8 chains, 11,132 registers (core chains 1,582 to 1,581, chain 7 at 62) | `make eco1-own-checks`, run 17, 6050871 |
+| Nothing on TopMetal2 | no shape | 0 shapes in the GDS and the database | `make eco1-own-checks`, run 17, 6050871 |
+| Utilization | 52% at the start | 61.55% final (cells and macros over the core) | `make eco1-own-checks`, run 17, 6050871 |
+| Instances off the approved list | 0 | 0 in the ECO's final database | `make eco1-own-checks`, run 17, 6050871 |
+| Outline | release 1.1's, frozen | 2,650.08 x 1,765.26 um die (4,678,080 um2), unchanged | sign-off (frozen), run 17, 6050871 |
+| Standard cells | about 31,000 as placed in the specification's estimate | 68,490 after the patched synthesis, 86,558 in the ECO layout (1,500,583 um2), QUEUES = 8 | sign-off, run 17, 6050871 |
+| Power, full load (typical corner) | no limit; idle power above is the target | 160.99 mW (release 1.1: 160.26 mW) | sign-off, run 17, 6050871 |
+
+### Release 1.1
+
+Run 12 is the release run of 1.1 (runs/12_release.rst): the frozen RTL (3e07914) with the flow of e059855. Sign-off figures and the project's own checks both name run 12. Run 17 gave the same sign-off and own-check figures.
 
 | Target | Limit | Result | Run, commit |
 |---|---|---|---|
@@ -45,7 +81,7 @@ The RTL is frozen at commit 3e07914. Synthesis of that commit with sign-off's Li
 
 ## Use
 
-The test command is `make ci`, which `.ci/run` calls. It runs the reference model's cases, `signoff run signoff/bisque_agg.toml --only lock,design,bench,coverage`, the mutant check, the patched copy's reference cases and `signoff run signoff/bisque_agg_eco1.toml --only lock,design,bench,coverage`, the flow through global placement and scan stitching, and then, on that database, `signoff run --early`, the floorplan and scan check (`flow/check_floorplan.py`) and the flow's own failing-input checks. A clean-checkout run took 17.6 minutes at four threads on 104de47, against an aim of 20. Each flow stage is keyed to the content of the files it reads (`build/bisque_agg/keys`), so a checkout laid anew over an existing build folder redoes only stages whose inputs changed.
+The test command is `make ci`, which `.ci/run` calls. It runs the reference model's cases, `signoff run signoff/bisque_agg.toml --only lock,design,bench,coverage`, the mutant check, the patched copy's reference cases and `signoff run signoff/bisque_agg_eco1.toml --only lock,design,bench,coverage`, the flow through global placement and scan stitching, and then, on that database, `signoff run --early`, the floorplan and scan check (`flow/check_floorplan.py`) and the flow's own failing-input checks. A clean-checkout run took 18.7 minutes at four threads on 6050871 (with the release run beside it), against an aim of 20. Each flow stage is keyed to the content of the files it reads (`build/bisque_agg/keys`), so a checkout laid anew over an existing build folder redoes only stages whose inputs changed.
 
 | Command | What it does |
 |---|---|
@@ -82,19 +118,19 @@ Tools: the `signoff` command (the project's sign-off; only SIGNOFF PASS is signe
 
 ## Open items
 
-Release 1.1 has no open target. Release 1.2 is open until its release run, one clean-checkout `make -k signoff ECO1_SIGNOFF_FLAGS=--record` that builds both layouts, passes both configurations and runs the own checks on both, then its views (`make eco1-views`). `signoff/pending` is empty for it: run 16's two misses (nets rerouted 2,876 against 2,570, and the slew at port 1's bank 0 RAM clock pins, 0.601 ns against 0.5952 ns at the slow corner) came from a RAM clock net that the ECO's route rerouted, and 1da8ed1 addresses that cause; if the release run fails either item, its rows return with that run's figures.
+Neither release has an open target: `signoff/pending` is empty, and run 17 signed off both configurations and passed every own check on both layouts. Run 16's two misses (nets rerouted 2,876 against 2,570, and the slew at port 1's bank 0 RAM clock pins, 0.601 ns against 0.5952 ns at the slow corner) came from a RAM clock net that the ECO's route rerouted; with 1da8ed1 run 17 reads 2,505 nets rerouted and passes the slew.
 
 Release 1.2, known:
 
 - Run 14's first layout missed setup by 0.351 ns on `u_csr.access_write` to `quantum_commit[1]`, release 1.1's worst path (+0.137 ns in run 12). None of its nets was rerouted; new wires beside them added about 10% of coupling capacitance, and its single-drive gates turn that into slew. Release 1.1's cells may not move or change width, so the second repair round puts a `buf_4` behind each single-drive gate on a failing path, and behind new gates that drive nets over 250 um. On the second layout timing and slew were met.
 - Run 15's ECO joined each new register to the clock leaf of its nearest register on the same clock that had room under the fan-out limit of 8. The leaves so chosen for the remap registers had their buffers 200 to 413 um away, and five clock pins missed the 150 ps slew limit at the typical corner. 8cc145b joins a leaf only if its buffer lies within 80 um (release 1.1's leaves reach 79 um at the 99th percentile), and gives the others clock leaf buffers of their own fed from the tree's level above the leaves: 5 buffers for 29 new registers. On run 16's layout the clock pin slew passes at 69.7 ps, and the core skew (0.545 ns) and mean arrival (2.586 ns) pass their goals.
-- Every ECO route disturbs wires of release 1.1 that it does not touch: about 70 of release 1.1's 2,460 clock nets, whose connections the ECO leaves alone, have other wires on run 15's and run 16's layouts. On run 16's it was port 1's RAM clock net, with the two misses above. Holding those nets as fixed special wiring during the routes (fd72eee, 2db133f) did not converge in the detailed router and was reverted (adeeae5). The RAM clock net had been replanned by the incremental global route (other guides), and the detailed router follows the guides. 1da8ed1 gives every untouched clock net its guides back after each ECO route's global route; on run 16's first repair round that kept the RAM clock net's wire and slew, and left no pin under the hold margin. A `make eco1` of 1da8ed1 reached the second repair round, which found 2 pins under the hold margin (227 hold buffers without the fix), and was stopped there; no sign-off of its layout existed before the release run.
+- Every ECO route disturbs wires of release 1.1 that it does not touch: about 70 of release 1.1's 2,460 clock nets, whose connections the ECO leaves alone, have other wires on run 15's and run 16's layouts. On run 16's it was port 1's RAM clock net, with the two misses above. Holding those nets as fixed special wiring during the routes (fd72eee, 2db133f) did not converge in the detailed router and was reverted (adeeae5). The RAM clock net had been replanned by the incremental global route (other guides), and the detailed router follows the guides. 1da8ed1 gives every untouched clock net its guides back after each ECO route's global route; on run 16's first repair round that kept the RAM clock net's wire and slew, and left no pin under the hold margin. On run 17's layout the second repair round found 2 pins under the hold margin (227 hold buffers without the fix), 2,505 nets were rerouted, and the RAM clock slew passes. Other untouched clock nets of release 1.1 still get wires close to, but not equal to, their old ones, and the frozen check counts them as rerouted: the goal of 2,570 holds with 65 nets to spare.
 - Release 1.1's worst path (`u_csr.access_write` to `quantum_commit[1]`, +0.137 ns) keeps +0.039 ns on run 15's ECO layout, against +0.234 ns on run 14's layout E.
 - Run 15's first `make eco1` of the grouped copies moved five cells of release 1.1 (antenna repair legalized every cell) and rerouted 2,662 nets against the goal of 2,570, since each repair round routed every net of the patch again. 104de47 locks release 1.1's cells around antenna repair and routes only each round's own nets; the ECO of 104de47 moved none and rerouted 2,458.
-- The ECO's figures in `runs/signoff.csv` are not committed, since its layout is not signed off; the release run writes them with `ECO1_SIGNOFF_FLAGS=--record`.
+- The ECO's figures in `runs/signoff.csv` are run 17's, written by its `--record` run; a later run of `bisque_agg_eco1` compares against them.
 - The directed remap run is an extra bench in the ECO's configuration, since the design file allows twelve runs and all twelve are release 1.1's. Coverage and mutants run it and fail when it fails; the bench check does not run it, and a `--release` run would not count it.
 - Changed registers are found by random simulation of generic netlists plus every register that reads new state. A change that only a rare input shows and that reads no new register could be missed; sign-off's equivalence check would then fail.
-- On run 15's ECO layout the clock tree meets its limits with 51 ps and 41 ps to spare (2.949 ns, skew 0.559 ns, on sign-off's parasitics), and every own check passes. Antenna repair took one or two detailed routes after each ECO route.
+- On run 17's ECO layout the clock tree meets its limits with 39 ps and 28 ps to spare (2.961 ns at `u_csr.u_csr_regs.write_data[14]`, skew 0.572 ns, on sign-off's parasitics; release 1.1: 2.936 ns and 0.551 ns), and every own check passes. Antenna repair took one or two detailed routes after each ECO route.
 
 Release 1.1, known and left as they are:
 
