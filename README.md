@@ -125,7 +125,7 @@ Release 1.2, known:
 - Run 14's first layout missed setup by 0.351 ns on `u_csr.access_write` to `quantum_commit[1]`, release 1.1's worst path (+0.137 ns in run 12). None of its nets was rerouted; new wires beside them added about 10% of coupling capacitance, and its single-drive gates turn that into slew. Release 1.1's cells may not move or change width, so the second repair round puts a `buf_4` behind each single-drive gate on a failing path, and behind new gates that drive nets over 250 um. On the second layout timing and slew were met.
 - Run 15's ECO joined each new register to the clock leaf of its nearest register on the same clock that had room under the fan-out limit of 8. The leaves so chosen for the remap registers had their buffers 200 to 413 um away, and five clock pins missed the 150 ps slew limit at the typical corner. 8cc145b joins a leaf only if its buffer lies within 80 um (release 1.1's leaves reach 79 um at the 99th percentile), and gives the others clock leaf buffers of their own fed from the tree's level above the leaves: 5 buffers for 29 new registers. On run 16's layout the clock pin slew passes at 69.7 ps, and the core skew (0.545 ns) and mean arrival (2.586 ns) pass their goals.
 - Every ECO route disturbs wires of release 1.1 that it does not touch: about 70 of release 1.1's 2,460 clock nets, whose connections the ECO leaves alone, have other wires on run 15's and run 16's layouts. On run 16's it was port 1's RAM clock net, with the two misses above. Holding those nets as fixed special wiring during the routes (fd72eee, 2db133f) did not converge in the detailed router and was reverted (adeeae5). The RAM clock net had been replanned by the incremental global route (other guides), and the detailed router follows the guides. 1da8ed1 gives every untouched clock net its guides back after each ECO route's global route; on run 16's first repair round that kept the RAM clock net's wire and slew, and left no pin under the hold margin. On run 17's layout the second repair round found 2 pins under the hold margin (227 hold buffers without the fix), 2,505 nets were rerouted, and the RAM clock slew passes. Other untouched clock nets of release 1.1 still get wires close to, but not equal to, their old ones, and the frozen check counts them as rerouted: the goal of 2,570 holds with 65 nets to spare.
-- Release 1.1's worst path (`u_csr.access_write` to `quantum_commit[1]`, +0.137 ns) keeps +0.039 ns on run 15's ECO layout, against +0.234 ns on run 14's layout E.
+- Release 1.1's worst path (`u_csr.access_write` to `quantum_commit[1]`, +0.137 ns) kept +0.039 ns on run 15's ECO layout and +0.234 ns on run 14's layout E. On run 17's it is not among the five worst core-clock endpoints (at least +0.437 ns); the ECO's worst path, +0.231 ns, lies in port 1's write side, which the change does not touch.
 - Run 15's first `make eco1` of the grouped copies moved five cells of release 1.1 (antenna repair legalized every cell) and rerouted 2,662 nets against the goal of 2,570, since each repair round routed every net of the patch again. 104de47 locks release 1.1's cells around antenna repair and routes only each round's own nets; the ECO of 104de47 moved none and rerouted 2,458.
 - The ECO's figures in `runs/signoff.csv` are run 17's, written by its `--record` run; a later run of `bisque_agg_eco1` compares against them.
 - The directed remap run is an extra bench in the ECO's configuration, since the design file allows twelve runs and all twelve are release 1.1's. Coverage and mutants run it and fail when it fails; the bench check does not run it, and a `--release` run would not count it.
