@@ -10,8 +10,7 @@ export FLOW_HOME
 export THREADS
 
 .DELETE_ON_ERROR:
-.PHONY: all ci lock bench mutants reference early floorplan-check flow-checks signoff signoff-run signoff-base \
-	signoff-eco1 clean
+.PHONY: all ci lock bench mutants reference early floorplan-check flow-checks signoff signoff-run clean
 
 all: finish
 
@@ -20,7 +19,6 @@ include flow/back.mk
 include flow/views.mk
 include scripts/scripts.mk
 include model/model.mk
-include eco/eco1.mk
 
 # FUNCTION
 lock:
@@ -51,7 +49,7 @@ flow-checks: $(PLACED_DB)
 
 # The three judges of the placed database run side by side, with two cores for the early run and one for
 # each script, to stay within four.
-ci: reference bench mutants eco1-reference eco1-bench global_place
+ci: reference bench mutants global_place
 	$(MAKE) --no-print-directory -j 3 -O SIGNOFF_CORES=2 early floorplan-check flow-checks
 
 # SIGN-OFF
@@ -59,20 +57,10 @@ ci: reference bench mutants eco1-reference eco1-bench global_place
 signoff-run: finish
 	signoff run $(CONFIG) -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/bisque_agg
 
-# Release 1.1's flow runs alone; then its sign-off and own checks run beside the ECO's build, sign-off and own
-# checks. Each side's own checks read its sign-off parasitics, so they follow its run, and run even when sign-off
-# fails. Each side fails when either of its steps fails.
-signoff:
-	$(MAKE) --no-print-directory finish
-	$(MAKE) --no-print-directory -j 2 signoff-base signoff-eco1
-
-signoff-base: finish
+# The own checks read the sign-off parasitics, so they follow the sign-off run, and run even when it fails.
+signoff: finish
 	@status=0; $(MAKE) --no-print-directory signoff-run || status=1; \
 		$(MAKE) --no-print-directory own-checks || status=1; exit $$status
-
-signoff-eco1: finish
-	@status=0; $(MAKE) --no-print-directory eco1-signoff-run || status=1; \
-		$(MAKE) --no-print-directory eco1-own-checks || status=1; exit $$status
 
 clean:
 	rm -rf $(FLOW_BUILD) $(CELLS_DIR) $(SIGNOFF_OUT)

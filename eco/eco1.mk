@@ -1,4 +1,5 @@
 # ECO 1: VIRTUAL-CHANNEL REMAP ON RELEASE 1.1
+# Not included by the Makefile since the remap went into the RTL. These rules build ECO 1 at commit 3f36d75.
 # The RTL, testbench and reference-model changes are a patch applied to a copy under the ECO's build folder. The
 # ECO itself starts from release 1.1's final database, which the flow above builds unchanged.
 ECO1_BUILD ?= build/eco1

@@ -12,7 +12,7 @@ CELLS = 256
 WORDS_PER_CELL = 8
 COUNTER_MAX = 0xFFFF
 
-ID_VALUE = 0xB15CA601
+ID_VALUE = 0xB15CA602
 TIMEOUT_RESET = 4096
 QUANTUM_RESET = 0x0404
 
@@ -95,12 +95,9 @@ class Packet:
     stream: int
     port: int
     queue: int
+    vc: int = 0                 # at the port, from the map at the start word
     words: list = field(default_factory=list)
     cells: int = 0
-
-    @property
-    def vc(self):
-        return self.stream % 4
 
     @property
     def data_type(self):
@@ -117,9 +114,15 @@ class StreamMap:
     port: int = 0
     queue: int = 0
     allocation: int = 0
+    remap: bool = False
+    out_vc: int = 0
 
     def encode(self):
-        return int(self.enable) | self.port << 4 | self.queue << 8 | self.allocation << 16
+        return (int(self.enable) | self.port << 4 | self.queue << 8 | int(self.remap) << 14 | self.out_vc << 12
+                | self.allocation << 16)
+
+    def port_vc(self, stream):
+        return self.out_vc if self.remap else stream % 4
 
 
 @dataclass
@@ -337,8 +340,11 @@ class Hub:
 
     def write_map(self, stream, data):
         old = self.maps[stream]
-        new = StreamMap(bool(data & 1), data >> 4 & 1, data >> 8 & 0xF, data >> 16 & 0x1FF)
-        same_fields = (new.port, new.queue, new.allocation) == (old.port, old.queue, old.allocation)
+        new = StreamMap(bool(data & 1), data >> 4 & 1, data >> 8 & 0xF, data >> 16 & 0x1FF, bool(data >> 14 & 1),
+                        data >> 12 & 3)
+        route = (new.port, new.queue, new.remap, new.out_vc)
+        old_route = (old.port, old.queue, old.remap, old.out_vc)
+        same_fields = route == old_route and new.allocation == old.allocation
 
         # clearing the enable, or no change, is always accepted
         if same_fields and (old.enable or not new.enable):
@@ -347,7 +353,7 @@ class Hub:
 
         if old.enable:
             return ERROR
-        if self.in_use[stream] and (new.port, new.queue) != (old.port, old.queue):
+        if self.in_use[stream] and route != old_route:
             return ERROR
         if new.allocation > CELLS or new.allocation < self.granted[stream]:
             return ERROR
@@ -452,7 +458,7 @@ class Hub:
             state.words_since_start = 0
             entry = self.maps[stream]
             if entry.enable:
-                state.open = Packet(stream, entry.port, entry.queue)
+                state.open = Packet(stream, entry.port, entry.queue, entry.port_vc(stream))
             else:
                 self.count("dropped", stream)
                 self.history[stream].append({"outcome": "dropped"})

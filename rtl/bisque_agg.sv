@@ -119,6 +119,8 @@ module bisque_agg
   logic [STREAMS-1:0]                  stream_port;
   logic [STREAMS-1:0][3:0]             stream_queue;
   logic [STREAMS-1:0][8:0]             stream_alloc;
+  logic [STREAMS-1:0]                  stream_remap;
+  logic [STREAMS-1:0][1:0]             stream_out_vc;
   logic [PORTS-1:0][QUEUES-1:0][15:0]  quantum;
   logic [15:0]                         timeout_cycles;
   logic                                grant_valid;
@@ -303,6 +305,8 @@ module bisque_agg
       .stage_beat        (stage_beat),
       .stage_pop         (stage_pop_port[p]),
       .stream_queue      (stream_queue),
+      .stream_remap      (stream_remap),
+      .stream_out_vc     (stream_out_vc),
       .quantum           (quantum[p]),
       .port_valid        (port_valid[p]),
       .port_ready        (port_ready[p]),
@@ -374,6 +378,8 @@ module bisque_agg
     .stream_port       (stream_port),
     .stream_queue      (stream_queue),
     .stream_alloc      (stream_alloc),
+    .stream_remap      (stream_remap),
+    .stream_out_vc     (stream_out_vc),
     .quantum           (quantum),
     .timeout_cycles    (timeout_cycles),
     .grant_valid       (grant_valid),

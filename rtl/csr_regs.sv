@@ -19,6 +19,8 @@ module csr_regs
   output logic [STREAMS-1:0]                  stream_port,
   output logic [STREAMS-1:0][3:0]             stream_queue,
   output logic [STREAMS-1:0][8:0]             stream_alloc,
+  output logic [STREAMS-1:0]                  stream_remap,
+  output logic [STREAMS-1:0][1:0]             stream_out_vc,
   output logic [PORTS-1:0][QUEUES-1:0][15:0]  quantum,
   output logic [15:0]                         timeout_cycles,
   output logic                                grant_valid,
@@ -35,7 +37,7 @@ module csr_regs
   output logic                                busy              // grant or event still to be applied
 );
 
-  localparam logic [31:0] ID_VALUE       = 32'hB15C_A601;
+  localparam logic [31:0] ID_VALUE       = 32'hB15C_A602;
   localparam logic [31:0] CONFIG_VALUE   = {7'd0, 9'(CELLS), 11'd0, 5'(QUEUES)};
   localparam logic [15:0] TIMEOUT_RESET  = 16'd4096;
   localparam logic [15:0] QUANTUM_RESET  = 16'd1028;
@@ -116,6 +118,7 @@ module csr_regs
   logic        write_port;
   logic [3:0]  write_queue;
   logic [8:0]  write_alloc;
+  logic [2:0]  write_vc_map;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -128,6 +131,7 @@ module csr_regs
   assign write_port  = write_data[4];
   assign write_queue = write_data[11:8];
   assign write_alloc = write_data[24:16];
+  assign write_vc_map = write_data[14:12];
 
   // WRITE CHECK PIPELINE
   // The access fields hold from the capture until the commit, and the bridge
@@ -184,6 +188,7 @@ module csr_regs
   logic [8:0]      target_alloc;
   logic            target_holds_cells;
   logic [8:0]      target_granted;
+  logic [2:0]      target_vc_map;
   logic [PORTS-1:0][13:0] map_quarter;   // quarter quantum of the new queue, one per port
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -195,6 +200,7 @@ module csr_regs
       target_alloc       <= '0;
       target_holds_cells <= 1'b0;
       target_granted     <= '0;
+      target_vc_map      <= '0;
       map_quarter        <= '0;
     end else begin
       sum_pair           <= sum_pair_next;
@@ -204,6 +210,7 @@ module csr_regs
       target_alloc       <= stream_alloc[target_stream];
       target_holds_cells <= stream_holds_cells[target_stream];
       target_granted     <= granted[target_stream];
+      target_vc_map      <= {stream_remap[target_stream], stream_out_vc[target_stream]};
       for (int p = 0; p < PORTS; p++) begin
         map_quarter[p] <= quantum_padded[p][new_queue][15:2];
       end
@@ -223,6 +230,7 @@ module csr_regs
   logic [9:0]         alloc_delta_next;
   logic               placement_change;
   logic               alloc_change;
+  logic               vc_map_change;
   logic               error_rules_next;
 
   for (genvar i = 0; i < 2; i++) begin : g_sum_half
@@ -234,8 +242,9 @@ module csr_regs
   assign alloc_delta_next = 10'(write_alloc) - 10'(own_share);
   assign placement_change = (write_port != target_port) | (write_queue != target_queue);
   assign alloc_change     = write_alloc != target_alloc;
-  assign error_rules_next = (target_enable & (placement_change | alloc_change))
-                          | (target_holds_cells & placement_change)
+  assign vc_map_change    = write_vc_map != target_vc_map;
+  assign error_rules_next = (target_enable & (placement_change | alloc_change | vc_map_change))
+                          | (target_holds_cells & (placement_change | vc_map_change))
                           | (write_alloc > 9'(CELLS))
                           | (write_alloc < target_granted)
                           | ({1'b0, write_queue} >= 5'(QUEUES))
@@ -331,11 +340,15 @@ module csr_regs
         stream_port[s]   <= 1'((s * PORTS) / STREAMS);
         stream_queue[s]  <= 4'(s % QUEUES);
         stream_alloc[s]  <= 9'd0;
+        stream_remap[s]  <= 1'b0;
+        stream_out_vc[s] <= 2'd0;
       end else if (map_accept & stream_select[s]) begin
         stream_enable[s] <= write_data[0];
         stream_port[s]   <= write_data[4];
         stream_queue[s]  <= write_data[11:8];
         stream_alloc[s]  <= write_data[24:16];
+        stream_remap[s]  <= write_data[14];
+        stream_out_vc[s] <= write_data[13:12];
       end
     end
   end
@@ -481,7 +494,7 @@ module csr_regs
     status_word  = '0;
     for (int s = 0; s < STREAMS; s++) begin
       map_word    = map_word | ({25{stream_select[s]}}
-                  & {stream_alloc[s], 4'd0, stream_queue[s], 3'd0, stream_port[s], 3'd0, stream_enable[s]});
+                  & {stream_alloc[s], 1'b0, stream_remap[s], stream_out_vc[s], stream_queue[s], 3'd0, stream_port[s], 3'd0, stream_enable[s]});
       status_word = status_word | ({25{stream_select[s]}} & {granted[s], 7'd0, cells_in_use[s]});
       for (int k = 0; k < COUNT_KINDS; k++) begin
         counter_word = counter_word | ({16{counter_select[s][k]}} & event_count[s][k]);

@@ -16,6 +16,8 @@ module egress
   input  logic [3:0]       issue_queue,
   input  logic             issue_from_link,   // the beat opens the cell in link_desc
   input  cell_desc_t       link_desc,         // link RAM port B DOUT
+  input  logic [15:0]      stream_remap,
+  input  logic [15:0][1:0] stream_out_vc,
   output logic             issue_ok,
 
   output logic [1:0]       bank_read,
@@ -105,6 +107,7 @@ module egress
   logic       fetch_cell_end;
   logic       fetch_half;
   logic [3:0] fetch_stream;
+  logic [1:0] fetch_vc;
 
   assign link_cell_end = read_link.fill[2:1] == 2'd0;
 
@@ -114,6 +117,10 @@ module egress
   assign fetch_cell_end = read_from_link ? link_cell_end : read_cell_end;
   assign fetch_half = read_from_link ? (link_cell_end & !read_link.fill[0]) : read_half;
   assign fetch_stream = read_from_link ? read_link.stream : read_stream;
+
+  // The VC is looked up here, while the beat's cell is still counted as held, so
+  // a remap after the cell is freed cannot reach beats already read.
+  assign fetch_vc = stream_remap[fetch_stream] ? stream_out_vc[fetch_stream] : fetch_stream[1:0];
 
   assign bank_read[0] = read_valid & !fetch_bank;
   assign bank_read[1] = read_valid & fetch_bank;
@@ -148,7 +155,7 @@ module egress
         dout_first <= read_first;
         dout_last <= fetch_last;
         dout_half <= fetch_half;
-        dout_vc <= fetch_stream[1:0];
+        dout_vc <= fetch_vc;
       end
     end
   end

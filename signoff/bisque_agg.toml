@@ -24,6 +24,13 @@ name = "RM_IHPSG13_2P_512x32_c2_bm_bist"
 [[macro]]
 name = "RM_IHPSG13_2P_256x16_c2_bm_bist"
 
+# The design file allows twelve bench runs, so the directed runs below are extra benches of the same top. Coverage
+# and mutants run them and fail when one fails.
+[[extra_bench]]
+top = "bisque_agg_tb"
+files = ["tb/bisque_agg_tb.sv"]
+plusargs = ["+test=remap"]
+
 [[allow]]
 what = "unread_input"
 names = ["ahb_htrans[0]"]

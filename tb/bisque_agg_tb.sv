@@ -71,7 +71,7 @@ module bisque_agg_tb;
   localparam logic [11:0] ADDR_ID = 12'h000;
   localparam logic [11:0] ADDR_CONFIG = 12'h004;
   localparam logic [11:0] ADDR_TIMEOUT = 12'h008;
-  localparam logic [31:0] ID_VALUE = 32'hB15C_A601;
+  localparam logic [31:0] ID_VALUE = 32'hB15C_A602;
   localparam int QUANTUM_RESET = 1028;
   localparam int TIMEOUT_RESET = 4096;
 
@@ -299,6 +299,7 @@ module bisque_agg_tb;
     bit empty_port;                      // sent to an idle port with ready high
     bit optional;
     int port;
+    int port_vc;                         // VC at the port, from the map when the packet started
     bit started;
     bit done;
     bit aborted;
@@ -323,6 +324,7 @@ module bisque_agg_tb;
       empty_port = 0;
       optional = 0;
       port = 0;
+      port_vc = 0;
       started = 0;
       done = 0;
       aborted = 0;
@@ -358,6 +360,7 @@ module bisque_agg_tb;
   int m_port [STREAMS];
   int m_queue [STREAMS];
   int m_alloc [STREAMS];
+  int m_vc_map [STREAMS];                // bits [14:12], remap and output VC
   int m_granted [STREAMS];
   int m_quantum [PORTS][16];
   int m_timeout = TIMEOUT_RESET;
@@ -681,6 +684,7 @@ module bisque_agg_tb;
       "reset_both": Bench::test_reset_both();
       "overflow": Bench::test_overflow();
       "saturation": Bench::test_saturation();
+      "remap": Bench::test_remap();
       default: Bench::fail($sformatf("unknown test %s", test_name));
     endcase
     run_complete = 1;
@@ -771,6 +775,7 @@ module bisque_agg_tb;
         m_port[s] = s / 8;
         m_queue[s] = s % queues;
         m_alloc[s] = 0;
+        m_vc_map[s] = 0;
         m_granted[s] = 0;
       end
       for (int p = 0; p < PORTS; p++)
@@ -799,18 +804,23 @@ module bisque_agg_tb;
       return 12'h300 + 12'(4 * s);
     endfunction
 
-    static function automatic logic [31:0] map_word(bit en, int port, int queue_number, int alloc);
+    static function automatic logic [31:0] map_word(bit en, int port, int queue_number, int alloc, int vc_map = 0);
       logic [31:0] value;
       value = '0;
       value[0] = en;
       value[4] = port[0];
       value[11:8] = queue_number[3:0];
+      value[14:12] = vc_map[2:0];
       value[24:16] = alloc[8:0];
       return value;
     endfunction
 
     static function automatic logic [31:0] model_map(int s);
-      return map_word(m_en[s], m_port[s], m_queue[s], m_alloc[s]);
+      return map_word(m_en[s], m_port[s], m_queue[s], m_alloc[s], m_vc_map[s]);
+    endfunction
+
+    static function automatic int map_vc(int s);
+      return (m_vc_map[s] >= 4) ? m_vc_map[s] % 4 : s % 4;
     endfunction
 
     static function automatic int largest_alloc(int port, int queue_number, int skip);
@@ -829,15 +839,17 @@ module bisque_agg_tb;
       int alloc;
       int sum;
       bit change;
+      bit remap_change;
       port = value[4];
       queue_number = value[11:8];
       alloc = value[24:16];
-      change = (port != m_port[s]) || (queue_number != m_queue[s]) || (alloc != m_alloc[s]);
+      remap_change = int'(value[14:12]) != m_vc_map[s];
+      change = (port != m_port[s]) || (queue_number != m_queue[s]) || (alloc != m_alloc[s]) || remap_change;
       if (!change)
         return 0;
       if (m_en[s])
         return 1;
-      if (holds_cells && (port != m_port[s] || queue_number != m_queue[s]))
+      if (holds_cells && (port != m_port[s] || queue_number != m_queue[s] || remap_change))
         return 1;
       if (alloc > CELLS || alloc < m_granted[s])
         return 1;
@@ -945,6 +957,7 @@ module bisque_agg_tb;
       else if (m_en_state[s] == 2)
         j.outcome = j.outcome | OUT_DROP;
       j.port = m_port[s];
+      j.port_vc = map_vc(s);
       joblog[s].q.push_back(j);
       if ((j.outcome & OUT_GOOD) != 0) begin
         j.optional = (j.outcome != OUT_GOOD);
@@ -1148,13 +1161,14 @@ module bisque_agg_tb;
         rx_vc[p] = seen_vc[p];
         rx_dt[p] = seen_dt[p];
         rx_stream[p] = 4 * int'(header[9:8]) + int'(header[7:6]);
-        if (seen_vc[p] != header[7:6])
-          fail($sformatf("port %0d VC %0d, packet header says VC %0d", p, seen_vc[p], header[7:6]));
         if (seen_dt[p] != header[5:0])
           fail($sformatf("port %0d data type %h, packet header says %h", p, seen_dt[p], header[5:0]));
         j = match_expected(p, header);
         rx_job[p] = j;
         if (j != null) begin
+          if (seen_vc[p] != j.port_vc)
+            fail($sformatf("port %0d VC %0d, stream %0d sequence %0d is mapped to VC %0d", p, seen_vc[p], j.stream,
+                           j.seq, j.port_vc));
           j.seen = 1;
           j.first_edge = edge_now;
           if (j.measure && latency_on) begin
@@ -1495,13 +1509,17 @@ module bisque_agg_tb;
 
     // REGISTER ACCESS THROUGH THE MODEL
 
-    static task automatic map_write(int s, bit en, int port, int queue_number, int alloc, bit holds_cells = 0);
+    static task automatic map_write(int s, bit en, int port, int queue_number, int alloc, bit holds_cells = 0,
+                                    int vc_map = 0);
       logic [31:0] value;
       bit refused;
       AhbOp op;
-      value = map_word(en, port, queue_number, alloc);
+      value = map_word(en, port, queue_number, alloc, vc_map);
       refused = map_refused(s, value, holds_cells);
       if (!refused) begin
+        // A new VC map is accepted only on a disabled stream without cells, so every packet
+        // stored from here on carries it.
+        m_vc_map[s] = vc_map;
         if (en && alloc > m_granted[s])
           m_granted[s] = alloc;
         if (en != m_en[s]) begin
@@ -2835,6 +2853,7 @@ module bisque_agg_tb;
       reg_write(addr_map(11), 32'hFEE0_F0EE, RESP_OKAY, "MAP[11] write with unlisted bits");
       m_port[11] = 0;
       m_queue[11] = 0;
+      m_vc_map[11] = 7;
       m_alloc[11] = 9'h0E0;
       expect_read(ADDR_TIMEOUT, m_timeout, "TIMEOUT");
       expect_read(addr_map(11), model_map(11), "MAP[11]");
@@ -2996,6 +3015,111 @@ module bisque_agg_tb;
       rx_good[10] = 0;
       rx_port[1] = 0;
       check_registers("end of AHB test");
+    endtask
+
+    // VC REMAP
+
+    static task automatic test_remap();
+      Job j;
+      Job held_job;
+      logic [31:0] value;
+
+      check_registers("reset values");
+
+      // streams on their own VCs, 2 and 6 both on VC 2 of port 0
+      open_stream(2, 0, 2, 32);
+      open_stream(6, 0, 6, 32);
+      open_stream(9, 1, 1, 32);
+      feed_stream[2] = 1;
+      feed_stream[6] = 1;
+      feed_stream[9] = 1;
+      feed_max_words[2] = 120;
+      feed_max_words[6] = 120;
+      set_both_ready(READY_RANDOM, 80);
+      start_feed();
+      cycles(300);
+
+      // links 0 and 1 on VC 0 into port 0, remapped to VCs 0 and 2, in mid traffic
+      map_write(0, 1, 0, 0, 32, 0, 3'b100);
+      map_write(4, 1, 0, 4, 32, 0, 3'b110);
+      wait_grants(0);
+      wait_grants(4);
+      feed_stream[0] = 1;
+      feed_stream[4] = 1;
+      cycles(2000);
+      stop_feed();
+      drain("remapped streams in mid traffic");
+      for (int s = 0; s < 8; s += 4)
+        if (rx_good[s] < 10)
+          fail($sformatf("stream %0d sent only %0d packets in mid traffic", s, rx_good[s]));
+
+      // rule a on each bit of [14:12], with the streams enabled and empty
+      for (int b = 0; b < 3; b++) begin
+        map_write(0, 1, 0, 0, 32, 0, 3'b100 ^ (1 << b));
+        map_write(4, 1, 0, 4, 32, 0, 3'b110 ^ (1 << b));
+      end
+
+      // rule b on each bit, with stream 4 disabled and its packet held behind port 0
+      set_ready(0, READY_LOW);
+      j = send(1, 0, DT_RAW8, 20);
+      wait_job(j);
+      cycles(30);
+      map_write(4, 0, 0, 4, 32, 0, 3'b110);
+      reg_read(addr_status(4), value, RESP_OKAY, "STATUS[4] read");
+      if (value[8:0] == 0)
+        fail($sformatf("STATUS[4] reads %h with a 3-cell packet held behind port 0", value));
+      for (int b = 0; b < 3; b++)
+        map_write(4, 0, 0, 4, 32, 1, 3'b110 ^ (1 << b));
+      map_write(4, 0, 0, 4, 32, 1, 3'b110);
+      set_ready(0, READY_HIGH);
+      wait_received(j);
+      drain("rule b on the VC map");
+
+      // The five beats of a packet wait in the egress after both its cells are freed. A remap
+      // then is accepted and must not reach them.
+      map_write(4, 1, 0, 4, 32, 0, 3'b110);
+      wait_grants(4);
+      set_ready(0, READY_LOW);
+      held_job = send(1, 0, DT_RAW10, 10);
+      wait_job(held_job);
+      cycles(40);
+      map_write(4, 0, 0, 4, 32, 0, 3'b110);
+      expect_read(addr_status(4), {7'd0, 9'(m_granted[4]), 16'd0}, "STATUS[4]");
+      run_reads("beats of freed cells waiting at port 0");
+      map_write(4, 0, 0, 4, 32, 0, 3'b101);
+      if (seen_valid[0] != 1'b1 || seen_vc[0] != 2'd2 || held_job.seen)
+        fail($sformatf("port 0 valid %0d VC %0d before ready rises, with stream 4's packet waiting", seen_valid[0],
+                       seen_vc[0]));
+      set_ready(0, READY_HIGH);
+      wait_received(held_job);
+      drain("beats read before a remap");
+
+      // remaps after the streams drain, then traffic again
+      // Stream 0 keeps its own VC, because its output VC bits are set without bit 14.
+      map_write(0, 0, 0, 0, 32, 0, 3'b100);
+      map_write(0, 1, 0, 0, 32, 0, 3'b011);
+      map_write(4, 1, 0, 4, 32, 0, 3'b101);
+      map_write(9, 0, 1, 1, 32);
+      map_write(9, 1, 1, 1, 32, 0, 3'b111);
+      wait_grants(0);
+      wait_grants(4);
+      wait_grants(9);
+      set_both_ready(READY_RANDOM, 80);
+      start_feed();
+      cycles(1500);
+      stop_feed();
+      drain("traffic after the remaps");
+      check_registers("after the remaps");
+
+      // a core reset clears the VC maps
+      core_reset_alone();
+      check_registers("after a core reset");
+      open_stream(4, 0, 4, 32);
+      open_stream(9, 1, 1, 32);
+      void'(send(1, 0, DT_RAW12, 30));
+      void'(send(2, 1, DT_RAW12, 30));
+      drain("own VCs after a core reset");
+      check_counters("remap");
     endtask
 
     // COUNTER SATURATION
@@ -3307,6 +3431,7 @@ module bisque_agg_tb;
           if (target == 0) begin
             m_port[14] = first.rdata[4];
             m_queue[14] = first.rdata[11:8];
+            m_vc_map[14] = first.rdata[14:12];
             m_alloc[14] = first.rdata[24:16];
           end else begin
             m_quantum[1][5] = first.rdata[15:0];
