@@ -21,7 +21,7 @@ source constraints/crossings.sdc
 
 # FLOW ONLY
 # With scan enable free, its setup paths at the functional period are not real: scan enable is held low in
-# functional operation and is timed for setup in the shift mode's SDC. Only its hold paths stay in the flow.
+# functional operation and is timed for setup and hold in the shift mode's SDC. Only its hold paths stay here.
 if {$scan_enable_free} {
     set_false_path -setup -from [get_ports scan_en]
 }

@@ -3,10 +3,10 @@ set core_period 40.0
 set fabric_period 40.0
 source constraints/clocks.sdc
 
-# Shift holds test_mode and scan_enable high: synchronizers are bypassed and every register shifts.
+# Shift holds test_mode high, so synchronizers are bypassed.
 set_case_analysis 1 [get_ports test_mode]
-# Scan enable is high for the whole shift.
-set_case_analysis 1 [get_ports scan_en]
+# Scan enable switches between shift and capture, so it is left free here. Its paths to the scan multiplexers
+# and to the clock-gate test enables are timed at the shift period.
 
 source constraints/boundary.sdc
 source /opt/signoff/sdc.tcl

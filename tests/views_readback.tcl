@@ -7,8 +7,8 @@ set label [concat $step [lindex [array get ::env READBACK_CORNER] 1] [lindex [ar
 set corners {slow_1p08V_125C typ_1p20V_25C fast_1p32V_m40C}
 set top_layer TopMetal1
 
-# Ports that have no arc in the timing models. test_mode and scan_en are held by case analysis in both
-# modes, and HTRANS bit 0 is not read by the slave.
+# Ports that have no arc in the timing models. test_mode is held by case analysis in both modes, scan_en in
+# functional mode only, and HTRANS bit 0 is not read by the slave.
 set untimed {test_mode scan_en ahb_htrans[0]}
 set clocks {core_clk fabric_clk}
 
@@ -366,7 +366,7 @@ if {$step eq "timing"} {
             if {$from ne "" && $from ni $clocks && $from ne $to} { miss "$title of $corner has an arc from $from to $to" }
         }
         foreach name [dict keys $expected] {
-            if {$name in $untimed} continue
+            if {$name in $untimed && !($mode eq "shift" && $name eq "scan_en")} continue
             if {![dict exists $timed $name]} { miss "port $name has no arc in $title of $corner" }
         }
 
