@@ -1,5 +1,4 @@
 import json
-import math
 import re
 import sys
 from pathlib import Path
@@ -16,10 +15,6 @@ def to_dbu(block, microns):
 
 def to_um(block, dbu):
     return dbu / block.getDbUnitsPerMicron()
-
-
-def snap(value, pitch):
-    return round(value / pitch) * pitch
 
 
 # MACRO ROLES
@@ -81,22 +76,6 @@ def macro_area(block):
     return area / block.getDbUnitsPerMicron() ** 2
 
 
-# OUTLINE
-
-def outline(standard_area, macros):
-    core_area = (standard_area + macros) / settings.UTILIZATION
-    margin_x = settings.CORE_MARGIN_X
-    margin_y = settings.CORE_MARGIN_Y
-    a = settings.ASPECT
-    b = 2 * margin_x + 2 * margin_y * settings.ASPECT
-    c = 4 * margin_x * margin_y - core_area
-    die_height = (b + math.sqrt(b * b - 4 * a * c)) / (2 * a)
-    row_height = 3.78
-    core_height = snap(die_height - 2 * margin_y, row_height)
-    core_width = snap(core_area / core_height, settings.TRACK_X_PITCH)
-    return core_width + 2 * margin_x, core_height + 2 * margin_y
-
-
 def main(source, target, record):
     tech = Tech()
     design = Design(tech)
@@ -105,7 +84,7 @@ def main(source, target, record):
 
     standard_area = standard_cell_area(block)
     macros = macro_area(block)
-    die_width, die_height = outline(standard_area, macros)
+    die_width, die_height = settings.DIE_UM
     margin_x = settings.CORE_MARGIN_X
     margin_y = settings.CORE_MARGIN_Y
     design.evalTclString(

@@ -1,6 +1,8 @@
 # FLOORPLAN
 UTILIZATION = 0.52
 ASPECT = 1.5                     # width over height, long side east-west
+# The outline was fixed at RTL freeze from the synthesized area at this utilization, and later RTL keeps it.
+DIE_UM = (2650.08, 1765.26)
 MACRO_AREA_UM2 = 1.320e6
 SITE = "CoreSite"
 CORE_MARGIN_X = 10.08            # 21 sites
