@@ -219,7 +219,7 @@ Links
 Words
 -----
 
-A word is taken at each rising edge of ``core_clk`` where ``linkN_valid`` is 1. The word's start, end, err and VC qualify it, and the rules for packets, CRC and cells are those of the specification's section Streams, packets and cells. Stream s is link s / 4, VC s mod 4.
+A word is taken at each rising edge of ``core_clk`` where ``linkN_valid`` is 1. The word's start, end, err and VC qualify it, and the rules for packets, CRC and cells are those of the specification's section Streams, packets and cells. Stream s is link s / 4, VC s mod 4. Every word of a packet must carry the VC of its start word.
 
 Credits
 -------
@@ -242,7 +242,7 @@ A beat moves at each rising edge of ``core_clk`` where ``portN_valid`` and ``por
 - Two enabled streams of one port may be given the same VC at the port. Such a map is not refused, and their packets then share that VC, as given under Where requests meet.
 - The transmitter may hold ready low for any time. Beats wait, nothing is lost, and the links wait once their credits run out.
 
-With ready held at 1 a port sends one beat every cycle while it holds a complete packet.
+With ready held at 1 a port sends one beat every cycle while it holds a complete packet. With ready toggling, a cycle with ready at 1 may carry no beat.
 
 AHB-Lite slave
 ==============
@@ -443,7 +443,7 @@ Rising edges of ``fabric_clk`` are counted from a reset pin's change, the first 
    * - ``core_rst_n`` rise, edges 1 to 4
      - Normal, no stream enabled
      - Normal
-     - ERROR at once or served normally, either may occur
+     - ERROR at once or served normally, either may occur. A write served normally at these edges takes effect.
    * - ``core_rst_n`` rise, edge 5 on
      - Normal
      - Normal
@@ -457,7 +457,7 @@ Rising edges of ``fabric_clk`` are counted from a reset pin's change, the first 
      - Normal
      - Served normally
 
-A core reset clears the effect of any write around it. A write that is on the bridge when ``fabric_rst_n`` falls takes effect whole or not at all. The control block shares ``fabric_rst_n`` with the slave and starts no transfer while the slave is in reset. With both resets, each row applies to its own pin.
+A core reset clears the effect of any write around it. A write that is on the bridge when ``fabric_rst_n`` falls takes effect whole or not at all. The control block shares ``fabric_rst_n`` with the slave and starts no transfer while the slave is in reset. With both resets, each row applies to its own pin. A transfer taken at edge 3 or 4 after ``fabric_rst_n`` rises while ``core_rst_n`` is low or in edges 1 to 4 after its rise may end ERROR after its wait states.
 
 Where requests meet
 ===================
@@ -494,7 +494,7 @@ Where requests meet
    * - A valid word in the cycle the silence count would expire
      - The word wins and the timer restarts.
    * - A TIMEOUT write while a packet is open
-     - The new value acts from one core cycle between the address phase and the response, the same cycle on every link. A silence at or above the new value in that cycle closes its packet in that cycle, as a silence that reaches the value there does. No packet is closed by the new value before that cycle, also where its silence reached the value one cycle earlier.
+     - The new value acts from one core cycle between the address phase and the response, the same cycle on every link. A silence at or above the new value in that cycle closes its packet in that cycle, as a silence that reaches the value there does. No packet is closed by the new value before that cycle, also where its silence reached the value one cycle earlier. The count runs only while TIMEOUT is not 0, so silence while the timeout is off is not counted.
    * - A QUANTUM write while its queue is backlogged
      - The deficit in hand is kept, and the new quantum is used from the next refill.
    * - Frees of one stream on both ports in one cycle

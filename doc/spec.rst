@@ -87,14 +87,14 @@ A packet is truncated, closed with an error end and counted in TRUNCATED, in thr
 - The packet's next word finds no room in the staging FIFO (an overflow).
 - The silence timeout expires.
 
-After an overflow or a timeout, the later words of that packet are dropped until the next start. Cells that the link frames but the hub does not store return a credit at once (a drop credit).
+After an overflow or a timeout, the later words of that packet are dropped until the next start. Cells that the link frames but the hub does not store return a credit at once (a drop credit). A drop credit reaches the link 4 cycles after the word that opens its cell, counted as in the latency budget.
 
 A word that arrives with no open packet and without start is dropped. It is framed for credits relative to the last start on that link, which covers the words that follow a truncation. A word before any start on the link since core reset is not framed.
 
 Silence timeout
 ---------------
 
-The timer counts core cycles with no valid word on the link while a packet is open. Any valid word restarts it. When the count is at least the TIMEOUT register's value, the packet is closed with an error end. A TIMEOUT of 0 turns the timeout off. The count is compared with the current register value every cycle, so a new value applies at once to an open packet.
+The timer counts core cycles with no valid word on the link while a packet is open. The count runs only while TIMEOUT is not 0, so silence while the timeout is off is not counted. Any valid word restarts it. A packet is closed with an error end once its link has been silent for TIMEOUT cycles. A word after TIMEOUT - 1 silent cycles restarts the timer. A TIMEOUT of 0 turns the timeout off. The count is compared with the current register value every cycle, so a new value applies at once to an open packet.
 
 The timer pauses only while both of these hold:
 
@@ -232,7 +232,7 @@ A refill happens only when no backlogged deficit is positive, so a deficit never
 Egress
 ======
 
-Each bank's DOUT goes straight into a capture register of its own in every cycle, with no logic in front, so the registers can stand in the RAM channel beside their macros. The bank is selected after these registers. Every captured beat is written into a four-entry skid buffer, also when it goes on to the output register in the same cycle, so no skid register waits for ``portN_ready``. The output register takes the oldest stored beat, else the captured one, and ``portN_ready`` reaches its enables through one gate. At most five beats are issued and not yet taken at the port, which the four skid entries and the output register hold. The data type and VC are held for every beat of a packet. A port sends one beat every cycle while ready is high and a complete packet is queued, which is 64 bits at 117.5 MHz, or 7.52 Gb/s.
+Each bank's DOUT goes straight into a capture register of its own in every cycle, with no logic in front, so the registers can stand in the RAM channel beside their macros. The bank is selected after these registers. Every captured beat is written into a four-entry skid buffer, also when it goes on to the output register in the same cycle, so no skid register waits for ``portN_ready``. The output register takes the oldest stored beat, else the captured one, and ``portN_ready`` reaches its enables through one gate. At most five beats are issued and not yet taken at the port, which the four skid entries and the output register hold. The data type and VC are held for every beat of a packet. With ready held at 1 a port sends one beat every cycle while it holds a complete packet, which is 64 bits at 117.5 MHz, or 7.52 Gb/s. With ready toggling, a cycle with ready at 1 may carry no beat.
 
 The VC of each beat is looked up in the read stage, from the map of the beat's stream, in the cycle that the beat's payload read is issued. Release 1.1 took it in the same stage from the stream number. The VC then moves with the beat through the DOUT, capture, skid and output registers, as the last flag does. The read stage is also where a cell is freed, on the read of its last beat, and the map rules guard cells, not beats. Once a packet's cells are freed, up to five of its beats can still wait in the egress while ``portN_ready`` is low, and the stream may then be disabled and given a new VC. A lookup after the read stage would send those beats on the new VC. In the read stage every beat is looked up while its cell is still counted as held, so it takes the map under which the cell was stored.
 
