@@ -148,12 +148,16 @@ Budgets are the delay outside the block, counted from the mean clock arrival at 
      - Synchronizer on ``fabric_clk``
      - 8.5 ns, no hold check
      - 
-   * - ``test_mode``, ``scan_en``
+   * - ``scan_en``
+     - ``core_clk`` and ``fabric_clk``, in shift mode
+     - 2.0 ns
+     - 
+   * - ``test_mode``
      - Static
      - 
      - 
 
-Link inputs go straight into a flop and every output comes from one. ``portN_ready`` reaches the enables of the egress output register through one gate and also feeds the skid buffer's read side, so its budget leaves the block about 4 ns for that gate and its fan-out buffers. The reset pins are asserted asynchronously and bounded to one core period up to their synchronizers. ``test_mode`` and ``scan_en`` are 0 in functional mode and 1 in shift, so they have no arc in either mode's timing models. ``ahb_htrans[0]`` is not read and has no arc either.
+Link inputs go straight into a flop and every output comes from one. ``portN_ready`` reaches the enables of the egress output register through one gate and also feeds the skid buffer's read side, so its budget leaves the block about 4 ns for that gate and its fan-out buffers. The reset pins are asserted asynchronously and bounded to one core period up to their synchronizers. ``test_mode`` is 0 in functional mode and 1 in shift, so it has no arc in either mode's timing models. ``scan_en`` is 0 in functional mode and has no arc in its models. In shift it switches between shift and capture, so the shift-mode models give its setup and hold arcs against both clocks. ``ahb_htrans[0]`` is not read and has no arc either.
 
 Resets
 ======
@@ -227,7 +231,7 @@ Hand-off views
      - Chip-level timing with the block as one cell. Every arc counts from the clock pin and holds the tree's insertion delay.
    * - ``bisque_agg_shift_slow_1p08V_125C.lib``, ``bisque_agg_shift_typ_1p20V_25C.lib``, ``bisque_agg_shift_fast_1p32V_m40C.lib``
      - Timing models of mode shift, one for each sign-off corner
-     - Chip-level scan timing with the block as one cell, with ``test_mode`` and ``scan_en`` held at 1
+     - Chip-level scan timing with the block as one cell, with ``test_mode`` held at 1 and ``scan_en`` timed
    * - ``bisque_agg.v``, ``bisque_agg.pg.v``
      - The final netlist without and with supply pins, scan chains stitched, fill cells left out
      - Flat timing, gate-level simulation and LVS at chip level

@@ -51,9 +51,9 @@ N runs from 0 to 3 for links and from 0 to 1 for ports. The budget is the delay 
    * - ``scan_en``
      - in
      - 1
-     - static
-     - 1 to shift the scan chains, which also opens every clock gate
-     - 
+     - shift
+     - 1 to shift the scan chains, which also opens every clock gate, and 0 to capture
+     - 2.0 ns
    * - ``scan_in[7:0]``
      - in
      - 8
@@ -211,7 +211,7 @@ N runs from 0 to 3 for links and from 0 to 1 for ports. The budget is the delay 
      - Read data
      - 10 ns
 
-In functional mode ``test_mode`` and ``scan_en`` are 0. In shift mode both are 1 and both clocks run at 25 MHz.
+In functional mode ``test_mode`` and ``scan_en`` are 0. In test ``test_mode`` is 1 and both clocks run at 25 MHz, and ``scan_en`` is 1 while the chains shift and 0 in capture cycles.
 
 Links
 =====

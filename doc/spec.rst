@@ -369,7 +369,7 @@ Scan
 
 There are eight scan chains (``scan_in[7:0]``, ``scan_out[7:0]``), stitched in the flow. The fabric domain's flops form one chain and the core domain's flops the other seven. A chain holds flops of one clock domain only and never ends on the first stage of a synchronizer, so no scan output is driven by a flop that samples an asynchronous input.
 
-In shift mode ``test_mode`` and ``scan_en`` are 1 and both clocks run at 25 MHz (40 ns). ``scan_en`` opens every clock gate through its test enable. In functional mode both pins are static 0.
+In shift mode ``test_mode`` is 1 and both clocks run at 25 MHz (40 ns). ``scan_en`` is 1 while the chains shift and 0 in capture cycles, so the shift mode times it against both clocks with a budget of 2.0 ns. It opens every clock gate through its test enable. In functional mode both pins are static 0.
 
 Release 1.2 puts its new registers on the core chains and moves the chains' split points, as given under Releases.
 
