@@ -37,7 +37,7 @@ module dwrr
   // STATE
   logic [QUEUES-1:0][16:0] deficit;         // two's complement
   logic [QUEUES-1:0]       eligible;        // registered from last cycle's state
-  logic                    none_positive;   // no holding queue had a positive deficit
+  logic                    none_positive;   // no queue still holding had a positive deficit
   logic [QUEUES-1:0]       seen;            // queues holding when eligible was formed
   logic [QUEUES-1:0]       order_mask;      // queues after the last pick
   logic                    refilled;        // a refill was made last cycle
@@ -63,8 +63,11 @@ module dwrr
   end
 
   // ELIGIBILITY
+  // A positive queue that the pick of this cycle empties is not counted, so a
+  // pick that needs a refill can follow a one-beat packet at once. Only has_next
+  // comes from the pick, and the deficit compare stays on registers.
   logic [QUEUES-1:0] positive;
-  logic              none_positive_now;
+  logic              none_positive_next;
 
   always_comb begin
     for (int q = 0; q < QUEUES; q++) begin
@@ -72,7 +75,7 @@ module dwrr
     end
   end
 
-  assign none_positive_now = !(|positive);
+  assign none_positive_next = !(|(positive & has_next));
 
   // DEFICITS
   // A refill adds the quantum to the queues that held packets when the
@@ -133,8 +136,8 @@ module dwrr
       deferred_queue <= '0;
     end else begin
       deficit <= deficit_next;
-      eligible <= has & (positive | {QUEUES{none_positive_now}});
-      none_positive <= none_positive_now;
+      eligible <= has & (positive | {QUEUES{none_positive_next}});
+      none_positive <= none_positive_next;
       seen <= has;
       refilled <= refill;
       deferred <= refill & charge_valid;
