@@ -29,7 +29,15 @@ name = "RM_IHPSG13_2P_256x16_c2_bm_bist"
 [[extra_bench]]
 top = "bisque_agg_tb"
 files = ["tb/bisque_agg_tb.sv"]
-plusargs = ["+test=remap"]
+plusargs = [
+    "+test=remap",
+    "+test=discard_queue",
+    "+test=discard_burst",
+    "+test=discard_latency",
+    "+test=reset_both_first",
+    "+test=pick_refill",
+    "+test=verdict_reset",
+]
 
 [[allow]]
 what = "unread_input"

@@ -685,6 +685,12 @@ module bisque_agg_tb;
       "overflow": Bench::test_overflow();
       "saturation": Bench::test_saturation();
       "remap": Bench::test_remap();
+      "discard_queue": Bench::test_discard_queue();
+      "discard_burst": Bench::test_discard_burst();
+      "discard_latency": Bench::test_discard_latency();
+      "reset_both_first": Bench::test_reset_both_first();
+      "pick_refill": Bench::test_pick_refill();
+      "verdict_reset": Bench::test_verdict_reset();
       default: Bench::fail($sformatf("unknown test %s", test_name));
     endcase
     run_complete = 1;
@@ -2573,6 +2579,107 @@ module bisque_agg_tb;
       end
     endtask
 
+    // DISCARDS
+
+    // Link 0 ends a 128-cell packet and then a 3-cell packet with err, so the second discard
+    // arrives while the first is still being walked. The good packets of both links that follow
+    // must all leave whole.
+    static task automatic test_discard_queue();
+      Job good[$];
+      int lost;
+      open_stream(0, 0, 0, 128);
+      open_stream(1, 0, 1, 64);
+      open_stream(4, 0, 4, 64);
+      set_both_ready(READY_HIGH);
+      lost = 0;
+      for (int rep = 0; rep < 4; rep++) begin
+        good.delete();
+        void'(send(0, 0, DT_RAW8, 1024, END_ERR, OUT_ERROR));
+        void'(send(0, 1, DT_RAW10, 20, END_ERR, OUT_ERROR));
+        for (int i = 0; i < 4; i++)
+          good.push_back(send(0, 1, DT_RAW12, 64));
+        for (int i = 0; i < 22; i++)
+          good.push_back(send(1, 0, DT_YUV422, 64));
+        drain($sformatf("repetition %0d of two discards behind each other", rep));
+        for (int i = 0; i < good.size(); i++)
+          lost += !good[i].received;
+      end
+      note($sformatf("%0d of 104 good packets behind two discards were lost", lost));
+      check_counters("discard queue");
+    endtask
+
+    // Sixteen one-word packets with start and err on one word, on each of two links of one port,
+    // and at once a good 30-word packet on each link.
+    static task automatic test_discard_burst();
+      logic [5:0] types [4];
+      Job tail [2];
+      int lost;
+      types[0] = DT_FS;
+      types[1] = DT_LS;
+      types[2] = DT_LE;
+      types[3] = DT_FE;
+      open_stream(0, 0, 0, 32);
+      open_stream(4, 0, 4, 32);
+      set_both_ready(READY_HIGH);
+      lost = 0;
+      for (int rep = 0; rep < 10; rep++) begin
+        for (int l = 0; l < 2; l++) begin
+          for (int i = 0; i < 16; i++)
+            void'(send(l, 0, types[(i + l) % 4], 1, END_ERR, OUT_ERROR));
+          tail[l] = send(l, 0, DT_RAW8, 30);
+        end
+        drain($sformatf("repetition %0d of 32 one-word error ends", rep));
+        for (int l = 0; l < 2; l++)
+          lost += !tail[l].received;
+      end
+      note($sformatf("%0d of 20 good packets after one-word error ends were lost", lost));
+      check_counters("discard burst");
+    endtask
+
+    // A packet ends in err on link 0, and five cycles later a 20-word packet ends in err on link 1,
+    // followed at once by a one-word packet on link 1. The port is otherwise idle, so that packet
+    // must leave within the latency limit.
+    static task automatic test_discard_latency();
+      int sizes [4];
+      int words;
+      int delay;
+      longint start;
+      Job first;
+      Job second;
+      Job probe;
+      sizes[0] = 8;
+      sizes[1] = 32;
+      sizes[2] = 64;
+      sizes[3] = 128;
+      open_stream(0, 0, 0, 128);
+      open_stream(4, 0, 4, 8);
+      set_both_ready(READY_HIGH);
+      for (int i = 0; i < 4; i++) begin
+        words = 8 * sizes[i];
+        first = make_packet(0, 0, DT_RAW8, words, END_ERR, OUT_ERROR);
+        second = make_packet(1, 0, DT_RAW10, 20, END_ERR, OUT_ERROR);
+        probe = make_packet(1, 0, DT_LS, 1);
+        start = cyc + 4;
+        send_at(first, start);
+        send_at(second, start + words - 1 + 5 - 19);
+        send_job(probe);
+        wait_received(probe, 4 * words + 200);
+        if (second.last_edge != first.last_edge + 5 || probe.last_edge != second.last_edge + 1)
+          fail($sformatf("%0d-cell discard: error ends at edges %0d and %0d, probe at %0d", sizes[i],
+                         first.last_edge, second.last_edge, probe.last_edge));
+        if (probe.received) begin
+          delay = int'(probe.first_edge - probe.last_edge);
+          note($sformatf("one-word packet behind a %0d-cell and a 3-cell discard left %0d cycles after its word",
+                         sizes[i], delay));
+          if (delay > LATENCY_LIMIT)
+            fail($sformatf("one-word packet behind a %0d-cell and a 3-cell discard left %0d cycles after its word, limit %0d",
+                           sizes[i], delay, LATENCY_LIMIT));
+        end
+        drain($sformatf("%0d-cell discard", sizes[i]));
+      end
+      check_counters("discard latency");
+    endtask
+
     // SHORT PACKETS
 
     static task automatic test_short();
@@ -2796,6 +2903,74 @@ module bisque_agg_tb;
       drain("port 1 shares");
       set_idle_rule(0);
       check_counters("dwrr");
+    endtask
+
+    // Queue X (quantum 12) holds three 8-beat packets, so its deficit is -4 after two of them. A
+    // one-word packet for queue Y (quantum 8) arrives while they leave, at a different cycle in
+    // each trial. Where Y is picked between X's second and third packet, X needs a refill for its
+    // third. With ready high the port must not idle until X's last packet has left.
+    static task automatic test_pick_refill();
+      Job order[$];
+      Job x [3];
+      Job y;
+      Job j;
+      longint start;
+      int between;
+      int last_x;
+      int position;
+      int idle;
+      open_stream(1, 0, 1, 2);
+      open_stream(5, 0, 1, 2);
+      open_stream(9, 0, 1, 2);
+      open_stream(13, 0, 2, 1);
+      quantum_write(0, 1, 12);
+      quantum_write(0, 2, 8);
+      set_both_ready(READY_HIGH);
+      between = 0;
+      for (int trial = 0; trial < 16; trial++) begin
+        for (int l = 0; l < 3; l++)
+          x[l] = make_packet(l, 1, DT_RAW8, 16);
+        y = make_packet(3, 1, DT_FS, 1);
+        start = cyc + 8;
+        for (int l = 0; l < 3; l++)
+          send_at(x[l], start);
+        send_at(y, start + 20 + trial);
+        for (int l = 0; l < 3; l++)
+          wait_received(x[l]);
+        wait_received(y);
+
+        // departure order
+        order.delete();
+        for (int l = 0; l < 3; l++)
+          order.push_back(x[l]);
+        order.push_back(y);
+        order.sort() with (item.first_edge);
+        last_x = 0;
+        for (int i = 0; i < 4; i++)
+          if (order[i] != y)
+            last_x = i;
+        position = 0;
+        for (int i = 0; i < 4; i++)
+          if (order[i] == y)
+            position = i;
+        if (position == 2)
+          between++;
+
+        // back to back up to X's last packet
+        for (int i = 1; i <= last_x; i++) begin
+          j = order[i - 1];
+          idle = int'(order[i].first_edge - j.first_edge) - (j.words.size() + 1) / 2;
+          if (idle != 0)
+            fail($sformatf("trial %0d: %0d idle cycles at port 0 before stream %0d sequence %0d, whose last word came at edge %0d, with ready high (Y's word at edge %0d, leaving %0d of 4)",
+                           trial, idle, order[i].stream, order[i].seq, order[i].last_edge, y.last_edge, position + 1));
+        end
+        drain($sformatf("trial %0d of a pick that needs a refill", trial));
+      end
+      note($sformatf("the one-word packet left between the second and third packet of queue X in %0d of 16 trials",
+                     between));
+      if (between == 0)
+        fail("the one-word packet never left between the second and third packet of queue X");
+      check_counters("pick refill");
     endtask
 
     // AHB-LITE SLAVE
@@ -3296,6 +3471,89 @@ module bisque_agg_tb;
       check_registers("traffic after a core reset");
     endtask
 
+    // A QUANTUM write of 3 is refused by the core. The core reset falls at a step of 2.5 ns
+    // through the write, so that it meets the acknowledge and the verdict at every phase of the
+    // fabric clock. An ID read follows the write back to back.
+    static task automatic test_verdict_reset();
+      AhbOp op;
+      AhbOp next_op;
+      AhbOp check;
+      longint fall_base;
+      longint rise_base;
+      longint span;
+      real asserted;
+      real target;
+      int okay_count;
+      op = ahb_op(AHB_XFER, 1, addr_quantum(0, 3), 3);
+      ahb_run(op);
+      check_response(op, RESP_RULE, "QUANTUM0[3] write of 3");
+      span = op.done_edge - op.accept_edge;
+      note($sformatf("a refused QUANTUM write takes %0d fabric cycles from its address phase", span));
+      okay_count = 0;
+      for (int step = 0; step < 8 * (span + 2); step++) begin
+        op = ahb_op(AHB_XFER, 1, addr_quantum(0, 3), 3);
+        next_op = ahb_op(AHB_XFER, 0, ADDR_ID, '0);
+        ahb_queue.push_back(op);
+        ahb_queue.push_back(next_op);
+        wait (op.accepted || op.done);
+        target = fabric_edge_time(op.accept_edge) + 2.5 * real'(step);
+        if (target > $realtime)
+          #(target - $realtime);
+        away_from_edges();
+        asserted = $realtime;
+        fall_base = fedge;
+        assert_core_reset();
+        rise_base = -1;
+        fork
+          ahb_wait(next_op);
+          begin
+            while ($realtime < asserted + RESET_NS)
+              #1;
+            away_from_edges();
+            want_core_rst_n = 1'b1;
+            -> apply_inputs;
+            rise_base = fedge;
+          end
+        join
+
+        // the refused write
+        if (!op.err) begin
+          okay_count++;
+          fail($sformatf("step %0d: refused QUANTUM0[3] write ended OKAY, the core reset fell %0.1f ns after its address phase and %0d edges before its end",
+                         step, asserted - fabric_edge_time(op.accept_edge), op.done_edge - fall_base));
+        end
+        if (op.done_edge > fall_base + 10 && op.accept_edge <= fall_base + 2)
+          fail($sformatf("step %0d: refused write taken at edge %0d of a core reset's fall ended at edge %0d, due by edge 10",
+                         step, op.accept_edge - fall_base, op.done_edge - fall_base));
+
+        // the read behind it
+        if (next_op.accept_edge > rise_base + 4) begin
+          check_response(next_op, RESP_OKAY, $sformatf("step %0d: ID read after the refused write", step));
+        end else if (next_op.accept_edge > rise_base) begin
+          check_response(next_op, RESP_EITHER, $sformatf("step %0d: ID read after the refused write", step));
+          if (next_op.err && next_op.waits != 0)
+            fail($sformatf("step %0d: ERROR at edge %0d after the core reset's rise came after wait states", step,
+                           next_op.accept_edge - rise_base));
+        end else if (next_op.accept_edge >= fall_base + 3) begin
+          check_response(next_op, RESP_REFUSED, $sformatf("step %0d: ID read after the refused write", step));
+        end else begin
+          check_response(next_op, RESP_EITHER, $sformatf("step %0d: ID read after the refused write", step));
+        end
+        if (!next_op.err && next_op.rdata != ID_VALUE)
+          fail($sformatf("step %0d: ID read behind the refused write gives %h", step, next_op.rdata));
+
+        // nothing written
+        wait (fedge >= rise_base + 4);
+        check = ahb_op(AHB_XFER, 0, addr_quantum(0, 3), '0);
+        ahb_run(check);
+        check_response(check, RESP_OKAY, $sformatf("step %0d: QUANTUM0[3] read after the core reset", step));
+        if (check.rdata != QUANTUM_RESET)
+          fail($sformatf("step %0d: QUANTUM0[3] reads %h after a refused write and a core reset", step, check.rdata));
+      end
+      note($sformatf("%0d of %0d refused writes ended OKAY", okay_count, 8 * (span + 2)));
+      check_registers("after the verdict sweep");
+    endtask
+
     // FABRIC RESET
 
     static task automatic test_reset_fabric();
@@ -3570,6 +3828,136 @@ module bisque_agg_tb;
       stop_feed();
       drain("traffic after both resets");
       check_registers("traffic after both resets");
+    endtask
+
+    // Both resets fall together. The fabric reset rises first and the core reset 20 to 60 ns
+    // later, and the master starts a transfer at edge 3 after the fabric reset's rise, the first
+    // edge at which the slave takes one. Reads and writes alternate over MAP[3], TIMEOUT and
+    // QUANTUM0[0].
+    static task automatic test_reset_both_first();
+      AhbOp op;
+      AhbOp check;
+      longint fabric_base;
+      longint core_base;
+      longint taken;
+      real asserted;
+      real delay;
+      bit write;
+      int target;
+      logic [11:0] addr;
+      logic [31:0] reset_value;
+      logic [31:0] value;
+      logic [31:0] expect_value;
+      string name;
+      string access;
+      string answer;
+      int core_low;
+      int core_rising;
+      core_low = 0;
+      core_rising = 0;
+      for (int trial = 0; trial < 34; trial++) begin
+        delay = 20.0 + 2.5 * real'(trial / 2);
+        write = trial % 2;
+        access = "read";
+        if (write)
+          access = "write";
+        target = (trial / 2) % 3;
+        case (target)
+          0: begin
+            addr = addr_map(3);
+            reset_value = map_word(0, 0, 3, 0);
+            value = map_word(0, 0, 3, 1 + trial);
+            name = "MAP[3]";
+          end
+          1: begin
+            addr = ADDR_TIMEOUT;
+            reset_value = TIMEOUT_RESET;
+            value = 32'h0000_0100 + trial;
+            name = "TIMEOUT";
+          end
+          default: begin
+            addr = addr_quantum(0, 0);
+            reset_value = QUANTUM_RESET;
+            value = 32'h0000_2000 + trial;
+            name = "QUANTUM0[0]";
+          end
+        endcase
+
+        // both resets, the fabric reset released first
+        away_from_edges();
+        asserted = $realtime;
+        assert_core_reset();
+        assert_fabric_reset();
+        while ($realtime < asserted + RESET_NS)
+          #1;
+        away_from_edges();
+        asserted = $realtime;
+        want_fabric_rst_n = 1'b1;
+        -> apply_inputs;
+        fabric_base = fedge;
+        core_base = -1;
+        op = ahb_op(AHB_XFER, write, addr, write ? value : '0);
+        fork
+          begin
+            access_at_edge(op, fabric_base, 3);
+            ahb_wait(op);
+          end
+          begin
+            while ($realtime < asserted + delay)
+              #0.5;
+            away_from_edges();
+            want_core_rst_n = 1'b1;
+            -> apply_inputs;
+            core_base = fedge;
+          end
+        join
+
+        // the transfer at edge 3
+        taken = op.accept_edge - core_base;
+        if (op.accept_edge != fabric_base + 3)
+          fail($sformatf("trial %0d: %s transfer taken at edge %0d after the fabric reset's rise, not 3", trial, name,
+                         op.accept_edge - fabric_base));
+        if (taken <= 0) begin
+          core_low++;
+          check_response(op, RESP_RULE, $sformatf("trial %0d: %s %s with the core reset low at its address phase",
+                                                  trial, name, access));
+        end else if (taken <= 4) begin
+          core_rising++;
+          check_response(op, RESP_EITHER, $sformatf("trial %0d: %s transfer at edge %0d after the core reset's rise",
+                                                    trial, name, taken));
+        end else begin
+          check_response(op, RESP_OKAY, $sformatf("trial %0d: %s transfer at edge %0d after the core reset's rise",
+                                                  trial, name, taken));
+        end
+        if (!write && !op.err && op.rdata != reset_value)
+          fail($sformatf("trial %0d: %s reads %h at edge %0d after the core reset's rise (%0.1f ns after the fabric reset's), reset value %h",
+                         trial, name, op.rdata, taken, delay, reset_value));
+
+        // the write's effect
+        wait (fedge >= core_base + 4);
+        check = ahb_op(AHB_XFER, 0, addr, '0);
+        ahb_run(check);
+        check_response(check, RESP_OKAY, $sformatf("trial %0d: %s read after both resets", trial, name));
+        expect_value = (write && !op.err) ? value : reset_value;
+        answer = "OKAY";
+        if (op.err)
+          answer = "ERROR";
+        if (check.rdata != expect_value)
+          fail($sformatf("trial %0d: %s reads %h after a %s with %s at edge %0d after the core reset's rise, expected %h",
+                         trial, name, check.rdata, access, answer, taken, expect_value));
+        if (check.rdata == value) begin
+          case (target)
+            0: m_alloc[3] = 1 + trial;
+            1: m_timeout = value;
+            default: m_quantum[0][0] = value;
+          endcase
+        end
+      end
+      note($sformatf("%0d transfers with the core reset low at their address phase, %0d at edges 1 to 4 after its rise",
+                     core_low, core_rising));
+      if (core_low == 0 || core_rising == 0)
+        fail("the release sweep missed a case");
+      check_registers("after the release sweep");
     endtask
 
     // OVERFLOW
