@@ -439,7 +439,7 @@ Rising edges of ``fabric_clk`` are counted from a reset pin's change, the first 
    * - ``core_rst_n`` fall, edges 1 and 2
      - As above
      - As above
-     - A transfer taken then, or already on the bridge, ends by edge 10 after the fall, with ERROR or OKAY. The fabric half learns of the reset through a two-stage synchronizer and then finishes the handshake it has open, so the bound is longer than the ERROR-at-once row.
+     - A transfer taken then, or already on the bridge, ends by edge 10 after the fall, with ERROR or OKAY, and with ERROR where the core has refused it. The fabric half learns of the reset through a two-stage synchronizer and then finishes the handshake it has open, so the bound is longer than the ERROR-at-once row.
    * - ``core_rst_n`` rise, edges 1 to 4
      - Normal, no stream enabled
      - Normal

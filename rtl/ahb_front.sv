@@ -109,8 +109,11 @@ module ahb_front
   logic finish;
   logic hreadyout_next;
   logic hresp_next;
+  logic response_capture;
+  logic response_refused;                 // copy of the core verdict
 
-  assign acknowledged = acknowledge_sync == request;
+  assign acknowledged     = acknowledge_sync == request;
+  assign response_capture = (state == WAIT_ACK) & acknowledged;
 
   always_comb begin
     state_next     = state;
@@ -136,10 +139,13 @@ module ahb_front
         state_next     = ERROR_LAST;
         hreadyout_next = 1'b1;
       end
-      // A core reset seen from here on holds the request low, and the
-      // transfer is refused once its confirmation ends.
+      // A transfer taken before the core status was known waits here, and is
+      // refused if the core is then in reset. Launched, its request would stay
+      // low and match the acknowledge at once, so it could end OKAY unserved.
       DATA: begin
-        if (status_known) begin
+        if (core_down) begin
+          fail = 1'b1;
+        end else if (status_known) begin
           launch = 1'b1;
         end
       end
@@ -158,7 +164,7 @@ module ahb_front
         state_next = CONFIRM_3;
       end
       default: begin
-        if (core_down | response_error) begin
+        if (core_down | response_refused) begin
           fail = 1'b1;
         end else begin
           finish = 1'b1;
@@ -228,6 +234,17 @@ module ahb_front
     end
   end
 
+  // VERDICT COPY
+  // The core reset clears response_error asynchronously, so the response is
+  // decided from this copy and never from the core register itself.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      response_refused <= 1'b0;
+    end else if (response_capture) begin
+      response_refused <= response_error;
+    end
+  end
+
   // READ AND WRITE DATA
   // The write data waits in the read data register, which a write does not
   // use, and the core half copies it from there.
@@ -235,7 +252,7 @@ module ahb_front
   logic read_data_capture;
 
   assign write_data_capture = (state == DATA) & request_write;
-  assign read_data_capture  = (state == WAIT_ACK) & acknowledged & !request_write;
+  assign read_data_capture  = response_capture & !request_write;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin

@@ -153,5 +153,5 @@ reason = "the transfer held in fabric registers is copied by the core half only 
 [[crossing]]
 scheme = "qualified"
 from = ["u_csr.response_data", "u_csr.access_refused"]
-to = ["ahb_hrdata", "ahb_hreadyout", "ahb_hresp", "u_csr.u_ahb_front.*"]
-reason = "the response held in core registers is taken by the fabric half only after the synchronized acknowledge toggle"
+to = ["ahb_hrdata", "u_csr.u_ahb_front.response_refused"]
+reason = "the read data and verdict held in core registers are copied by the fabric half only on the synchronized acknowledge toggle, and the response is decided three cycles later from the copied verdict and the synchronized core status, so a core reset that clears them during the copy ends the transfer with ERROR"
