@@ -8,7 +8,8 @@ ROUTE_KEY := $(call key,$(KEYS)/route,flow/route.tcl flow/long_nets.tcl flow/che
 .PHONY: cts route finish routed-repair
 
 # CLOCK TREE AND REPAIR
-# The second session repairs hold in scan shift on the functional result and writes the database again.
+# The second session repairs scan shift (scan enable's setup, and hold) on the functional result and writes the
+# database again.
 cts: $(FLOW_BUILD)/4_cts.odb
 
 $(FLOW_BUILD)/4_cts.odb: $(FLOW_BUILD)/3_place.odb \

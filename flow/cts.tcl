@@ -25,8 +25,8 @@ proc report_timing_summary {name} {
         > $reports/${name}_hold.rpt
 }
 
-# SHIFT MODE HOLD REPAIR
-# Scan shift has port budgets of its own against its own mean arrival, so its hold is repaired in a second
+# SHIFT MODE REPAIR
+# Scan shift has port budgets of its own against its own mean arrival, so it is repaired in a second
 # session on the functional result, at both corners, and the database is written again.
 if {$step eq "shift"} {
     read_db $::env(BUILD_DIR)/4_cts.odb
@@ -38,6 +38,10 @@ if {$step eq "shift"} {
     estimate_parasitics -placement
     report_timing_summary cts_shift_before_repair
 
+    # Scan enable's setup is timed only here. Its budget against each clock also reaches the other clock's
+    # registers under the crossing bound, which the fan-out tree left by placement misses, so the tree is
+    # repaired for setup before hold.
+    repair_timing -setup -setup_margin 0.5
     repair_timing -hold -hold_margin 0.03
     set_placement_padding -global -left 1 -right 1
     detailed_placement
