@@ -139,7 +139,7 @@ Queue manager
 Free cells
 ----------
 
-Each port keeps a 256-bit free-cell bitmap, split into even and odd cells. It resets to all free, so no initialization pass and no free list in link RAM is needed. A cell is freed when the read of its last beat has been issued. A port can free two cells in one cycle, one from the read side and one from a discard walk.
+Each port keeps a 256-bit free-cell bitmap, split into even and odd cells. It resets to all free, so no initialization pass and no free list in link RAM is needed. A cell is freed when the read of its last beat has been issued. A port can free two cells in one cycle, one from the read side and one from a discard.
 
 Link RAM
 --------
@@ -167,12 +167,12 @@ The link RAM entry of cell X describes the cell that follows X in its list. The 
 
 Each queue's head register holds the same 16 bits for its first cell, together with its tail cell and its packet count. The scheduler therefore knows from registers alone whether a pick ends a packet. A queue with a non-zero packet count always holds a complete packet.
 
-Port B of the link RAM serves the dequeue read. Port A serves the writes of the command FIFO, and in cycles that no command needs, the reads of a discard walk.
+Port B of the link RAM serves the dequeue read. Port A serves the writes of the command FIFO, and in cycles that no command needs, the reads of a discard walk. A command never waits for a walk. A walk that needs a read waits for a cycle in which no command uses port A. The commands ahead of a DISCARD have written every entry that its walk reads, and the commands behind it never write those entries, because the cells stay allocated until the walker frees them.
 
 Command FIFO
 ------------
 
-Chains, appends and discards of a port pass through one 16-entry command FIFO, in order, and port A executes one command per cycle.
+Chains, appends and discards of a port pass through one 16-entry command FIFO, in order. The command in the head executes in one cycle and leaves, except a CHAIN_APPEND into a queue that holds packets, which takes two.
 
 .. list-table::
    :header-rows: 1
@@ -191,13 +191,23 @@ Chains, appends and discards of a port pass through one 16-entry command FIFO, i
      - Chains the last cell as CHAIN does, then appends as APPEND does. It takes one cycle into an empty queue and two into a queue that holds packets.
    * - DISCARD
      - A packet ends as an error or is truncated
-     - Walks the open list by port-A reads and frees one cell per cycle, each followed by its credit
+     - Hands the open list to the discard walker, which frees its cells one per cycle, each followed by its credit
 
-The commands of one cycle, at most one from each bank's winner, are registered in two input slots and then stored. Port A executes the command in the FIFO's head register. The head register loads whenever it holds no command or its command executes, from the slots while the FIFO is empty and from the oldest stored entry otherwise. The empty flag that makes this choice is a register of its own. A command pushed into an empty FIFO therefore executes two cycles after its beat wins arbitration, as the latency budget counts.
+The commands of one cycle, at most one from each bank's winner, are registered in two input slots and then stored. Commands execute from the FIFO's head register. The head register loads whenever it holds no command or its command executes, from the slots while the FIFO is empty and from the oldest stored entry otherwise. The empty flag that makes this choice is a register of its own. A command pushed into an empty FIFO therefore executes two cycles after its beat wins arbitration, as the latency budget counts.
 
 An append to an empty queue writes only the queue's head register, with no RAM write, and takes effect in the cycle it executes.
 
-The write side stops taking beats while the FIFO has fewer than 3 free entries. Two links of one port may each send 16 one-word packets back to back (32 appends in 16 cycles) with no drop, when at least 16 cycles of long-packet words or idle follow. A longer burst can overflow a staging FIFO and truncate that link's packet.
+A DISCARD names the first and last cell of the open list and its number of cells. It leaves the head in the cycle it gets there, like any other command, so the commands behind it never wait for a walk.
+
+- A one-cell discard needs no read. Its cell is freed from a register of its own in the next cycle, and a walk in progress pauses for that cycle.
+- A discard of two or more cells is walked by port-A reads. The walker frees one cell per cycle and reads the entry of every cell but the last two, because the command names the last cell.
+- A discard of two or more cells that finds the walker busy waits in a queue of four pending walks. The walker takes the oldest in the cycle that it frees the last cell of the walk before.
+
+On an idle port the first cell of a discard is freed in the cycle after its DISCARD leaves the head, 5 cycles after the error end at the link pins, and every later cell one cycle after the one before.
+
+The write side stops taking beats while the FIFO has fewer than 3 free entries. Two links of one port may each send 16 one-word packets back to back (32 appends or one-cell discards in 16 cycles) with no drop, when at least 16 cycles of long-packet words or idle follow. This holds with a walk in progress too, because one-cell discards never wait for it. A longer burst can overflow a staging FIFO and truncate that link's packet.
+
+A discard of two or more cells comes from a packet of at least 9 words, so a link ends at most one every 9 cycles. The queue holds one for each of the four links besides the walk in progress, which covers a fault that cuts the open packet of every link at once. A DISCARD therefore waits at the head only when five errored packets of at least 9 words end on one port while the walker is still on an earlier one. A walk takes one cycle per cell, plus one for each cycle in which a command holds port A while the walk needs a read. On an otherwise idle port a walk of 128 cells, the largest allocation with two streams per port, lasts 128 cycles. Errored packets are rare events of a link, so this takes a failing link. The FIFO then fills behind the waiting DISCARD, and the write side stops as it does for a full FIFO until the walker takes the next pending walk.
 
 Hazards
 -------
@@ -286,7 +296,7 @@ The budget counts core cycles from a packet's last word at the link pins to its 
    * - Freed cell to credit out (limit 4)
      - 3
 
-The testbench measures 11 cycles from last word in to first beat out (``+test=latency``). The payload write lands one cycle after arbitration, from a register, and three cycles before the earliest read of that beat. The credit return takes a freed cell to its credit pulse in 3 cycles, counted from the read issue of the cell's last beat (free register, pending count, then the output register). The cells of a discarded packet are freed by the walker, so their credits also pass the ingress, the write side and the command FIFO. The testbench measures 8 cycles from the error end at the link pins to the first credit (``discard_credit_cycles``, ``+test=errors``), and allows one more cycle for each later credit of the packet.
+The testbench measures 11 cycles from last word in to first beat out (``+test=latency``). The payload write lands one cycle after arbitration, from a register, and three cycles before the earliest read of that beat. The credit return takes a freed cell to its credit pulse in 3 cycles, counted from the read issue of the cell's last beat (free register, pending count, then the output register). The cells of a discarded packet are freed after its DISCARD leaves the command FIFO, so their credits also pass the ingress, the write side and the command FIFO. The testbench measures 8 cycles from the error end at the link pins to the first credit (``discard_credit_cycles``, ``+test=errors``), and allows one more cycle for each later credit of the packet.
 
 Clocks
 ======
@@ -496,7 +506,7 @@ Targets are taken at the slow corner (1.08 V, 125 C) with 5% OCV, and hold is al
      - At least 7.5 Gb/s
      - Testbench, ``port_gbps``
 
-``port_gbps`` counts 64 bits for every beat that the slower port carries in the sustained window, divided by the window's time. ``latency_cycles`` and ``credit_cycles`` are the worst cases seen. The free of a cell is the read issue of its last beat, three cycles before that beat is shown at the port. The testbench checks that each credit comes at the edge at which its cell's last beat is shown at the port, and counts ``credit_cycles`` from the read of that beat, three cycles earlier. For discarded cells it also prints ``discard_free_credit_cycles``, counted from the walker's free, which comes 5 cycles after the error end. Credits of discarded cells are measured from the error end at the link pins and printed as ``discard_credit_cycles``, which includes the ingress pipeline.
+``port_gbps`` counts 64 bits for every beat that the slower port carries in the sustained window, divided by the window's time. ``latency_cycles`` and ``credit_cycles`` are the worst cases seen. The free of a cell is the read issue of its last beat, three cycles before that beat is shown at the port. The testbench checks that each credit comes at the edge at which its cell's last beat is shown at the port, and counts ``credit_cycles`` from the read of that beat, three cycles earlier. For discarded cells it also prints ``discard_free_credit_cycles``, counted from the free of the first cell, which comes 5 cycles after the error end. Credits of discarded cells are measured from the error end at the link pins and printed as ``discard_credit_cycles``, which includes the ingress pipeline.
 
 Verification plan
 =================
@@ -524,8 +534,18 @@ The self-checking top-level testbench is written from this specification and the
      - Each reset at its minimum length, alone and together, in mid-traffic, in each cycle of a bridge transfer, from a random start state, and an access in the first cycle after it ends
    * - ``+test=overflow``
      - Staging FIFO overflow, egress ready held low past the timeout, credit exhaustion and the timer pause
-   * - ``+test=remap`` (release 1.2)
+   * - ``+test=remap``
      - Remapped streams in mid traffic, two streams sharing a VC, rules a and b on each of MAP bits [14:12], a remap accepted while beats of freed cells wait with ready low, and a core reset clearing the maps
+   * - ``+test=discard_queue``, ``+test=discard_burst``
+     - A discard arriving while another is walked, with good packets of both links behind it, and the short-packet burst with error ends on two links followed at once by good packets, with no drop
+   * - ``+test=discard_latency``
+     - A one-word packet behind a long and a short discard on an otherwise idle port, within the latency limit
+   * - ``+test=reset_both_first``
+     - Both resets with the core released up to 60 ns after the fabric, and a read or write at fabric edge 3
+   * - ``+test=pick_refill``
+     - A one-word packet of the only positive queue picked between packets of a queue that needs a refill, with no idle cycle
+   * - ``+test=verdict_reset``
+     - A core reset swept over a refused write, which never ends OKAY
    * - Murphi model of the credit protocol
      - Credit conservation between a link and the hub with drops, truncations and grants
    * - Murphi model of the queue pipeline

@@ -85,7 +85,7 @@ module queue_mgr
   logic [7:0]        write_address;
   cell_desc_t        write_data;
   logic              walk_active;
-  logic              walk_load;
+  logic              discard_pop;
 
   always_comb begin
     queue_tail = '0;
@@ -117,8 +117,7 @@ module queue_mgr
   assign write_address = chain_step ? command_address : queue_tail;
   assign write_data = chain_step ? command_desc : append_desc;
 
-  assign walk_load = is_discard & !walk_active;
-  assign command_pop = is_chain | append_step | walk_load;
+  assign command_pop = is_chain | append_step | discard_pop;
   assign increment = {QUEUES{append_step}} & command_onehot;
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -144,12 +143,99 @@ module queue_mgr
   logic       walk_needs_read;
   logic       walk_step;
   logic       walk_read;
+  logic       walk_ready;        // no walk, or its last cell is freed this cycle
+  logic       walk_load;
+  logic       single;            // the discard at the head has one cell
+  logic       single_valid;
+  logic [7:0] single_cell;
+  logic [3:0] single_stream;
 
+  // A one-cell discard needs no read. It is freed from single_cell in the cycle
+  // after it leaves the FIFO, and a walk in progress waits that cycle, so bursts
+  // of short errored packets never queue behind a long walk.
   assign walk_visit = walk_from_dout ? link_a_read_cell : walk_cell;
   assign walk_needs_read = walk_remaining >= 8'd2;
-  assign walk_step = walk_active & (!walk_needs_read | !write_port_a);
+  assign walk_step = walk_active & !single_valid & (!walk_needs_read | !write_port_a);
   assign walk_read = walk_step & walk_needs_read;
+  assign walk_ready = !walk_active | ((walk_remaining == 8'd0) & !single_valid);
+  assign single = command_extra == 8'd0;
 
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      single_valid <= 1'b0;
+      single_cell <= '0;
+      single_stream <= '0;
+    end else begin
+      single_valid <= is_discard & single;
+      if (is_discard & single) begin
+        single_cell <= command_address;
+        single_stream <= command_desc.stream;
+      end
+    end
+  end
+
+  // PENDING WALKS
+  // A discard of two or more cells leaves the command FIFO in the cycle it reaches
+  // the head and waits here while the walker is busy, so the commands behind it
+  // go on. Only with every entry taken does it stay at the FIFO head.
+  localparam int PENDING = 4;    // one for each link
+
+  logic [PENDING-1:0][7:0] pending_first;
+  logic [PENDING-1:0][7:0] pending_last;
+  logic [PENDING-1:0][7:0] pending_remaining;
+  logic [PENDING-1:0][3:0] pending_stream;
+  logic [2:0]              pending_count;
+  logic                    pending_valid;
+  logic                    pending_full;
+  logic                    pending_take;
+  logic                    pending_push;
+  logic [2:0]              pending_index;
+  logic [7:0]              load_first;
+  logic [7:0]              load_last;
+  logic [7:0]              load_remaining;
+  logic [3:0]              load_stream;
+
+  assign pending_valid = pending_count != 3'd0;
+  assign pending_full = pending_count == 3'(PENDING);
+  assign discard_pop = is_discard & (single | walk_ready | !pending_full);
+  assign walk_load = walk_ready & (pending_valid | (is_discard & !single));
+  assign pending_take = walk_ready & pending_valid;
+  assign pending_push = discard_pop & !single & (pending_valid | !walk_ready);
+  assign pending_index = pending_count - 3'(pending_take);
+
+  assign load_first = pending_valid ? pending_first[0] : command_address;
+  assign load_last = pending_valid ? pending_last[0] : command_desc.id;
+  assign load_remaining = pending_valid ? pending_remaining[0] : command_extra;
+  assign load_stream = pending_valid ? pending_stream[0] : command_desc.stream;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      pending_first <= '0;
+      pending_last <= '0;
+      pending_remaining <= '0;
+      pending_stream <= '0;
+      pending_count <= '0;
+    end else begin
+      pending_count <= pending_count + 3'(pending_push) - 3'(pending_take);
+      if (pending_take) begin
+        for (int p = 0; p < PENDING - 1; p++) begin
+          pending_first[p] <= pending_first[p+1];
+          pending_last[p] <= pending_last[p+1];
+          pending_remaining[p] <= pending_remaining[p+1];
+          pending_stream[p] <= pending_stream[p+1];
+        end
+      end
+      if (pending_push) begin
+        pending_first[pending_index] <= command_address;
+        pending_last[pending_index] <= command_desc.id;
+        pending_remaining[pending_index] <= command_extra;
+        pending_stream[pending_index] <= command_desc.stream;
+      end
+    end
+  end
+
+  // WALKER UPDATE
+  // A new walk loads in the cycle that frees the last cell of the one before.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       walk_active <= 1'b0;
@@ -160,10 +246,10 @@ module queue_mgr
       walk_from_dout <= 1'b0;
     end else if (walk_load) begin
       walk_active <= 1'b1;
-      walk_cell <= command_address;
-      walk_last <= command_desc.id;
-      walk_remaining <= command_extra;
-      walk_stream <= command_desc.stream;
+      walk_cell <= load_first;
+      walk_last <= load_last;
+      walk_remaining <= load_remaining;
+      walk_stream <= load_stream;
       walk_from_dout <= 1'b0;
     end else if (walk_step) begin
       walk_remaining <= walk_remaining - 8'd1;
@@ -386,7 +472,8 @@ module queue_mgr
   end
 
   // FREED CELLS
-  // Slot 0 frees after the read of a cell's last beat, slot 1 after a walker visit.
+  // Slot 0 frees after the read of a cell's last beat, slot 1 after a walker visit
+  // or a one-cell discard.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       free_valid <= '0;
@@ -394,19 +481,22 @@ module queue_mgr
       free_stream <= '0;
     end else begin
       free_valid[0] <= read_free_valid;
-      free_valid[1] <= walk_step;
+      free_valid[1] <= walk_step | single_valid;
       if (read_free_valid) begin
         free_cell[0] <= read_free_cell;
         free_stream[0] <= read_free_stream;
       end
-      if (walk_step) begin
+      if (single_valid) begin
+        free_cell[1] <= single_cell;
+        free_stream[1] <= single_stream;
+      end else if (walk_step) begin
         free_cell[1] <= walk_visit;
         free_stream[1] <= walk_stream;
       end
     end
   end
 
-  assign busy = (|has) | cell_active | !current_eop | link_read_valid | written_valid | walk_active | append_phase | (|free_valid);
+  assign busy = (|has) | cell_active | !current_eop | link_read_valid | written_valid | walk_active | single_valid | append_phase | (|free_valid);
 
   // ASSERTIONS
   assert property (@(posedge clk) disable iff (!rst_n) !(link_a_read & link_a_write));
@@ -415,6 +505,8 @@ module queue_mgr
     !(append_to_head & (|(head_from_link & command_onehot))));
   assert property (@(posedge clk) disable iff (!rst_n) !(start_pick & cell_active));
   assert property (@(posedge clk) disable iff (!rst_n) !(command_valid & ({1'b0, command_queue} >= 5'(QUEUES))));
+  assert property (@(posedge clk) disable iff (!rst_n) !(pending_valid & !walk_active));
+  assert property (@(posedge clk) disable iff (!rst_n) !(pending_push & pending_full & !pending_take));
 
   // Egress takes the whole cell from its DOUT register when issue_from_link is set,
   // so the held fields must be empty then.
