@@ -129,7 +129,7 @@ A beat that opens a cell asks for the bank opposite its link's last beat, so eve
 
 Allocation hands out one even and one odd cell per cycle from two prefetch registers. Each is filled by a find-first-set over its half of the port's free-cell bitmap (128 bits). Because beat 0 of cell c lies in bank c[0], a link opening a new cell can take the cell whose bank is free that cycle. The single beats of short packets from two links therefore spread over both banks.
 
-With long packets the write side carries four links at full rate. With short packets it carries the burst specified under Queue manager.
+The write side carries two links at full rate with long packets of any length, and with short packets the burst specified under Queue manager. More links at full rate on one port can overflow a staging FIFO, which truncates that link's packet.
 
 Each port keeps an open-packet context for each link, holding the current cell and the open list of the packet's completed cells. A cell is chained to its predecessor when it is complete, because only then is its fill known.
 
@@ -203,7 +203,7 @@ A DISCARD names the first and last cell of the open list and its number of cells
 - A discard of two or more cells is walked by port-A reads. The walker frees one cell per cycle and reads the entry of every cell but the last two, because the command names the last cell.
 - A discard of two or more cells that finds the walker busy waits in a queue of four pending walks. The walker takes the oldest in the cycle that it frees the last cell of the walk before.
 
-On an idle port the first cell of a discard is freed in the cycle after its DISCARD leaves the head, 5 cycles after the error end at the link pins, and every later cell one cycle after the one before.
+On an idle port the first cell of a discard is freed in the cycle after its DISCARD leaves the head, and every later cell one cycle after the one before. The latency budget gives the figures from the error end.
 
 The write side stops taking beats while the FIFO has fewer than 3 free entries. Two links of one port may each send 16 one-word packets back to back (32 appends or one-cell discards in 16 cycles) with no drop, when at least 16 cycles of long-packet words or idle follow. This holds with a walk in progress too, because one-cell discards never wait for it. A longer burst can overflow a staging FIFO and truncate that link's packet.
 
@@ -262,7 +262,7 @@ Setting a stream's enable grants it (allocation - granted(s)) credits when that 
 Latency budget
 ==============
 
-The budget counts core cycles from a packet's last word at the link pins to its first beat at the port pins, on an empty port without contention.
+The budget counts core clock edges from the edge that takes a packet's last word at the link pins to the edge at which the port can take its first beat, on an empty port without contention. Credits are counted the same way, to the edge at which the link can take them. A discard in progress on the port is not contention, and the figures hold while one runs. Credits of one stream still leave one per cycle, so a credit can wait behind those of a discard of the same stream.
 
 .. list-table::
    :header-rows: 1
@@ -296,7 +296,7 @@ The budget counts core cycles from a packet's last word at the link pins to its 
    * - Freed cell to credit out (limit 4)
      - 3
 
-The testbench measures 11 cycles from last word in to first beat out (``+test=latency``). The payload write lands one cycle after arbitration, from a register, and three cycles before the earliest read of that beat. The credit return takes a freed cell to its credit pulse in 3 cycles, counted from the read issue of the cell's last beat (free register, pending count, then the output register). The cells of a discarded packet are freed after its DISCARD leaves the command FIFO, so their credits also pass the ingress, the write side and the command FIFO. The testbench measures 8 cycles from the error end at the link pins to the first credit (``discard_credit_cycles``, ``+test=errors``), and allows one more cycle for each later credit of the packet.
+The testbench measures 11 cycles from last word in to first beat out (``+test=latency``). The payload write lands one cycle after arbitration, from a register, and three cycles before the earliest read of that beat. The credit return takes a freed cell to the link in 3 cycles (free register, pending count, then the output register), counted from the edge that ends the read issue of the cell's last beat. The cells of a discarded packet are freed after its DISCARD leaves the command FIFO, so their credits also pass the ingress, the write side and the command FIFO. On an idle port the first cell is freed 6 cycles after the error end, its credit reaches the link 9 cycles after the error end, and each later credit one cycle after the one before.
 
 Clocks
 ======
@@ -506,7 +506,7 @@ Targets are taken at the slow corner (1.08 V, 125 C) with 5% OCV, and hold is al
      - At least 7.5 Gb/s
      - Testbench, ``port_gbps``
 
-``port_gbps`` counts 64 bits for every beat that the slower port carries in the sustained window, divided by the window's time. ``latency_cycles`` and ``credit_cycles`` are the worst cases seen. The free of a cell is the read issue of its last beat, three cycles before that beat is shown at the port. The testbench checks that each credit comes at the edge at which its cell's last beat is shown at the port, and counts ``credit_cycles`` from the read of that beat, three cycles earlier. For discarded cells it also prints ``discard_free_credit_cycles``, counted from the free of the first cell, which comes 5 cycles after the error end. Credits of discarded cells are measured from the error end at the link pins and printed as ``discard_credit_cycles``, which includes the ingress pipeline.
+``port_gbps`` counts 64 bits for every beat that the slower port carries in the sustained window, divided by the window's time. ``latency_cycles`` and ``credit_cycles`` are the worst cases seen. The free of a cell is the read issue of its last beat, three cycles before that beat is shown at the port. The testbench checks that each credit comes at the edge at which its cell's last beat is shown at the port, and counts ``credit_cycles`` from the read of that beat, three cycles earlier. For discarded cells it also prints ``discard_free_credit_cycles``, counted from the free of the first cell. Credits of discarded cells are measured from the error end at the link pins and printed as ``discard_credit_cycles``, which includes the ingress pipeline. The testbench dates a credit one edge before the link takes it, so it prints 8 for the budget's 9 cycles from the error end and places the free at 5.
 
 Verification plan
 =================
