@@ -205,9 +205,9 @@ A DISCARD names the first and last cell of the open list and its number of cells
 
 On an idle port the first cell of a discard is freed in the cycle after its DISCARD leaves the head, and every later cell one cycle after the one before. The latency budget gives the figures from the error end.
 
-The write side stops taking beats while the FIFO has fewer than 3 free entries. Two links of one port may each send 16 one-word packets back to back (32 appends or one-cell discards in 16 cycles) with no drop, when at least 16 cycles of long-packet words or idle follow. This holds with a walk in progress too, because one-cell discards never wait for it. A longer burst can overflow a staging FIFO and truncate that link's packet.
+The write side stops taking beats while the FIFO has fewer than 3 free entries. Two links of one port may each send 16 one-word packets back to back (32 appends or one-cell discards in 16 cycles) with no drop, when at least 16 cycles of long-packet words or idle follow. This holds with a walk in progress too, because one-cell discards never wait for it. The burst takes one even and one odd cell a cycle, so it also needs 16 free cells of each parity. A link's long packet keeps to cells of one parity, so one packet of more than about 120 cells in the buffer, queued or being walked, can leave too few, and a walk frees none while one-cell discards pause it. A longer burst can overflow a staging FIFO and truncate that link's packet.
 
-A discard of two or more cells comes from a packet of at least 9 words, so a link ends at most one every 9 cycles. The queue holds one for each of the four links besides the walk in progress, which covers a fault that cuts the open packet of every link at once. A DISCARD therefore waits at the head only when five errored packets of at least 9 words end on one port while the walker is still on an earlier one. A walk takes one cycle per cell, plus one for each cycle in which a command holds port A while the walk needs a read. On an otherwise idle port a walk of 128 cells, the largest allocation with two streams per port, lasts 128 cycles. Errored packets are rare events of a link, so this takes a failing link. The FIFO then fills behind the waiting DISCARD, and the write side stops as it does for a full FIFO until the walker takes the next pending walk.
+A discard of two or more cells comes from a packet of at least 9 words, so a link ends at most one every 9 cycles. The queue holds one for each of the four links besides the walk in progress, which covers a fault that cuts the open packet of every link at once. A DISCARD therefore waits at the head only when five errored packets of at least 9 words end on one port while the walker is still on an earlier one. A walk takes one cycle per cell, plus one for each cycle in which a command holds port A while the walk needs a read, and one for each one-cell discard freed meanwhile. On an otherwise idle port a walk of 128 cells, the largest allocation with two streams per port, lasts 128 cycles. Errored packets are rare events of a link, so this takes a failing link. The FIFO then fills behind the waiting DISCARD, and the write side stops as it does for a full FIFO until the walker takes the next pending walk. The staging FIFOs of the port's links can overflow meanwhile and truncate their packets.
 
 Hazards
 -------
@@ -262,7 +262,7 @@ Setting a stream's enable grants it (allocation - granted(s)) credits when that 
 Latency budget
 ==============
 
-The budget counts core clock edges from the edge that takes a packet's last word at the link pins to the edge at which the port can take its first beat, on an empty port without contention. Credits are counted the same way, to the edge at which the link can take them. A discard in progress on the port is not contention, and the figures hold while one runs. Credits of one stream still leave one per cycle, so a credit can wait behind those of a discard of the same stream.
+The budget counts core clock edges from the edge that takes a packet's last word at the link pins to the edge at which the port can take its first beat, on an empty port without contention. Credits are counted the same way, to the edge at which the link can take them. A discard in progress on the port is not contention, and the figures hold while one runs, except where the walk frees cells of the same stream. Credits of one stream leave one per cycle, so a freed cell's credit then waits behind the walk's remaining credits.
 
 .. list-table::
    :header-rows: 1
