@@ -2,9 +2,9 @@
 Design review
 =============
 
-Bisque-AGG's plan was reviewed against the specification before any design work, by readers who had no part in the plan. They worked concrete cases through it, recomputed its budgets and reported only faults they could show. Findings DR-1 to DR-12 came from that review. A second reading of the revised plan found DR-13 to DR-17, and every one of them held for the plan. The fixes below are those now in the specification. Findings ECO-1 to ECO-4 concern release 1.2, the VC remap made as an ECO on release 1.1.
+Bisque-AGG's plan was reviewed against the specification before any design work, by readers who had no part in the plan. They worked concrete cases through it, recomputed its budgets and reported only faults they could show. Findings DR-1 to DR-12 came from that review. A second reading of the revised plan found DR-13 to DR-17, and every one of them held for the plan. The fixes below are those now in the specification. Findings ECO-1 to ECO-4 concern release 1.2, the VC remap made as an ECO on release 1.1. Findings FX-1 to FX-5 are faults of release 1.2 found after it was signed off, and are repaired in release 1.3. FX-6 to FX-9 came from a review of those repairs by a reader who had no part in them.
 
-The table is updated as each test lands. Every testbench run named in rows DR-1 to DR-17 passed on commit 7bfb5e7, and both Murphi models pass under ``make model``. The runs named in rows ECO-1 to ECO-4 are those of the patched copy and of the ECO layout. A test marked planned has not run yet. Runs are named by their plusargs.
+The table is updated as each test lands. Every testbench run named in rows DR-1 to DR-17 passed on commit 7bfb5e7, and both Murphi models pass under ``make model``. The runs named in rows ECO-1 to ECO-4 are those of the patched copy and of the ECO layout. The testbench runs named in rows FX-1 to FX-4 failed on the RTL before the repairs and pass on 3904be1. A test marked planned has not run yet. Runs are named by their plusargs.
 
 .. list-table::
    :header-rows: 1
@@ -120,6 +120,51 @@ The table is updated as each test lands. Every testbench run named in rows DR-1 
      - With ready low on port 0, a 10-word packet of stream 4 is read. Both its cells are freed, so cells in use reads 0, while its five beats wait in the four skid entries and the output register. A disable and then a write of a new VC pass rules a and b, and a VC looked up after the read stage would send the waiting beats on the new VC.
      - The VC is looked up in the read stage, while the beat's cell is still counted as held, and carried in the beat's registers to the port. Rules a and b guard cells, and the beats already read keep their VC.
      - ``+test=remap`` (ready low, disable, remap, ready high, the waiting beats on the old VC)
+   * - FX-1
+     - High
+     - A DISCARD that reached the command FIFO head during a walk was not popped, so every CHAIN and APPEND behind it waited for the rest of the walk, about a cycle per cell. Two links of one port lost 12 of 104 good packets behind a 128-cell and a 3-cell discard, 16 one-word error ends per link followed by a good 30-word packet each lost both, and a one-word packet behind two discards left 136 cycles after its word.
+     - A DISCARD leaves the head in the cycle it arrives. A one-cell discard is freed from a register of its own in the next cycle, and longer ones wait in a queue of four pending walks.
+     - ``+test=discard_queue``, ``+test=discard_burst``, ``+test=discard_latency``
+   * - FX-2
+     - High
+     - Both resets low for 8 fabric cycles, the fabric released one to two cycles before the core, and a read of MAP[3] at fabric edge 3. The transfer waited for the core status and then launched with the request held at 0 by the core reset, so the acknowledge matched at once and the read ended OKAY with 0x00000000. A write there ended OKAY with no effect.
+     - A transfer that waited for the core status is refused when the core is then in reset, and ends ERROR after its wait states, as the interface's Resets section allows.
+     - ``+test=reset_both_first``
+   * - FX-3
+     - Medium
+     - Queue X (quantum 12) with three 16-word packets and queue Y with a one-word packet arriving while X's second leaves. Y, the only queue with a positive deficit, was picked while it still held its packet, so X was not made eligible and the port idled one cycle with ready at 1 before X's refill.
+     - Eligibility leaves out a positive queue that the cycle's pick empties, so the refill is made in the next cycle. The deficit compare stays on registers.
+     - ``+test=pick_refill``
+   * - FX-4
+     - Medium
+     - A write refused by the core, with the core reset asserted near the fabric edge that decides the response. The decision read ``response_error`` from the core register that the reset clears asynchronously, before the synchronized core status showed the reset, so state, HREADYOUT and HRESP could resolve apart (OKAY with the next transfer answered ERROR, or HRESP with HREADYOUT for one cycle). In two-state simulation the refused write ended OKAY.
+     - The verdict is copied into a fabric register on the synchronized acknowledge, with the read data, and the response is decided three cycles later from the copy and the synchronized core status. The crossing entry names the copy.
+     - ``+test=verdict_reset``, sign-off crossings
+   * - FX-5
+     - Medium
+     - ``scan_en`` was held at 1 by case analysis in shift and at 0 in functional mode, so its net to 11,000 scan multiplexers and the clock-gate test enables had no setup or hold check in any sign-off mode and no arc in the timing models.
+     - The shift mode leaves ``scan_en`` free with ``test_mode`` at 1, the clock tree stage repairs its setup in shift, and the shift-mode timing models carry its arcs.
+     - sign-off slack in mode shift, ``make views-check``
+   * - FX-6
+     - Medium
+     - Stream 1 (allocation 128) ends a 1024-word packet with err, and at once links 0 and 1 each send 16 one-word error ends and a good 30-word packet. The errored packet holds every even cell, the one-cell discards pause its walk, and only odd cells can be allocated, one a cycle. Both 30-word packets are truncated. A good 1024-word packet queued on the port does the same, and 120 cells pass.
+     - None in the RTL. The burst needs free cells of both parities, which a single link's long packet can take. The specification's Command FIFO section now states this.
+     - none in the testbench; shown in a copy of it outside the repository
+   * - FX-7
+     - Low
+     - Stream 0 ends a 1000-word packet with err and then sends sixteen 8-word good packets while the walk runs. The good packets' credits wait behind the walk's, up to 17 cycles after their free against the budget's 3.
+     - None in the RTL, since a stream's credits leave one per cycle. The latency budget now excludes a walk of the same stream.
+     - none
+   * - FX-8
+     - Low
+     - ``scan_en`` has a budget against each clock, so the copy referenced to one clock reaches the other clock's registers under the crossing bound of 8.5 ns in shift, not the rest of the 40 ns period.
+     - None. The bound is tighter than the budget needs and the layout meets it. A false path there would remove a crossing's bound, which sign-off does not allow.
+     - sign-off slack in mode shift
+   * - FX-9
+     - Low
+     - Five errored packets of at least 9 words end on one port during a 128-cell walk. The fifth DISCARD waits at the head, the command FIFO fills, and good packets of every link of the port are truncated, where the specification said only that the write side stops.
+     - None in the RTL, since this takes a failing link. The specification now says that the staging FIFOs can overflow.
+     - none
 
 Budgets recomputed
 ==================
