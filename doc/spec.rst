@@ -381,8 +381,6 @@ There are eight scan chains (``scan_in[7:0]``, ``scan_out[7:0]``), stitched in t
 
 In shift mode ``test_mode`` is 1 and both clocks run at 25 MHz (40 ns). ``scan_en`` is 1 while the chains shift and 0 in capture cycles, so the shift mode times it against both clocks with a budget of 2.0 ns. It opens every clock gate through its test enable. In functional mode both pins are static 0.
 
-Release 1.2 puts its new registers on the core chains and moves the chains' split points, as given under Releases.
-
 Maximum packet length
 =====================
 
@@ -417,7 +415,7 @@ The core area is (1.320 + 1.064) / 0.52 = 4.585 mm2. The outline was fixed from 
 RTL freeze
 ----------
 
-The RTL is frozen at commit 3e07914. Synthesis of that commit gives 1,062,689 um2 of standard cells with the flow platform's Liberty, which sign-off reads (1,064,136 um2 with the kit's Liberty, up to release 1.0). With the macros' 1,320,242 um2 at 52% utilization, the core is 4.583 mm2. The floorplan takes the outline from the synthesized area, so the die of release 1.1 is 1.44 um narrower than that of release 1.0 (2,651.52 x 1,765.26 um).
+The RTL is frozen at commit 3e07914. Synthesis of that commit gives 1,062,689 um2 of standard cells with the flow platform's Liberty, which sign-off reads (1,064,136 um2 with the kit's Liberty, up to release 1.0). With the macros' 1,320,242 um2 at 52% utilization, the core is 4.583 mm2. Release 1.0 took its outline from the kit's Liberty and was 1.44 um wider (2,651.52 x 1,765.26 um). Release 1.1 fixed the outline below, and later RTL keeps it (``flow/settings.py``). The RTL of release 1.3 synthesizes to 1,091,910 um2, which is 52.6% starting utilization in that outline.
 
 .. list-table:: Outline of release 1.1 (run 12)
    :header-rows: 1
@@ -560,9 +558,16 @@ The two Murphi models are run by ``make model``, at the smallest size at which r
 Releases
 ========
 
-Release 1.1 is the signed-off layout, the RTL frozen at 3e07914 built with the flow of e059855 (run 12). It is what ``make`` builds, and its RTL and scripts stay as they are.
+Release 1.3 is what ``make`` builds: one run of the whole flow on RTL that holds release 1.2's VC remap and five repairs, in release 1.1's outline and floorplan. ID reads 0xB15CA602, as in release 1.2.
 
-Release 1.2 is ECO 1 on release 1.1's final routed database. It adds the VC remap (MAP bits [14:12]) and reads 0xB15CA602 in ID. Nothing else changes at the ports or registers.
+- A DISCARD no longer waits at the command FIFO head for the walker (Command FIFO).
+- A transfer taken after both resets no longer ends OKAY without reaching the core, and the AHB response is decided from a fabric copy of the core's verdict (interface, Resets).
+- The scheduler refills in the cycle after a one-beat packet of the only positive queue (Scheduler).
+- ``scan_en`` is timed in shift mode (Clocks).
+
+Release 1.1 is the layout of the RTL frozen at 3e07914 built with the flow of e059855 (run 12). It builds from its own commit.
+
+Release 1.2 was ECO 1 on release 1.1's final routed database (run 17). It added the VC remap (MAP bits [14:12]) and reads 0xB15CA602 in ID. Its patch and scripts stay in ``eco/`` and build at commit 3f36d75, where the Makefile includes ``eco/eco1.mk``.
 
 - The RTL, testbench and reference-model changes are a patch, ``eco/eco1.patch``, which make applies to a copy under ``build/eco1/src``. The copy is synthesized with the flow's own settings.
 - ``eco/patch.py`` compares generic netlists of the two RTLs by random simulation to find the registers that are new or whose next state changed, and copies the gates in front of them from the patched synthesis into release 1.1's database. Registers within 300 um of each other share one copy, and each copy is placed beside the registers it feeds. A register of release 1.1 that the copies read feeds them through a buffer of its own. Gates that no longer drive a load are removed.
@@ -570,4 +575,4 @@ Release 1.2 is ECO 1 on release 1.1's final routed database. It adds the VC rema
 - The new registers join the core scan chains after their nearest core register, and the seven core chains are split again to within one register of each other. The fabric chain is unchanged. The script writes the new chain description, which the scan-shift check of the ECO layout reads.
 - ``eco/eco1.tcl`` routes the touched nets on Metal2 to Metal5 and repairs on extracted parasitics in two rounds: sizing and hold buffers on the patch's paths first, then a buffer behind each weak driver of a failing path or a long new net, and hold again. Each round routes again only the nets of the cells that it added, resized or moved and the nets that it split. In every ECO route, the clock nets of release 1.1 that the route does not touch get back the global-route guides that they had before it, since the incremental global route otherwise plans some of them again and the detailed router follows the new plan. Release 1.1's cells keep their sizes, and they are locked while antenna repair places its diodes. The fill of release 1.1 goes back where no cell stands.
 
-The layout has no spare cells, so the new gates and registers are placed as new cells and the ECO can change every layer. ``make eco1`` builds the ECO layout. Its sign-off configuration has release 1.1's limits, a frozen table that keeps the pins, their order, the outline, the placement and the clock tree, and its own goals of no moved cell, core skew at most 0.6 ns, insertion delay at most 3.0 ns, and cells added, cells removed and nets rerouted each at most about twice the patch's estimate from synthesis.
+The layout has no spare cells, so the new gates and registers were placed as new cells and the ECO could change every layer. ``make eco1`` built the ECO layout. Its sign-off configuration has release 1.1's limits, a frozen table that keeps the pins, their order, the outline, the placement and the clock tree, and its own goals of no moved cell, core skew at most 0.6 ns, insertion delay at most 3.0 ns, and cells added, cells removed and nets rerouted each at most about twice the patch's estimate from synthesis.
