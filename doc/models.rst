@@ -2,7 +2,7 @@
 Murphi models
 ==============
 
-Two Murphi models check the parts of Bisque-AGG where requests collide: the credit protocol between a link and the hub, and the queue manager pipeline of one port. Both are written at the smallest size at which the collisions occur, and both are checked with rumur. ``make model`` generates, compiles and runs them, together with three fault runs that each put back a wrong rule and must find the error it causes. Every run has five minutes and uses four threads.
+Two Murphi models check the parts of Bisque-AGG where requests collide: the credit protocol between a link and the hub, and the queue manager pipeline of one port. Both are written at the smallest size at which the collisions occur, and both are checked with rumur. ``make model`` generates, compiles and runs them, together with four fault runs that each put back a wrong rule and must find the error it causes. Every run has five minutes and uses four threads.
 
 .. list-table::
    :header-rows: 1
@@ -17,34 +17,40 @@ Two Murphi models check the parts of Bisque-AGG where requests collide: the cred
      - One link, two streams, 4 cells, 2 words a cell
      - 527,581
      - 3,903,864
-     - 23 s
+     - 19 s
      - No error
    * - ``queue_pipeline``
-     - Two links, one queue, 3 cells, 2 beats a cell, 4-entry command FIFO (bounds below)
-     - 334,865
-     - 2,808,564
-     - 80 s
+     - Two links, one queue, 2 beats a cell, 4-entry command FIFO, one pending walk. Pipeline run with 3 cells, backlog run with 8 (bounds below)
+     - 537,365
+     - 3,272,856
+     - 131 s
      - No error, every cover hit
    * - ``credit_full_grant``
      - As ``credit``, enable sends the whole allocation
-     - 53
-     - 137
+     - 72
+     - 176
      - 0 s
      - Buffer over-committed, as expected
    * - ``credit_pause_rule``
      - As ``credit``, timer pauses whenever the link holds no credit
      - 521,059
      - 3,840,336
-     - 21 s
+     - 19 s
      - A packet never closes, as expected
    * - ``queue_room_late``
      - 10 cells, no reads, directed inputs, room flag without the input slots
-     - 185,219
-     - 286,065
-     - 9 s
+     - 169,646
+     - 386,591
+     - 14 s
      - Command FIFO overflows, as expected
+   * - ``queue_walk_no_pause``
+     - As ``queue_pipeline``, the walk steps while a one-cell discard is freed
+     - 1,374
+     - 2,888
+     - 0 s
+     - Free slot 1 drops a walked cell, as expected
 
-The figures are from one run of ``make -f model/model.mk model`` with rumur 2025.02.02 on the frozen RTL. The whole target took 2 min 55 s.
+The figures are from one run of ``make -f model/model.mk model`` with rumur 2025.02.02, with its four threads on three cores. The whole target took 3 min 48 s. Run alone, the pipeline run of ``queue_pipeline`` has 336,425 states and the backlog run 200,940. The fault runs stop at their first error, so their counts vary from run to run.
 
 Credit protocol
 ===============
@@ -92,17 +98,23 @@ Queue pipeline
 What it covers
 --------------
 
-``model/queue_pipeline.m`` is one port's queue manager, cycle by cycle, with the registers of the frozen RTL. Every register is updated from its value at the start of the cycle. Two links feed one queue.
+``model/queue_pipeline.m`` is one port's queue manager, cycle by cycle, with the registers of the RTL. Every register is updated from its value at the start of the cycle. Two links feed one queue.
 
 - Write side (``write_side``). Each link's staging head is loaded into an input register when the register is empty or its beat is granted, and only the registered beat takes part in arbitration. Each bank grants one beat a cycle. A beat inside a cell goes to the bank of its beat, a beat that opens a cell to a bank whose prefetch queue holds a cell (and gets that bank's cell), and a close marker to either bank. No beat is granted while the room flag is clear. Each granted beat pushes at most one command into the slot of its bank: CHAIN when a non-first cell is complete, APPEND for a good one-cell packet, CHAIN_APPEND for a good packet of more cells, and DISCARD for an error end or a close marker, which names the first cell, the last cell and the cells minus one.
 - Command FIFO (``command_fifo``). The two input slots are registered, every valid slot is stored, and the head register loads the oldest entry when it is empty or popped. A command therefore executes two cycles after its beat is granted. The room flag is registered and counts the commands entering the slots, and it is clear below 3 free entries, as in the RTL.
 - Port A (``queue_mgr``). The head command executes. An append to an empty queue writes the head register, an append to a queue that holds packets writes the tail's link RAM entry, and a CHAIN_APPEND into a queue that holds packets takes two cycles (``append_phase``). The emptiness test uses the registered packet count of the queue.
-- Discard walker. A DISCARD waits at the FIFO head while the walker is busy. The walker keeps its remaining count, reads port A only for a visit with two or more cells after it and only in a cycle with no command write, and frees one cell a visit. The last cell is never read.
+- Discards. A DISCARD leaves the FIFO head in the cycle it gets there. A one-cell discard is stored in the one-cell register (``single_cell``) and freed through free slot 1 in the next cycle, and a walk in progress does not step in that cycle. A longer discard loads the walker when the walker is ready (``walk_ready``), which is when no walk is active, or when the walk frees its last cell in this cycle and the one-cell register is empty. Otherwise it joins the pending walks, and the walker takes the oldest of these when it is ready. A DISCARD stays at the head only while the pending walks are full and the walker is not ready.
+- Discard walker. The walker keeps its remaining count, reads port A only for a visit with two or more cells after it and only in a cycle with no command write, and frees one cell a visit. The last cell is never read.
 - Dequeue sequencer. A pick reads the head register, or link RAM DOUT (or the bypass register) when the queue is picked again in the cycle after its packet's end cell was started and another packet was linked at that packet's pick. Cells inside a packet come from the next-cell register. The head register is loaded from DOUT in the cycle after a packet's end cell is started. The packet count is decremented at a packet's pick.
 - Scheduler. The eligibility register holds the queue if it held a packet in the previous cycle, and a pick needs a packet in both cycles.
 - Egress (``egress``). An issued beat passes the read register, the DOUT stage and the capture register, and then waits in the skid buffer and the output register until the port takes it. Issue needs one of the five credits. The port is ready or not in each cycle. A cell is freed from the read register of its last beat.
-- Free cells (``free_map``). A freed cell passes the queue manager's free register (one for the read side, one for the walker) into the bitmap. Each parity has a two-deep prefetch queue, refilled from the lowest free cell of the bitmap as it stood at the start of the cycle and from the registered queue count.
+- Free cells (``free_map``). A freed cell passes the queue manager's free register (slot 0 for the read side, slot 1 for the walker and the one-cell register) into the bitmap. Each parity has a two-deep prefetch queue, refilled from the lowest free cell of the bitmap as it stood at the start of the cycle and from the registered queue count.
 - Link RAM. Port A writes and walks, port B reads. A port B read of the entry that port A writes in the same cycle gets undefined data from the macro, and the written word is taken from the bypass register.
+
+The model has two start states, which rumur explores together:
+
+- The pipeline run hands out 3 cells. The links, the arbiters, the scheduler and the port may do anything that the bounds below allow.
+- The backlog run hands out 8 cells to errored packets only and makes no picks, so that discards pile up behind the walker. Each link sends three packets of one to three cells, each ended by an error on the first beat of its last cell. A link idles only before its first packet and while it lacks a credit, and the arbiters grant in a fixed order. When the port is empty after the six packets, the run starts again from reset.
 
 Sizes and bounds
 ----------------
@@ -113,8 +125,11 @@ Sizes and bounds
    * - Quantity
      - Model
      - Design
-   * - Cells (even 0 and 2, odd 1)
+   * - Cells, pipeline run (even 0 and 2, odd 1)
      - 3
+     - 256
+   * - Cells, backlog run
+     - 8
      - 256
    * - Links
      - 2
@@ -128,20 +143,28 @@ Sizes and bounds
    * - Command FIFO storage, stop below
      - 4, 3 free entries
      - 16, 3 free entries
+   * - Pending walks
+     - 1
+     - 4
    * - Prefetch queue depth
      - 2
      - 2
    * - Egress credits
      - 5
      - 5
-   * - Longest packet, link 0
+   * - Longest packet, link 0, pipeline run
      - 2 cells, 3 when an error end opens the third
      - Any
-   * - Longest packet, link 1
+   * - Longest packet, link 1, pipeline run
      - 1 cell
+     - Any
+   * - Packets a link, backlog run
+     - 3, errored, of 1 to 3 cells
      - Any
 
 A link sends a beat that opens a cell only while a freed cell, not yet taken and not claimed by a beat in an input register, stands for its credit. This allows the link to send earlier than the credit return would, never later.
+
+One pending walk reaches every case of the pending queue's control: a push into the empty queue, a take that empties it, a take and a push in one cycle, and a DISCARD held at the head while the queue is full. The held DISCARD needs a three-cell walk, a pending walk and a DISCARD of two or more cells at the head at the same time. With the backlog run's inputs it is reached at 8 cells and not at 7. The shortest case has link 0 send a three-cell and then a two-cell errored packet, and link 1 a one-beat and then a three-cell errored packet, all back to back. With two entries, 10 cells and three packets a link do not fill the queue, and a run with four packets a link did not finish in five minutes. Note that a link of the model can end a two-cell errored packet every 3 beats, where the design needs 9 words, so discards come faster against the walker than they can in the design.
 
 Checks
 ------
@@ -149,18 +172,19 @@ Checks
 The model keeps a reference of where each cell is (free, prefetched, open, closed, discarded, queued, being read, released), of the order in which cells were allocated to each packet, and of the cells the queue should hold in order.
 
 - Ownership: the bitmap and the prefetch queues hold exactly the free cells, with the right parity. Allocation takes only a prefetched cell. A freed cell has been released and is freed once. A chain write goes to a cell of its own packet and names the cell allocated after it.
+- Discards: every discarded cell is named exactly once, by a DISCARD not yet executed, the one-cell register, the walk or a pending walk. The walk and every pending walk hold a list of discarded cells that runs through the cells allocated after each to the last cell, and a walk loads only such a list. The one-cell register holds a discarded cell. The walker and the one-cell register never free through slot 1 in the same cycle. No command writes the link RAM entry of a cell that the walk or a pending walk holds. The pending walks never overflow and are empty whenever no walk is active.
 - Data and order: every cell started by the sequencer is the next one appended, with the fill and end flag written for it. Every beat is read from a cell being read. The walker visits exactly the discarded list, reads the next cell allocated after each, and ends on the last cell.
 - Queue registers: the packet count equals the packets queued and not yet picked. An append to a queue that holds packets writes behind a cell still queued. A head register is never loaded by an append and by DOUT in the same cycle. A pick never takes a stale head register or an undefined link RAM word.
 - The command FIFO never overflows, and egress never holds more than its five credits.
 - Any undefined value read (stale link RAM entries, DOUT after a conflicting write, idle registers) is an error.
-- Deadlock: from every reachable state, the links close their open packets with close markers and the port stays ready, and the port must then be empty within 14 cycles. The cover "drain takes every cycle allowed" is hit, so 13 cycles fail.
+- Deadlock: from every reachable state, the links close their open packets with close markers and the port stays ready, and the port must then be empty within 14 cycles. The cover "drain takes every cycle allowed" is hit in the pipeline run, so 13 cycles fail. The backlog run drains within the same bound.
 
-Covers show that the hazards are reached: a queue picked again from DOUT and through the bypass, an append behind the cell being dequeued, the head register loaded from DOUT, an append to an empty queue, a CHAIN_APPEND in two cycles and one that finds its queue drained between them, a DISCARD waiting behind the walker, the room flag holding the write side, the egress credit holding the read side, both banks taking a new cell in one cycle, and two frees in one cycle.
+Covers show that the hazards are reached: a queue picked again from DOUT and through the bypass, an append behind the cell being dequeued, the head register loaded from DOUT, an append to an empty queue, a CHAIN_APPEND in two cycles and one that finds its queue drained between them, the room flag holding the write side, the egress credit holding the read side, both banks taking a new cell in one cycle, and two frees in one cycle. For the discards they show a DISCARD leaving the head during a walk, a one-cell discard pausing the walk, also while the walker holds its next cell from DOUT, the walk waiting for port A, a walk taken from the pending queue, a take and a push in one cycle, the next walk loading as the last cell of the one before is freed, and the pending walks full with a DISCARD held at the head. rumur reports a cover that is never hit as an error.
 
 Room flag fault
 ---------------
 
-``queue_room_late`` forms the room flag from the stored entries alone and leaves out the commands entering the input slots, as the first registered FIFO did. It runs with ten cells and no picks, and with directed inputs: link 0 sends one-beat good packets and three-cell packets that an error ends, link 1 sends one-beat packets, and the arbiters grant in a fixed order. A three-cell DISCARD keeps the walker busy for three cycles while the next DISCARD waits at the head, both links push in two cycles running, and the FIFO overflows. The model with the RTL's room flag was run at this size for 250 s, explored 4.0 million states without an error and was stopped, so it is not part of ``make model``. From the room flag's definition, the stored entries and the slots together never exceed the storage less one, so the stop below 3 free entries keeps one entry spare.
+``queue_room_late`` forms the room flag from the stored entries alone and leaves out the commands entering the input slots, as the first registered FIFO did. It runs with ten cells and no picks, and with directed inputs: link 0 sends one-beat and two-cell good packets, and link 1 sends one-beat good packets. The queue keeps every packet, so a two-cell packet's CHAIN_APPEND holds the head for a second cycle. Both links push in that cycle and the one before, and the FIFO overflows. The same inputs with the RTL's room flag were run for 300 s, explored 2.0 million states without an error and were stopped, so this run is not part of ``make model``. From the room flag's definition, the stored entries and the slots together never exceed the storage less one, so the stop below 3 free entries keeps one entry spare.
 
 What it leaves out
 ------------------
@@ -170,7 +194,9 @@ What it leaves out
 - The round-robin order of the bank arbiters and the links' bank preference (``order_mask``, ``prefer_odd``). Any legal winner is allowed, and a beat waits only while the other link holds a bank it could use, which includes every choice of the RTL.
 - The staging FIFO, its registered head, ``stage_pop`` and the skip of the head shown after a refusal. The link offers a beat or nothing in every cycle, which includes those sequences.
 - Close markers outside the drain, so a DISCARD without a data beat is exercised only while draining. An errored packet of link 0 may end on any beat.
-- The walker waiting for port A. A walker read needs a discarded list of three cells and a port A write needs two further cells, so it cannot occur with 3 cells. It is covered by the assertions in ``queue_mgr`` and by the testbench.
+- The walker waiting for port A in the pipeline run, which needs a discarded list of three cells and two further cells. The backlog run reaches it, but with walks of at most three cells, so a read never follows a read.
+- Discards meeting the read side. The backlog run makes no picks, so the pending walks never share the bitmap with frees from slot 0.
+- The order among several pending walks and the shift of the pending queue, since the model holds one pending walk.
 - A full command FIFO with the RTL's room flag (see Room flag fault), the stream field of the descriptor, the credit return and core reset.
 - Egress taking a head from its own register of DOUT. The model names the cell at the pick, and the RTL's assertion in ``queue_mgr`` checks that the queue manager adds nothing to a head that egress takes from its copy.
 
@@ -179,7 +205,7 @@ Decisions
 
 The specification left these open, and the RTL fixes them as modelled.
 
-- The discard walker takes a DISCARD from the FIFO head in one cycle and then walks the list alone. A DISCARD that reaches the head while the walker is busy waits there, holding the commands behind it. When a command needs port A, the walker keeps its next cell from DOUT in its own register and resumes in the next free cycle.
+- A DISCARD leaves the FIFO head in the cycle it gets there, so the commands behind it never wait for a walk. A one-cell discard is freed from its own register in the next cycle, and the walk pauses for that cycle. A longer discard that finds the walker busy waits among the pending walks, and only while these are full does it stay at the head. When a command needs port A, the walker keeps its next cell from DOUT in its own register and resumes in the next free cycle.
 - An append tests for an empty queue with the registered packet count. A pick of the queue's last packet in the same cycle therefore leaves the append writing the tail's link RAM entry, and the end cell's read takes it through the bypass.
 - A packet's count is decremented at its pick. An append after the pick of the queue's last packet writes the head register.
 - The head register is loaded from DOUT in the cycle after a packet's end cell is started, when another packet was linked at that packet's pick. A pick of the same queue in that cycle takes DOUT directly.
@@ -192,9 +218,16 @@ Findings
 Command FIFO room flag
 ----------------------
 
-Each bank winner pushes at most one command a cycle, and the head does not always pop, because a DISCARD waits at the head while the walker is busy. The room flag must therefore count the commands still in the input slots: without them, two cycles of two pushes behind a waiting DISCARD overflow the FIFO (``queue_room_late``). With them, the RTL's stop below 3 free entries keeps one entry spare.
+Each bank winner pushes at most one command a cycle, and the head does not always pop. A CHAIN_APPEND into a queue that holds packets takes two cycles, and a DISCARD stays at the head while the pending walks are full. The room flag must therefore count the commands still in the input slots. Without them, a single cycle without a pop, between two cycles of two pushes, overflows the FIFO (``queue_room_late``). With them, the RTL's stop below 3 free entries keeps one entry spare.
 
-Testbench case: hold port A's walker busy with a 40-cell packet that fails its CRC, follow it with a one-word errored packet on the other link so that its DISCARD waits at the FIFO head, and let two links send one-word packets in every cycle while it waits. The scoreboard must see every good packet whole, every cell freed once and every credit returned, and the assertion in ``command_fifo`` holds the count at 16 or less.
+Testbench case: hold egress ready low so that a queue keeps its packets, and let two links of one port send one-word packets in every cycle while another link sends good packets of two cells (9 to 16 words) into that queue, so that CHAIN_APPENDs take two cycles while the FIFO is at its room limit. A second run holds the walker with a 40-cell packet that fails its CRC and ends five errored packets of at least 9 words on the other links while it lasts, so that a DISCARD stays at the head, with one-word packets in every cycle as before. The scoreboard must see every good packet whole, every cell freed once and every credit returned, and the assertion in ``command_fifo`` holds the count at 16 or less.
+
+One-cell discard during a walk
+------------------------------
+
+Free slot 1 takes one cell a cycle, and both the walker and the one-cell register free through it. ``queue_walk_no_pause`` lets the walk step in the cycle in which the one-cell register frees its cell. It fails after a two-cell errored packet on link 1 whose DISCARD is followed at once by the one-cell DISCARD of link 0, and one of the two cells is never freed. The RTL pauses the walk for that cycle and takes the walker's readiness from the same condition, so a new walk never loads over a last cell that has not been freed.
+
+Testbench case: start a walk of 16 cells and end a one-word errored packet on each of two other links in every cycle while it lasts. Every cell of the walk and of the short packets must be freed once and credited.
 
 Silence timer pause rule
 ------------------------
@@ -213,4 +246,4 @@ Testbench case: set a stream's allocation to 128, enable it and count 128 credit
 Where the models differ from the RTL
 ====================================
 
-The queue model follows the frozen RTL in the registers listed under Queue pipeline, within the bounds and omissions given there. The credit model has no cycle timing and no staging FIFO depth: it lets an overflow happen on any word. The RTL's 7-entry staging FIFO and its show, take and refusal sequence are checked only by assertions in ``ingress`` and ``write_side`` and by the testbench.
+The queue model follows the RTL in the registers listed under Queue pipeline, within the bounds and omissions given there. The credit model has no cycle timing and no staging FIFO depth: it lets an overflow happen on any word. The RTL's 7-entry staging FIFO and its show, take and refusal sequence are checked only by assertions in ``ingress`` and ``write_side`` and by the testbench.

@@ -6,7 +6,7 @@ MODEL_CC := cc -O2 -mcx16
 MODEL_SECONDS := 300
 
 MODEL_PASS := credit queue_pipeline
-MODEL_FAULTS := credit_full_grant credit_pause_rule queue_room_late
+MODEL_FAULTS := credit_full_grant credit_pause_rule queue_room_late queue_walk_no_pause
 
 .PHONY: model model-checks $(addprefix model-,$(MODEL_PASS) $(MODEL_FAULTS))
 
@@ -35,12 +35,16 @@ $(MODEL_BUILD)/credit_pause_rule.m: model/credit.m | $(MODEL_BUILD)
 	grep -q '^  PAUSE_ON_ZERO_CREDIT: true;' $@
 
 # Ten cells, no reads and a room flag that leaves out the commands entering the
-# input slots, so that the FIFO overflows behind a DISCARD that waits for the walker.
+# input slots, so that the FIFO overflows while a CHAIN_APPEND holds the head.
 $(MODEL_BUILD)/queue_room_late.m: model/queue_pipeline.m | $(MODEL_BUILD)
 	sed -e 's/^\(  CELLS:\) 3;/\1 10;/' \
 	    -e 's/^\(  FILL_ONLY:\) false;/\1 true;/' \
 	    -e 's/^\(  ROOM_WITHOUT_SLOTS:\) false;/\1 true;/' $< > $@
 	test $$(grep -c -e '^  CELLS: 10;' -e '^  FILL_ONLY: true;' -e '^  ROOM_WITHOUT_SLOTS: true;' $@) -eq 3
+
+$(MODEL_BUILD)/queue_walk_no_pause.m: model/queue_pipeline.m | $(MODEL_BUILD)
+	sed 's/^\(  SINGLE_WITHOUT_PAUSE:\) false;/\1 true;/' $< > $@
+	grep -q '^  SINGLE_WITHOUT_PAUSE: true;' $@
 
 # VERIFIERS
 $(MODEL_BUILD)/queue_pipeline.c: MODEL_OPTIONS := --pack-state off
@@ -67,6 +71,7 @@ $(addprefix model-,$(MODEL_PASS)): model-%: $(MODEL_BUILD)/%.bin
 model-credit_full_grant: MODEL_EXPECT := invariant "buffer never over-committed" failed
 model-credit_pause_rule: MODEL_EXPECT := liveness property "every packet closes" violated
 model-queue_room_late: MODEL_EXPECT := command FIFO overflows
+model-queue_walk_no_pause: MODEL_EXPECT := free slot 1 drops a walked cell
 
 $(addprefix model-,$(MODEL_FAULTS)): model-%: $(MODEL_BUILD)/%.bin
 	@echo "model fault $*"

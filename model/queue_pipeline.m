@@ -1,6 +1,9 @@
 -- SIZES
 const
-  CELLS: 3;                         -- 256 in the design
+  CELLS: 3;                         -- pipeline run, 256 in the design
+  BACKLOG_CELLS: 8;                 -- backlog run
+  BACKLOG_PACKETS: 3;               -- packets a link sends in the backlog run
+  ALL_CELLS: (CELLS > BACKLOG_CELLS) ? CELLS : BACKLOG_CELLS;
   QUEUES: 1;                        -- 8 in the design
   LINKS: 2;                         -- 4 in the design
   BEATS: 2;                         -- beats a cell, 4 in the design
@@ -8,30 +11,32 @@ const
   PREFETCH_DEPTH: 2;                -- cells waiting per parity, as the design
   FIFO_DEPTH: 4;                    -- command FIFO storage, 16 in the design
   FIFO_STOP: 3;                     -- room flag clear below this many free entries, as the design
+  PENDING: 1;                       -- pending walks, 4 in the design
   SLOTS: 5;                         -- egress beats in flight, as the design
   DRAIN_CYCLES: 14;                 -- worst drain at this size, one less fails
 
 -- FILL RUN
--- model.mk turns this on with ten cells for the room fault: no pick is made, the
--- links send only one-beat packets and three-cell errored packets, and the
--- arbiters grant in a fixed order, so commands pile up behind a DISCARD that
--- waits for the walker.
+-- model.mk turns this on with ten cells for the room fault. No pick is made and
+-- the links send only good packets, of one beat or, on link 0, of two cells, so
+-- every CHAIN_APPEND finds packets in the queue and takes two cycles.
   FILL_ONLY: false;
 
--- FAULT RUN
--- model.mk turns this on: the room flag then leaves out the commands that enter
--- the input slots in the same cycle.
+-- FAULT RUNS
+-- model.mk turns one of these on. The room flag then leaves out the commands that
+-- enter the input slots in the same cycle, or the walker steps while a one-cell
+-- discard holds free slot 1.
   ROOM_WITHOUT_SLOTS: false;
+  SINGLE_WITHOUT_PAUSE: false;
 
 type
-  cell_t: 0..CELLS-1;
+  cell_t: 0..ALL_CELLS-1;
   bank_t: 0..1;
   queue_t: 0..QUEUES-1;
   link_t: 0..LINKS-1;
   fill_t: 1..BEATS;
   beats_t: 0..BEATS;
-  count_t: 0..CELLS;
-  extra_t: 0..CELLS-1;
+  count_t: 0..ALL_CELLS;
+  extra_t: 0..ALL_CELLS-1;
   depth_t: 0..PREFETCH_DEPTH;
   fifo_index_t: 0..FIFO_DEPTH-1;
 
@@ -66,14 +71,23 @@ type
 
   grant_t: enum { WAIT, BANK0, BANK1 };
 
-  place_t: enum { FREE, PREFETCH, OPEN, CLOSED, DISCARDED, QUEUED, READING, RELEASED };
+  place_t: enum { UNUSED, FREE, PREFETCH, OPEN, CLOSED, DISCARDED, QUEUED, READING, RELEASED };
 
   list_t: record
     cells: array[extra_t] of cell_t;
     count: count_t;
   end;
 
+  walk_t: record                    -- pending walk
+    first: cell_t;
+    last: cell_t;
+    remaining: extra_t;
+  end;
+
 var
+  backlog: boolean;                       -- discard backlog run
+  sent: array[link_t] of 0..BACKLOG_PACKETS;
+
   -- FREE CELLS
   free_map: array[cell_t] of boolean;
   prefetch: array[bank_t] of array[0..PREFETCH_DEPTH-1] of cell_t;
@@ -99,6 +113,10 @@ var
   walk_cell: cell_t;
   walk_last: cell_t;
   walk_remaining: extra_t;                -- cells after the one visited
+  single_valid: boolean;                  -- one-cell discard, freed next cycle
+  single_cell: cell_t;
+  pending: array[0..PENDING-1] of walk_t;
+  pending_count: 0..PENDING;
 
   -- LINK RAM
   link_ram: array[cell_t] of descriptor_t;
@@ -171,6 +189,30 @@ begin
   return 0;
 end;
 
+-- PORT STATE
+function placed(p: place_t): count_t;
+var
+  total: count_t;
+begin
+  total := 0;
+  for c: cell_t do
+    if place[c] = p then
+      total := total + 1;
+    end;
+  end;
+  return total;
+end;
+
+function port_empty(): boolean;
+begin
+  return placed(UNUSED) + placed(FREE) + placed(PREFETCH) = ALL_CELLS & fifo_count = 0 & !head_valid &
+         !slot_valid[0] & !slot_valid[1] & held[0] = NO_BEAT & held[1] = NO_BEAT &
+         !context[0].open & !context[1].open & !walk_active & !single_valid & !append_phase &
+         !cell_active & current_eop & !link_read_valid &
+         !read_valid & !dout_valid & !capture_valid & waiting = 0 &
+         !free_read_valid & !free_walk_valid;
+end;
+
 -- WRITE SIDE REQUESTS
 function beat_index(l: link_t): beats_t;
 begin
@@ -224,7 +266,7 @@ function grants_allowed(g0: grant_t; g1: grant_t): boolean;
 var
   g: array[link_t] of grant_t;
 begin
-  if FILL_ONLY then
+  if backlog then
     return g0 = greedy_grant(0, WAIT) & g1 = greedy_grant(1, g0);
   end;
   g[0] := g0;
@@ -261,7 +303,7 @@ begin
   if held[l] != NO_BEAT & g = WAIT then
     return i = NO_BEAT;
   end;
-  if i = NO_BEAT then
+  if i = NO_BEAT & !backlog then
     return true;
   end;
   open := context[l].open;
@@ -289,11 +331,25 @@ begin
   if i = CLOSE_MARKER then
     return open;
   end;
-  if FILL_ONLY then
-    if l = 1 | !open then
-      return i != DATA & (l = 1 | i != DATA_ERROR) | l = 0 & i = DATA;
+  -- The backlog run sends errored packets only, each ended on the first beat of
+  -- its last cell.
+  if backlog then
+    if i = NO_BEAT then
+      return !open | full;
+    elsif i = DATA_GOOD | !open & sent[l] = BACKLOG_PACKETS then
+      return false;
+    elsif open & full & cells >= PACKET_CELLS then
+      return i = DATA_ERROR & cells = PACKET_CELLS;
     end;
-    return (i = DATA_ERROR) = (full & cells = PACKET_CELLS) & i != DATA_GOOD;
+    return i = DATA | !open | full;
+  end;
+  if FILL_ONLY then
+    if !open then
+      return i = DATA_GOOD | l = 0 & i = DATA;
+    elsif full then
+      return i = DATA;
+    end;
+    return i = (cells = PACKET_CELLS & beats + 1 = BEATS ? DATA_GOOD : DATA);
   end;
   -- Link 1 sends packets of one cell to keep the state space within the run time.
   if l = 1 then
@@ -320,7 +376,7 @@ end;
 -- pick needs a packet now and then.
 function pick_allowed(pick: boolean): boolean;
 begin
-  if !pick_enabled() | FILL_ONLY then
+  if !pick_enabled() | FILL_ONLY | backlog then
     return !pick;
   end;
   return pick = (seen[0] & packets[0] > 0);
@@ -367,19 +423,6 @@ begin
   return total;
 end;
 
-function placed(p: place_t): count_t;
-var
-  total: count_t;
-begin
-  total := 0;
-  for c: cell_t do
-    if place[c] = p then
-      total := total + 1;
-    end;
-  end;
-  return total;
-end;
-
 function queued_cells(): count_t;
 var
   total: count_t;
@@ -387,6 +430,112 @@ begin
   total := 0;
   for q: queue_t do
     total := total + expected[q].count;
+  end;
+  return total;
+end;
+
+-- A walk's list runs from its next visit through the cells allocated after it.
+function list_discarded(first: cell_t; last: cell_t; remaining: extra_t): boolean;
+var
+  cell: cell_t;
+begin
+  cell := first;
+  for step: extra_t do
+    if place[cell] != DISCARDED then
+      return false;
+    end;
+    if step = remaining then
+      return cell = last;
+    end;
+    if isundefined(successor[cell]) then
+      return false;
+    end;
+    cell := successor[cell];
+  end;
+  return false;
+end;
+
+function list_holds(first: cell_t; remaining: extra_t; target: cell_t): boolean;
+var
+  cell: cell_t;
+begin
+  cell := first;
+  for step: extra_t do
+    if step <= remaining then
+      if cell = target then
+        return true;
+      end;
+      if step < remaining then
+        cell := successor[cell];
+      end;
+    end;
+  end;
+  return false;
+end;
+
+function walk_visit(): cell_t;
+begin
+  if walk_from_dout then
+    return dout_a;
+  end;
+  return walk_cell;
+end;
+
+function walked(target: cell_t): boolean;
+begin
+  if walk_active then
+    if list_holds(walk_visit(), walk_remaining, target) then
+      return true;
+    end;
+  end;
+  for i: 0..PENDING-1 do
+    if i < pending_count then
+      if list_holds(pending[i].first, pending[i].remaining, target) then
+        return true;
+      end;
+    end;
+  end;
+  return false;
+end;
+
+function discard_cells(command: command_t): count_t;
+begin
+  if command.kind = DISCARD then
+    return command.extra + 1;
+  end;
+  return 0;
+end;
+
+-- Cells named by DISCARD commands not yet executed, by the one-cell register and
+-- by the walks.
+function named_discards(): 0..4*ALL_CELLS;
+var
+  total: 0..4*ALL_CELLS;
+begin
+  total := 0;
+  for b: bank_t do
+    if slot_valid[b] then
+      total := total + discard_cells(slot[b]);
+    end;
+  end;
+  for i: fifo_index_t do
+    if i < fifo_count then
+      total := total + discard_cells(fifo[i]);
+    end;
+  end;
+  if head_valid then
+    total := total + discard_cells(head_command);
+  end;
+  if single_valid then
+    total := total + 1;
+  end;
+  if walk_active then
+    total := total + walk_remaining + 1;
+  end;
+  for i: 0..PENDING-1 do
+    if i < pending_count then
+      total := total + pending[i].remaining + 1;
+    end;
   end;
   return total;
 end;
@@ -401,12 +550,19 @@ begin
 end;
 
 -- START
-startstate "reset"
+-- The pipeline run hands out CELLS cells. The backlog run hands out BACKLOG_CELLS
+-- cells to errored packets only and makes no picks, so that discards pile up
+-- behind the walker.
+procedure reset(run_backlog: boolean);
 begin
+  backlog := run_backlog;
+  for l: link_t do
+    sent[l] := 0;
+  end;
   undefine prefetch;
   for c: cell_t do
-    free_map[c] := true;
-    place[c] := FREE;
+    free_map[c] := c < (backlog ? BACKLOG_CELLS : CELLS);
+    place[c] := free_map[c] ? FREE : UNUSED;
   end;
   for b: bank_t do
     prefetch_count[b] := 0;
@@ -429,6 +585,10 @@ begin
   undefine walk_cell;
   undefine walk_last;
   undefine walk_remaining;
+  single_valid := false;
+  undefine single_cell;
+  undefine pending;
+  pending_count := 0;
   undefine link_ram;
   undefine dout_a;
   undefine dout_b;
@@ -468,6 +628,13 @@ begin
   undefine cell_eop;
 end;
 
+ruleset run_backlog: boolean do
+  startstate "reset"
+  begin
+    reset(run_backlog);
+  end;
+end;
+
 -- CYCLE
 -- Every register is updated from its value at the start of the cycle: each
 -- block reads the old state into locals, and the registers are written at the end.
@@ -484,7 +651,14 @@ var
   append_to_head: boolean;
   append_queue: queue_t;
   append_desc: descriptor_t;
+  walk_ready: boolean;
   walk_load: boolean;
+  discard: boolean;
+  single: boolean;
+  discard_pop: boolean;
+  pending_take: boolean;
+  pending_push: boolean;
+  loaded: walk_t;
   pop: boolean;
   phase_next: boolean;
   write_a: boolean;
@@ -558,9 +732,15 @@ begin
   chain_step := false;
   append_step := false;
   append_to_head := false;
-  walk_load := false;
+  discard := false;
+  single := false;
+  discard_pop := false;
   write_a := false;
   phase_next := append_phase;
+  walk_ready := !walk_active;
+  if walk_active then
+    walk_ready := walk_remaining = 0 & (!single_valid | SINGLE_WITHOUT_PAUSE);
+  end;
   if head_valid then
     command := head_command;
     if command.kind = APPEND | command.kind = CHAIN_APPEND then
@@ -577,8 +757,11 @@ begin
       append_step := append_phase | !queue_has;
       cover "chain-append finds its queue drained" append_phase & !queue_has;
     case DISCARD:
-      walk_load := !walk_active;
-      cover "discard waits behind the walker" walk_active;
+      discard := true;
+      single := command.extra = 0;
+      discard_pop := single | walk_ready | pending_count < PENDING;
+      cover "DISCARD leaves the head during a walk" discard_pop & walk_active;
+      cover "pending walks full, DISCARD held at the head" !discard_pop;
     end;
 
     if chain_step then
@@ -618,7 +801,11 @@ begin
       end;
     end;
 
-    pop := command.kind = CHAIN | append_step | walk_load;
+    if write_a then
+      assert !walked(write_address) "command writes an entry of a walked list";
+    end;
+
+    pop := command.kind = CHAIN | append_step | discard_pop;
     if command.kind = CHAIN_APPEND & !append_phase & queue_has then
       cover "chain-append in two cycles" true;
       phase_next := true;
@@ -629,9 +816,20 @@ begin
     pop := false;
   end;
 
+  -- PENDING WALKS
+  -- A new walk loads in the cycle that frees the last cell of the walk before,
+  -- the oldest pending one first.
+  walk_load := walk_ready & (pending_count > 0 | discard & !single);
+  pending_take := walk_ready & pending_count > 0;
+  pending_push := discard_pop & !single & (pending_count > 0 | !walk_ready);
+  cover "next walk loads as the last cell is freed" walk_load & walk_active;
+  cover "walk taken from the pending queue" pending_take;
+  cover "pending walk taken and pushed in one cycle" pending_take & pending_push;
+
   -- DISCARD WALKER
   -- A visit that needs the next cell from port A waits for a cycle with no
   -- command write. The last cell is not read, since its chain is never written.
+  -- A one-cell discard holds free slot 1, so the walk pauses for that cycle.
   walk_step := false;
   walk_read := false;
   if walk_active then
@@ -641,7 +839,10 @@ begin
       visit := walk_cell;
     end;
     needs_read := walk_remaining >= 2;
-    walk_step := !needs_read | !write_a;
+    cover "one-cell discard pauses the walk" single_valid;
+    cover "walker keeps DOUT over a pause" walk_from_dout & single_valid;
+    cover "walk waits for port A" needs_read & write_a & !single_valid;
+    walk_step := (!single_valid | SINGLE_WITHOUT_PAUSE) & (!needs_read | !write_a);
     walk_read := walk_step & needs_read;
     if walk_step then
       assert place[visit] = DISCARDED "discard walk reaches a cell outside its list";
@@ -881,11 +1082,19 @@ begin
 
   -- WALKER UPDATE
   if walk_load then
+    if pending_count > 0 then
+      loaded := pending[0];
+    else
+      loaded.first := command.address;
+      loaded.last := command.descriptor.cell;
+      loaded.remaining := command.extra;
+    end;
+    assert list_discarded(loaded.first, loaded.last, loaded.remaining) "walk loads a list that is not discarded";
     walk_active := true;
     walk_from_dout := false;
-    walk_cell := command.address;
-    walk_last := command.descriptor.cell;
-    walk_remaining := command.extra;
+    walk_cell := loaded.first;
+    walk_last := loaded.last;
+    walk_remaining := loaded.remaining;
   elsif walk_step then
     if walk_remaining = 0 then
       walk_active := false;
@@ -907,6 +1116,23 @@ begin
     walk_from_dout := false;
   end;
   append_phase := phase_next;
+
+  if pending_take then
+    for i: 0..PENDING-1 do
+      if i + 1 < pending_count then
+        pending[i] := pending[i+1];
+      end;
+    end;
+    pending_count := pending_count - 1;
+    undefine pending[pending_count];
+  end;
+  if pending_push then
+    assert pending_count < PENDING "pending walk queue overflows";
+    pending[pending_count].first := command.address;
+    pending[pending_count].last := command.descriptor.cell;
+    pending[pending_count].remaining := command.extra;
+    pending_count := pending_count + 1;
+  end;
 
   -- HEAD REGISTERS, COUNTS AND TAILS
   for q: queue_t do
@@ -1039,12 +1265,25 @@ begin
   else
     undefine free_read;
   end;
-  free_walk_valid := walk_step;
+  free_walk_valid := walk_step | single_valid;
   if walk_step then
     place[visit] := RELEASED;
+  end;
+  if single_valid then
+    assert place[single_cell] = DISCARDED "one-cell discard frees a cell outside its packet";
+    assert !walk_step "free slot 1 drops a walked cell";
+    place[single_cell] := RELEASED;
+    free_walk := single_cell;
+  elsif walk_step then
     free_walk := visit;
   else
     undefine free_walk;
+  end;
+  single_valid := discard & single;
+  if single_valid then
+    single_cell := command.address;
+  else
+    undefine single_cell;
   end;
   for c: cell_t do
     if place[c] = RELEASED then
@@ -1104,6 +1343,9 @@ begin
   -- INPUT REGISTERS
   for l: link_t do
     if held[l] = NO_BEAT | grants[l] != WAIT then
+      if backlog & !context[l].open & inputs[l] != NO_BEAT & inputs[l] != CLOSE_MARKER then
+        sent[l] := sent[l] + 1;
+      end;
       held[l] := inputs[l];
     end;
   end;
@@ -1162,7 +1404,7 @@ end;
 
 function credits_allowed(i0: input_t; i1: input_t; g0: grant_t; g1: grant_t): boolean;
 var
-  spare: 0..CELLS;
+  spare: 0..ALL_CELLS;
   wanted: 0..4;
 begin
   spare := placed(FREE) + placed(PREFETCH) + placed(RELEASED);
@@ -1179,6 +1421,25 @@ begin
     wanted := wanted + 1;
   end;
   return wanted <= spare;
+end;
+
+-- In the backlog run a link idles only before its first packet and while it
+-- lacks a credit.
+function must_send(l: link_t; g: grant_t): boolean;
+var
+  open: boolean;
+begin
+  if held[l] != NO_BEAT & g = WAIT then
+    return false;
+  end;
+  if !input_allowed(l, g, DATA) & !input_allowed(l, g, DATA_ERROR) then
+    return false;
+  end;
+  open := context[l].open;
+  if g != WAIT then
+    open := !(held[l] = CLOSE_MARKER | ending(held[l]));
+  end;
+  return open | sent[l] > 0;
 end;
 
 -- Cheap tests come first, since the guard runs for every combination of choices.
@@ -1211,17 +1472,15 @@ begin
   if !input_allowed(0, g0, i0) | !input_allowed(1, g1, i1) then
     return false;
   end;
+  if backlog then
+    if i0 = NO_BEAT & must_send(0, g0) & credits_allowed(DATA, i1, g0, g1) then
+      return false;
+    end;
+    if i1 = NO_BEAT & must_send(1, g1) & credits_allowed(i0, DATA, g0, g1) then
+      return false;
+    end;
+  end;
   return credits_allowed(i0, i1, g0, g1);
-end;
-
-function port_empty(): boolean;
-begin
-  return placed(FREE) + placed(PREFETCH) = CELLS & fifo_count = 0 & !head_valid &
-         !slot_valid[0] & !slot_valid[1] & held[0] = NO_BEAT & held[1] = NO_BEAT &
-         !context[0].open & !context[1].open & !walk_active & !append_phase &
-         !cell_active & current_eop & !link_read_valid &
-         !read_valid & !dout_valid & !capture_valid & waiting = 0 &
-         !free_read_valid & !free_walk_valid;
 end;
 
 ruleset i0: input_t; i1: input_t; g0: grant_t; g1: grant_t; ready: boolean; choice: boolean do
@@ -1231,6 +1490,14 @@ ruleset i0: input_t; i1: input_t; g0: grant_t; g1: grant_t; ready: boolean; choi
   begin
     clock(i0, i1, g0, g1, ready, choice);
   end;
+end;
+
+-- The backlog run starts over from reset once its packets have left the port.
+rule "restart"
+  backlog & sent[0] = BACKLOG_PACKETS & sent[1] = BACKLOG_PACKETS & port_empty()
+==>
+begin
+  reset(true);
 end;
 
 -- DRAIN
@@ -1297,3 +1564,18 @@ invariant "egress holds at most its slots"
 
 invariant "frees in flight are released cells"
   placed(RELEASED) = (free_read_valid ? 1 : 0) + (free_walk_valid ? 1 : 0);
+
+invariant "every discarded cell is named once"
+  placed(DISCARDED) = named_discards();
+
+invariant "walks hold discarded lists"
+  (walk_active -> list_discarded(walk_visit(), walk_last, walk_remaining)) &
+  (forall i: 0..PENDING-1 do
+    i < pending_count -> list_discarded(pending[i].first, pending[i].last, pending[i].remaining)
+  end);
+
+invariant "one-cell discard holds a discarded cell"
+  single_valid -> place[single_cell] = DISCARDED;
+
+invariant "walks pend only behind a walk"
+  pending_count > 0 -> walk_active;
