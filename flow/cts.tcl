@@ -364,7 +364,6 @@ report_timing_summary cts_tree
 # Hold repair inserts buffers only, since the delay cells are off the approved list. Scan enable is free in the
 # flow, so the shift paths are repaired with the functional ones. Setup repair stops after 200 passes, as at
 # placement, so that far-missed logic paths cannot hold the stage for hours.
-set_max_transition 1.2 [current_design]
 repair_design -slew_margin 20 -cap_margin 20
 repair_timing -setup -setup_margin 0.1 -repair_tns 100 -max_passes 200
 repair_timing -hold -hold_margin 0.03

@@ -28,10 +28,6 @@ check_constraints
 estimate_parasitics -placement
 set_dont_use sg13g2_buf_1
 buffer_ports -buffer_cell sg13g2_buf_4
-# The library allows 2.5 ns of slew. A gate near that slew on a long net spends over a nanosecond more than a
-# buffered one, as on port 0's bank write data in run 18, so the flow repairs to 1.2 ns. Sign-off keeps the
-# library's limit.
-set_max_transition 1.2 [current_design]
 repair_design -slew_margin 20 -cap_margin 20
 repair_timing -setup -setup_margin 0.1 -max_passes 200
 

@@ -119,7 +119,6 @@ if {$step eq "global"} {
     report_stage grt
 
     # TIMING REPAIR ON GLOBAL ROUTE PARASITICS
-    set_max_transition 1.2 [current_design]
     repair_design -slew_margin 20 -cap_margin 20
     repair_timing -setup -setup_margin 0.05 -repair_tns 100 -max_passes 100
     repair_timing -hold -hold_margin 0.05
