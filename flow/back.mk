@@ -46,6 +46,9 @@ $(FLOW_BUILD)/5_2_clock.odb: $(FLOW_BUILD)/5_route.odb $(CLOCK_ECO_KEY)
 	$(call timed,clock_eco_extract_2,$(BACK_ENV) CLOCK_ECO_ROUND=2 CLOCK_ECO_STEP=extract openroad -no_init -exit flow/clock_eco.tcl)
 	$(call timed,clock_eco_2,$(FLOW_ENV) THREADS=$(ROUTE_THREADS) CLOCK_ECO_ROUND=2 CLOCK_ECO_STEP=edit openroad -no_init -exit flow/clock_eco.tcl)
 	$(call check_log,$(FLOW_BUILD)/clock_eco_2.log)
+	$(call timed,clock_eco_extract_3,$(BACK_ENV) CLOCK_ECO_ROUND=3 CLOCK_ECO_STEP=extract openroad -no_init -exit flow/clock_eco.tcl)
+	$(call timed,clock_eco_3,$(FLOW_ENV) THREADS=$(ROUTE_THREADS) CLOCK_ECO_ROUND=3 CLOCK_ECO_STEP=edit openroad -no_init -exit flow/clock_eco.tcl)
+	$(call check_log,$(FLOW_BUILD)/clock_eco_3.log)
 	$(ODB_PYTHON) flow/off_list.py $@
 
 # FILL, FINAL DATABASE AND GDS

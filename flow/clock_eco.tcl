@@ -10,7 +10,7 @@ source flow/extract.tcl
 source flow/clock_balance.tcl
 
 set round $::env(CLOCK_ECO_ROUND)
-read_db $::env(BUILD_DIR)/[dict get {1 5_route.odb 2 5_2_clock_1.odb} $round]
+read_db $::env(BUILD_DIR)/[dict get {1 5_route.odb 2 5_2_clock_1.odb 3 5_2_clock_2.odb} $round]
 source flow/dont_use.tcl
 set ::scan_enable_free 1
 set ::clock_tree_built 1
@@ -67,10 +67,11 @@ report_taps round$round $table
 # MOVES
 # In the first round each tap whose latest register lies a step or more below the latest tap gets buffers ahead
 # of its input, up to the latest tap without passing it. A step is 0.10 ns on routed wires. Buffers are only
-# added: removing one inside the incremental route stops the global router (GRT-0703). The second round
-# repairs hold only, on the wires of the first.
+# added: removing one inside the incremental route stops the global router (GRT-0703). The later rounds
+# repair hold only, each on the wires of the round before. The third round measures again after the second
+# round's routes, since in run 18 a RAM address pin that the second round left alone ended 1 ps short.
 set step 0.10
-if {$round == 2} {
+if {$round >= 2} {
     set step 1e9
 }
 set target [tcl::mathfunc::max {*}[lmap row $table {lindex $row 5}]]
@@ -102,7 +103,7 @@ dict for {tap count} $additions {
 # After the tree's own repair on global-route parasitics, run 12 still missed hold by up to 0.11 ns at the port
 # RAMs' inputs once the wires were extracted, since the RAM hold time is 0.59 ns at the fast corner. Each pin
 # under 0.05 ns of hold slack at either corner gets a chain of buf_1 ahead of it, counted at 0.04 ns a buffer
-# in the first round and 0.03 ns in the second, on the extracted wires.
+# in the first round and 0.03 ns in the later ones, on the extracted wires.
 set hold_buffer [[ord::get_db] findMaster sg13g2_buf_1]
 set hold_index 0
 while {[$block findInst clkeco_hold_$hold_index] ne "NULL"} {
@@ -207,7 +208,7 @@ set violations [detailed_route_num_drvs]
 check_antennas -report_file $reports/clock_eco_antennas.rpt
 check_macros
 check_supplies
-write_db $::env(BUILD_DIR)/[dict get {1 5_2_clock_1.odb 2 5_2_clock.odb} $round]
+write_db $::env(BUILD_DIR)/[dict get {1 5_2_clock_1.odb 2 5_2_clock_2.odb 3 5_2_clock.odb} $round]
 if {$violations > 0} {
     error "clock eco route left $violations violations (see $reports/clock_eco_drt_violations.rpt)"
 }

@@ -242,7 +242,7 @@ if {[catch {
         # Each round's database must gain exactly the buffers that its log reports, keep the earlier ones, and the
         # final database must hold the last round's set.
         set previous [dict create]
-        foreach {stage log} {5_2_clock_1.odb clock_eco_1.log 5_2_clock.odb clock_eco_2.log} {
+        foreach {stage log} {5_2_clock_1.odb clock_eco_1.log 5_2_clock_2.odb clock_eco_2.log 5_2_clock.odb clock_eco_3.log} {
             foreach file [list $::env(HOLD_AREA_DESIGN)/$stage $::env(HOLD_AREA_DESIGN)/$log] {
                 if {![file isfile $file]} {
                     give_up "missing file $file"

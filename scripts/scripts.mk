@@ -97,14 +97,15 @@ hold-area-fault:
 	grep -q "^hold_area: .* hold buffers that no repair stage added" $(SCRIPTS_OUT)/hold_area_fault/stages.txt
 	grep -q "^FAIL hold_area" $(SCRIPTS_OUT)/hold_area_fault/stages.txt
 	rm -rf $(SCRIPTS_OUT)/hold_area_fault/design && mkdir -p $(SCRIPTS_OUT)/hold_area_fault/design
-	for file in 3_place.odb 4_cts.odb 5_1_grt.odb 5_2_clock_1.odb 5_2_clock.odb final.odb cts.log cts_shift.log \
-		global_route.log clock_eco_1.log; do ln -s $(abspath $(SCRIPTS_DESIGN))/$$file $(SCRIPTS_OUT)/hold_area_fault/design/; done
-	sed -E 's/([0-9]+) hold buffers added$$/1\1 hold buffers added/' $(SCRIPTS_DESIGN)/clock_eco_2.log \
-		> $(SCRIPTS_OUT)/hold_area_fault/design/clock_eco_2.log
+	for file in 3_place.odb 4_cts.odb 5_1_grt.odb 5_2_clock_1.odb 5_2_clock_2.odb 5_2_clock.odb final.odb cts.log \
+		cts_shift.log global_route.log clock_eco_1.log clock_eco_2.log; do \
+		ln -s $(abspath $(SCRIPTS_DESIGN))/$$file $(SCRIPTS_OUT)/hold_area_fault/design/; done
+	sed -E 's/([0-9]+) hold buffers added$$/1\1 hold buffers added/' $(SCRIPTS_DESIGN)/clock_eco_3.log \
+		> $(SCRIPTS_OUT)/hold_area_fault/design/clock_eco_3.log
 	! HOLD_AREA_ODB=$(SCRIPTS_DESIGN)/final.odb HOLD_AREA_DESIGN=$(SCRIPTS_OUT)/hold_area_fault/design \
 		$(SCRIPTS_OPENROAD) scripts/hold_area.tcl > $(SCRIPTS_OUT)/hold_area_fault/rounds.txt
 	cat $(SCRIPTS_OUT)/hold_area_fault/rounds.txt
-	grep -q "^hold_area: 5_2_clock.odb gains .* and clock_eco_2.log reports" $(SCRIPTS_OUT)/hold_area_fault/rounds.txt
+	grep -q "^hold_area: 5_2_clock.odb gains .* and clock_eco_3.log reports" $(SCRIPTS_OUT)/hold_area_fault/rounds.txt
 	grep -q "^FAIL hold_area" $(SCRIPTS_OUT)/hold_area_fault/rounds.txt
 
 # On an ECO layout: an unconnected ECO hold buffer that the last repair round lacks, an ECO hold buffer taken
