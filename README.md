@@ -81,22 +81,21 @@ The RTL is frozen at commit 3e07914. Synthesis of that commit with sign-off's Li
 
 ## Use
 
-The test command is `make ci`, which `.ci/run` calls. It runs the reference model's cases, `signoff run signoff/bisque_agg.toml --only lock,design,bench,coverage`, the mutant check, the patched copy's reference cases and `signoff run signoff/bisque_agg_eco1.toml --only lock,design,bench,coverage`, the flow through global placement and scan stitching, and then, on that database, `signoff run --early`, the floorplan and scan check (`flow/check_floorplan.py`) and the flow's own failing-input checks. A clean-checkout run took 18.7 minutes at four threads on 6050871 (with the release run beside it), against an aim of 20. Each flow stage is keyed to the content of the files it reads (`build/bisque_agg/keys`), so a checkout laid anew over an existing build folder redoes only stages whose inputs changed.
+The test command is `make ci`, which `.ci/run` calls. It runs the reference model's cases, `signoff run signoff/bisque_agg.toml --only lock,design,bench,coverage` (coverage also runs the seven directed extra benches), the mutant check, the flow through global placement and scan stitching, and then, on that database, `signoff run --early`, the floorplan and scan check (`flow/check_floorplan.py`) and the flow's own failing-input checks. A clean-checkout run took 14.3 minutes at four threads on 7881492 (with a layout run beside it), against an aim of 20. Each flow stage is keyed to the content of the files it reads (`build/bisque_agg/keys`), so a checkout laid anew over an existing build folder redoes only stages whose inputs changed.
 
 | Command | What it does |
 |---|---|
-| `make bench` | lock, design, the twelve testbench runs and coverage through `signoff` |
+| `make bench` | lock, design, the twelve testbench runs, and coverage with the directed runs, through `signoff` |
 | `make mutants` | the mutant check through `signoff` |
 | `make place` | synthesis, floorplan, pins, scan, power grid and placement, a database per stage under `build/bisque_agg/` |
 | `make global_place` | the flow through global placement and scan stitching, as CI runs it |
 | `make cts route finish` | clock tree, routing, the clock balance and hold repair on the routed database (`5_2_clock.odb`), fill and GDS |
 | `make views views-check` | the hand-off views from the final database (LEF, Liberty per mode and corner, netlists, SPEF, SDC) and their read-back test |
-| `make eco1` | release 1.2: the patched copy, its synthesis, and the ECO on release 1.1's final database under `build/eco1/` |
-| `make eco1-bench` | lock, design, bench and coverage of `signoff/bisque_agg_eco1.toml` on the patched copy, with the directed remap run |
-| `make eco1-signoff-run eco1-own-checks eco1-views` | sign-off, the project's own checks and the hand-off views of the ECO layout |
-| `make routed-repair` | repair on the routed database, written beside the final database as `6_1_repair.odb` (not part of the signed-off flow; runs/08; named `make eco` until release 1.2) |
-| `make -k signoff` | the whole flow and the ECO, `signoff run` on every check of both configurations, and the project's own checks on both layouts; once release 1.1's final database stands, its sign-off and own checks run beside the ECO's build; `SIGNOFF_FLAGS=--record` also writes the figures to `runs/signoff.csv`, and `ECO1_SIGNOFF_FLAGS` sets the ECO's run alone |
+| `make routed-repair` | repair on the routed database, written beside the final database as `6_1_repair.odb` (not part of the signed-off flow; runs/08) |
+| `make -k signoff` | the whole flow, `signoff run` on every check, and the project's own checks; `SIGNOFF_FLAGS=--record` also writes the figures to `runs/signoff.csv` |
 | `make model` | the two Murphi models and their fault runs, under 5 minutes at 4 threads (needs the Debian package `rumur`; not part of CI) |
+
+Release 1.2's ECO (`eco/`, `signoff/bisque_agg_eco1.toml`) is no longer built: its rules in `eco/eco1.mk` run at commit 3f36d75, where the Makefile includes them.
 
 Tools: the `signoff` command (the project's sign-off; only SIGNOFF PASS is signed off), OpenROAD, Yosys with read_slang, Verilator, Icarus Verilog, KLayout, Python 3, and the IHP SG13G2 kit under `$PDK_ROOT`.
 
@@ -111,38 +110,27 @@ Tools: the `signoff` command (the project's sign-off; only SIGNOFF PASS is signe
 | `constraints/` | SDC by clock and interface, modes `func` and `shift` |
 | `flow/` | synthesis, floorplan, pins, scan, power grid, placement, clock tree, routing and view scripts |
 | `scripts/` | the project's own checks for targets that `signoff` does not measure |
-| `signoff/` | the locked limits and the sign-off configurations of release 1.1 and of the ECO |
-| `eco/` | release 1.2's patch and the ECO scripts on release 1.1's database |
+| `signoff/` | the locked limits, the sign-off configuration, and release 1.2's ECO configuration (built at 3f36d75) |
+| `eco/` | release 1.2's patch and ECO scripts, built at 3f36d75 |
 | `doc/` | specification, interface, design review, integration notes, models |
 | `runs/` | the run table and a record of each run that decided something |
 
 ## Open items
 
-Neither release has an open target: `signoff/pending` is empty, and run 17 signed off both configurations and passed every own check on both layouts. Run 16's two misses (nets rerouted 2,876 against 2,570, and the slew at port 1's bank 0 RAM clock pins, 0.601 ns against 0.5952 ns at the slow corner) came from a RAM clock net that the ECO's route rerouted; with 1da8ed1 run 17 reads 2,505 nets rerouted and passes the slew.
+OPEN_ITEMS_STATUS
 
-Release 1.2, known:
+Release 1.3, known and left as they are:
 
-- Run 14's first layout missed setup by 0.351 ns on `u_csr.access_write` to `quantum_commit[1]`, release 1.1's worst path (+0.137 ns in run 12). None of its nets was rerouted; new wires beside them added about 10% of coupling capacitance, and its single-drive gates turn that into slew. Release 1.1's cells may not move or change width, so the second repair round puts a `buf_4` behind each single-drive gate on a failing path, and behind new gates that drive nets over 250 um. On the second layout timing and slew were met.
-- Run 15's ECO joined each new register to the clock leaf of its nearest register on the same clock that had room under the fan-out limit of 8. The leaves so chosen for the remap registers had their buffers 200 to 413 um away, and five clock pins missed the 150 ps slew limit at the typical corner. 8cc145b joins a leaf only if its buffer lies within 80 um (release 1.1's leaves reach 79 um at the 99th percentile), and gives the others clock leaf buffers of their own fed from the tree's level above the leaves: 5 buffers for 29 new registers. On run 16's layout the clock pin slew passes at 69.7 ps, and the core skew (0.545 ns) and mean arrival (2.586 ns) pass their goals.
-- Every ECO route disturbs wires of release 1.1 that it does not touch: about 70 of release 1.1's 2,460 clock nets, whose connections the ECO leaves alone, have other wires on run 15's and run 16's layouts. On run 16's it was port 1's RAM clock net, with the two misses above. Holding those nets as fixed special wiring during the routes (fd72eee, 2db133f) did not converge in the detailed router and was reverted (adeeae5). The RAM clock net had been replanned by the incremental global route (other guides), and the detailed router follows the guides. 1da8ed1 gives every untouched clock net its guides back after each ECO route's global route; on run 16's first repair round that kept the RAM clock net's wire and slew, and left no pin under the hold margin. On run 17's layout the second repair round found 2 pins under the hold margin (227 hold buffers without the fix), 2,505 nets were rerouted, and the RAM clock slew passes. Other untouched clock nets of release 1.1 still get wires close to, but not equal to, their old ones, and the frozen check counts them as rerouted: the goal of 2,570 holds with 65 nets to spare.
-- Release 1.1's worst path (`u_csr.access_write` to `quantum_commit[1]`, +0.137 ns) kept +0.039 ns on run 15's ECO layout and +0.234 ns on run 14's layout E. On run 17's it is not among the five worst core-clock endpoints (at least +0.437 ns); the ECO's worst path, +0.231 ns, lies in port 1's write side, which the change does not touch.
-- Run 15's first `make eco1` of the grouped copies moved five cells of release 1.1 (antenna repair legalized every cell) and rerouted 2,662 nets against the goal of 2,570, since each repair round routed every net of the patch again. 104de47 locks release 1.1's cells around antenna repair and routes only each round's own nets; the ECO of 104de47 moved none and rerouted 2,458.
-- The ECO's figures in `runs/signoff.csv` are run 17's, written by its `--record` run; a later run of `bisque_agg_eco1` compares against them.
-- The directed remap run is an extra bench in the ECO's configuration, since the design file allows twelve runs and all twelve are release 1.1's. Coverage and mutants run it and fail when it fails; the bench check does not run it, and a `--release` run would not count it.
-- Changed registers are found by random simulation of generic netlists plus every register that reads new state. A change that only a rare input shows and that reads no new register could be missed; sign-off's equivalence check would then fail.
-- On run 17's ECO layout the clock tree meets its limits with 39 ps and 28 ps to spare (2.961 ns at `u_csr.u_csr_regs.write_data[14]`, skew 0.572 ns, on sign-off's parasitics; release 1.1: 2.936 ns and 0.551 ns), and every own check passes. Antenna repair took one or two detailed routes after each ECO route.
-
-Release 1.1, known and left as they are:
-
-- The clock tree stage balances the root gates' trees on the placement estimate, which puts the long port branches 0.2 to 0.3 ns too late against the short ones. After routing, `flow/clock_eco.tcl` measures the taps again on extracted wires and adds balance buffers, then repairs hold on the extracted wires in two rounds (234 and 323 `buf_1`). It only adds cells, since removing a buffer inside the incremental route stopped the global router (GRT-0703). Insertion delay and skew meet their limits with 64 ps and 49 ps to spare, short of the 2.9 ns and 0.55 ns we aimed at (runs/12_release.rst).
-- The skew is mostly the spread inside the tree builder's port trees (0.49 ns under port 0), which was not worked on. A planned trunk in place of the tree builder's top gained 33 ps for 84 more clock buffers and was not taken (runs/11_planned_trunk.rst).
-- The tree builder moves every clock gate to the centre of what it drives, so placing the root gates before the tree does nothing (runs/10_root_gates.rst). Each root gate now drives one buffer at the centre of its loads.
+- The short-packet burst needs 16 free cells of each parity. A link's long packet keeps to cells of one parity, so a single packet of more than about 120 cells in the buffer, queued or being walked, can leave too few, and both links' following packets are then truncated (doc/design_review.rst, FX-6). No testbench run covers this case.
+- A freed cell's credit waits behind the credits of a discard walk of its own stream, up to 17 cycles in the case of FX-7, since a stream's credits leave one per cycle. A DISCARD held at the command FIFO head when four walks are pending can overflow the port's staging FIFOs (FX-9).
+- `scan_en` has a budget against each clock, so in shift its copy referenced to one clock reaches the other clock's registers under the 8.5 ns crossing bound rather than the rest of the period (FX-8). The layout meets that bound.
+- A queue that receives its first packet in the cycle the scheduler's eligibility register is formed is left out for that cycle, so a refill pick can go to a queue with a lower deficit. The scheduler's bounds still hold. This was the same before the scheduler repair.
+- The mutant check meets its bar at 26 of 30. The four main-draw survivors are two mutants that hold a clock-gate enable open, through the register gate's enable and a port's busy flag (power only; the idle-power script is the check that sees them) and two that take the reset off the AHB request address register and off the request synchronizer's second stage. Both are reloaded before any use: the address at every accept, and the synchronizer stage by the core clock, which runs through every reset of the specified length. The control survivor commits zeroed values in a window of a fabric reset where the specification allows the write to be lost.
+- The queue-pipeline Murphi model follows the RTL's registered stages only at a small size (doc/models.rst gives the bounds). The room flag of the command FIFO at full size is not proven by the model.
+- The clock tree stage balances the root gates' trees on the placement estimate, and `flow/clock_eco.tcl` measures the taps again on extracted wires after routing and adds balance buffers, then hold buffers in two further rounds, each on the wires of the round before. It only adds cells, since removing a buffer inside the incremental route stopped the global router (GRT-0703). The skew is mostly the spread inside the tree builder's port trees, which was not worked on (runs/11_planned_trunk.rst).
 - The flow and sign-off both time standard cells with the flow platform's Liberty (0.1.3). The kit's 0.1.4 has the same tables but real input capacitance ranges, under which a design closed on 0.1.3 keeps about 45 ps less hold margin (runs/12_release.rst). The cell list still reads the kit's file for cell names and functions.
-- The release run was started from a clean checkout of 8cd3df0, whose layout through detailed routing e059855 leaves unchanged, and the same worktree was then checked out at e059855 so that make continued from the routed database by its stage keys. No run of e059855 from an empty build folder was made.
-- The repair on the routed database (`make routed-repair`, formerly `make eco`) remains outside the signed-off flow (runs/08).
-- The mutant check meets its bar at 26 of 30. The four main-draw survivors are two mutants that hold a clock-gate enable open (power only; the idle-power script is the check that sees them) and two that take the reset off the AHB request address register and off the request synchronizer's second stage. Both are reloaded before any use: the address at every accept, and the synchronizer stage by the core clock, which runs through every reset of the specified length. The control survivor commits zeroed values in a window of a fabric reset where the specification allows the write to be lost.
-- The queue-pipeline Murphi model follows the RTL's registered stages but only at 3 cells, one queue and two links (doc/models.rst gives the bounds). The room flag of the command FIFO at full size is not proven by the model.
+- The repair on the routed database (`make routed-repair`) remains outside the signed-off flow (runs/08).
 - The hold-area count relies on the resizer's habit of restarting its logged count when it undoes an insertion; a buffer added and removed in one session would not be told apart.
-- No chip-level route has been tried against the LEF abstract. The shift-mode timing models differ from the functional ones only in the reset inputs' setup (doc/integration.rst).
+- No chip-level route has been tried against the LEF abstract.
 - The locked planned size (`cells = 62000`) is twice the specification's estimate of 31,000 cells. The synthesized design is within it.
 - The ORFS platform's RC rules and Liberty are read at run time from `$FLOW_HOME`, and the kit's extraction rules from `$PDK_ROOT`; nothing of the kit or the flow is copied.
