@@ -195,7 +195,7 @@ Scan
      - 1
      - Both at 25 MHz
 
-There are eight chains from ``scan_in[7:0]`` to ``scan_out[7:0]``. Chains 0 to 6 hold the ``core_clk`` registers (1,573 or 1,574 each) and chain 7 the 62 ``fabric_clk`` registers (run 12, 11,078 registers in all, each chain shifted end to end by ``make scan-shift``). In shift mode ``scan_en`` opens every clock gate. ``test_mode`` and ``scan_en`` must be tied or driven to 0 in functional mode.
+There are eight chains from ``scan_in[7:0]`` to ``scan_out[7:0]``. Chains 0 to 6 hold the ``core_clk`` registers (1,618 each) and chain 7 the 63 ``fabric_clk`` registers (run 18, 11,389 registers in all, each chain shifted end to end by ``make scan-shift``). In shift mode ``scan_en`` opens every clock gate. ``test_mode`` and ``scan_en`` must be tied or driven to 0 in functional mode.
 
 Power
 =====
@@ -259,15 +259,14 @@ Cell list
 
 The block uses only the approved cell list, whose rule is given in the specification, section Approved cells. A script derives the list from the installed kit at build time and reports every routed instance off it. The hand-off includes the list and the off-list report, and the report must show no instance (none in run 12). Any ECO cell that the chip team adds inside the block is bound by the same list.
 
-Release 1.2
+Release 1.3
 ===========
 
-Release 1.2 adds a virtual-channel remap (MAP bits [14:12]) to release 1.1. It is ECO 1 on release 1.1's final routed database, built by ``make eco1``, and release 1.1 stays what ``make`` builds without it. ID reads 0xB15CA602 in release 1.2 and 0xB15CA601 in release 1.1, so software can tell the two apart. The other figures on this page are those of release 1.1.
+Release 1.3 holds release 1.2's virtual-channel remap (MAP bits [14:12]) and repairs in the queue manager, the scheduler and the AHB front end, in one new run of the flow. ID reads 0xB15CA602, as in release 1.2, and 0xB15CA601 in release 1.1.
 
 - The ports, the pin positions, the outline and the supply straps are those of release 1.1.
-- The layout has no spare cells, so the new logic is placed as new cells. The ECO is therefore an all-layer ECO, which changes the base layers as well as the metal. The new cells come from the approved cell list.
-- Release 1.1's cells keep their places, and the clock tree keeps its cells. Gates that the change leaves without a load are removed.
-- Each new register joins the reset and scan-enable nets of its nearest register on the same reset, and a clock leaf of the gated clock of its neighbours. New registers far from every leaf with room get clock leaf buffers of their own, fed from the tree's level above the leaves. These buffers are the clock tree's only new cells.
-- The new registers are on the ``core_clk`` chains, so the scan chain lengths change. The seven core chains stay within one register of each other, and chain 7 keeps its 62 ``fabric_clk`` registers. Scan patterns must be generated again from the ECO netlist.
+- The placement, the clock tree, the routing and the scan chains are new, so every hand-off view must be taken again: the GDS, the abstract, the netlists, the SPEF, the timing models of both modes and the SDC. The chip's timing, LVS and DRC must then be run again with them, and scan patterns generated again from the new netlist.
+- ``scan_en`` now has setup and hold arcs in the shift-mode timing models, and must be timed at chip level in shift against both clocks.
+- A transfer taken right after both resets while the core is still in reset, or in the first edges after its rise, may now end ERROR after its wait states (interface specification, Resets). Software that accesses the block right after both resets must retry on ERROR or wait for the core's reset to end.
 
-A chip integrator must take every hand-off view again, written from the ECO layout: the GDS, the abstract, the netlists, the SPEF, the timing models of both modes and the SDC. The chip's timing, LVS and DRC must then be run again with them. Software that sets MAP bit 14 should first check that ID reads 0xB15CA602, and the CSI-2 transmitters must take the VC of each packet from ``portN_vc``, since the packet's header is not rewritten.
+Software that sets MAP bit 14 should first check that ID reads 0xB15CA602, and the CSI-2 transmitters must take the VC of each packet from ``portN_vc``, since the packet's header is not rewritten.
