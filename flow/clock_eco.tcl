@@ -99,6 +99,52 @@ dict for {tap count} $additions {
     insert_delay $tap [lindex [dict get $taps $tap] 0] $count
 }
 
+# SRAM CLOCK PINS
+# The tree builder drives each bank row's payload SRAM clock pins from a leaf buffer beside the link RAM, over
+# about 700 um of wire around the macros. In run 18 the antenna diodes on that wire took port 1's pins over the
+# slew limit of the SRAM's Liberty (0.488 ns against 0.476 ns at the typical corner). In the first round each
+# such net gets a buffer of its driver's kind at the centre of its payload SRAM clock pins, in the RAM channel,
+# which drives those pins alone. The SRAMs stay ahead of the registers, and the later rounds repair the hold
+# that their inputs lose.
+set sram_buffers 0
+if {$round == 1} {
+    foreach net [$block getNets] {
+        if {[$net getSigType] ne "CLOCK" || [$net getFirstOutput] eq "NULL"} {
+            continue
+        }
+        set sram_pins {}
+        foreach iterm [$net getITerms] {
+            if {[$iterm isInputSignal] && [[[$iterm getInst] getMaster] getName] eq "RM_IHPSG13_2P_512x32_c2_bm_bist"} {
+                lappend sram_pins $iterm
+            }
+        }
+        if {![llength $sram_pins]} {
+            continue
+        }
+        set sum_x 0
+        set sum_y 0
+        foreach iterm $sram_pins {
+            lassign [$iterm getAvgXY] found x y
+            incr sum_x $x
+            incr sum_y $y
+        }
+        set driver [[$net getFirstOutput] getInst]
+        set buffer [odb::dbInst_create $block [$driver getMaster] clkram_$sram_buffers]
+        set buffer_net [odb::dbNet_create $block clkram_net_$sram_buffers]
+        incr sram_buffers
+        $buffer_net setSigType CLOCK
+        $buffer setLocation [expr {$sum_x / [llength $sram_pins]}] [expr {$sum_y / [llength $sram_pins]}]
+        $buffer setPlacementStatus PLACED
+        [$buffer findITerm A] connect $net
+        [$buffer findITerm X] connect $buffer_net
+        foreach iterm $sram_pins {
+            $iterm disconnect
+            $iterm connect $buffer_net
+        }
+    }
+}
+puts "clock eco: $sram_buffers SRAM clock buffers added"
+
 # HOLD ON EXTRACTED PARASITICS
 # After the tree's own repair on global-route parasitics, run 12 still missed hold by up to 0.11 ns at the port
 # RAMs' inputs once the wires were extracted, since the RAM hold time is 0.59 ns at the fast corner. Each pin

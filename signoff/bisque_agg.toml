@@ -135,6 +135,12 @@ modes = ["func"]
 reason = "the fabric reset is asserted asynchronously and released through its two-stage synchronizer"
 
 [[crossing]]
+scheme = "other"
+from = ["core_rst_n", "fabric_rst_n"]
+modes = ["shift"]
+reason = "in test mode the reset pins bypass their synchronizers and reach every register directly, and the tester holds them inactive while the chains shift and capture"
+
+[[crossing]]
 scheme = "synchroniser"
 from = ["u_csr.request", "u_csr.acknowledge"]
 reason = "bridge request and acknowledge toggles, each through a two-stage synchronizer"
