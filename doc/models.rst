@@ -220,14 +220,18 @@ Command FIFO room flag
 
 Each bank winner pushes at most one command a cycle, and the head does not always pop. A CHAIN_APPEND into a queue that holds packets takes two cycles, and a DISCARD stays at the head while the pending walks are full. The room flag must therefore count the commands still in the input slots. Without them, a single cycle without a pop, between two cycles of two pushes, overflows the FIFO (``queue_room_late``). With them, the RTL's stop below 3 free entries keeps one entry spare.
 
-Testbench case: hold egress ready low so that a queue keeps its packets, and let two links of one port send one-word packets in every cycle while another link sends good packets of two cells (9 to 16 words) into that queue, so that CHAIN_APPENDs take two cycles while the FIFO is at its room limit. A second run holds the walker with a 40-cell packet that fails its CRC and ends five errored packets of at least 9 words on the other links while it lasts, so that a DISCARD stays at the head, with one-word packets in every cycle as before. The scoreboard must see every good packet whole, every cell freed once and every credit returned, and the assertion in ``command_fifo`` holds the count at 16 or less.
+Testbench case: ``+test=room_limit``. Port 0 holds ready low, so its queue keeps every packet. Links 0 and 1 send bursts of 15 one-word packets into that queue, one a cycle, every 48 cycles. Link 2 sends good packets of 9 to 16 words into the same queue and holds each last word back until 4 to 8 cycles into a burst, so that the CHAIN_APPEND meets the FIFO at its room limit. A burst is one packet per link short of the specified burst, so with the CHAIN_APPEND's second cycle the FIFO gets no more work than that burst, and link 2 sends only its last word during it. Twenty such packets go in four rounds of five, and ready is raised after each round. Every packet must leave whole and in order, TRUNCATED must stay at 0 and every credit must return.
+
+In a second phase port 1 holds ready low while link 0 ends a 40-cell packet with err, links 1 and 2 send three bursts of 16 one-word packets, 48 cycles apart, from the next cycle, and link 3 ends five errored packets of 9 to 13 words back to back, the first 2 cycles after the 40-cell one. The one-word and the five errored packets may be truncated here. Each must either leave whole or be counted in TRUNCATED, and the 40-cell packet must be counted in ERRORS. Once every discarded cell is credited, every link sends a good packet of 20 to 23 words and a one-word packet, which must leave whole. Every credit must return and the counters must match these outcomes. The run prints how many packets were truncated (2 on the current RTL). The bench sees only the pins, so it does not confirm that the DISCARD waited at the head. The assertion in ``command_fifo`` holds the stored entries and the slots at 16 or less in both phases.
 
 One-cell discard during a walk
 ------------------------------
 
 Free slot 1 takes one cell a cycle, and both the walker and the one-cell register free through it. ``queue_walk_no_pause`` lets the walk step in the cycle in which the one-cell register frees its cell. It fails after a two-cell errored packet on link 1 whose DISCARD is followed at once by the one-cell DISCARD of link 0, and one of the two cells is never freed. The RTL pauses the walk for that cycle and takes the walker's readiness from the same condition, so a new walk never loads over a last cell that has not been freed.
 
-Testbench case: start a walk of 16 cells and end a one-word errored packet on each of two other links in every cycle while it lasts. Every cell of the walk and of the short packets must be freed once and credited.
+Testbench case: ``+test=walk_single``, on port 0 with ready high. Link 0 ends a packet of 121 to 128 words (16 cells) with err, and links 1 and 2 each end 16 one-word packets with err, one a cycle, from 0 to 15 cycles after its error end, in eight repetitions. In twelve further trials one link ends a two-cell packet with err, another a one-word packet with err one cycle later (or one cycle earlier, at the same edge or two cycles later), and the third a two-cell packet with err one cycle after the one-word packet, so that the next walk is due while the one-cell discard holds free slot 1. Each offset is run on every rotation of links 0 to 2.
+
+The bench counts the credits of the walks and of the one-cell discards at the pins until all have returned. No cycle may carry two of them, because discards free one cell a cycle. No walk here waits for port A, since a two-cell walk reads nothing and only DISCARDs execute during the 16-cell walk. The credits of every walk must therefore span its cells plus one cycle for each one-cell credit among them. A good packet follows on every link and must leave whole, every repetition ends with every credit home, and the counters must match exactly. The run prints how many one-cell discards paused the 16-cell walk and in how many trials one fell inside a two-cell walk (255, and 8 of 12, on the current RTL).
 
 Silence timer pause rule
 ------------------------

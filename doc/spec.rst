@@ -544,6 +544,10 @@ The self-checking top-level testbench is written from this specification and the
      - A one-word packet of the only positive queue picked between packets of a queue that needs a refill, with no idle cycle
    * - ``+test=verdict_reset``
      - A core reset swept over a refused write, which never ends OKAY
+   * - ``+test=walk_single``
+     - One-cell discards on two links in every cycle of a 16-cell walk, and a one-cell discard between two two-cell walks, each credited once
+   * - ``+test=room_limit``
+     - CHAIN_APPENDs of two cycles at the command FIFO's room limit behind the short-packet burst, and a DISCARD held at the head with four walks pending
    * - Murphi model of the credit protocol
      - Credit conservation between a link and the hub with drops, truncations and grants
    * - Murphi model of the queue pipeline

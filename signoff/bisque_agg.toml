@@ -37,6 +37,8 @@ plusargs = [
     "+test=reset_both_first",
     "+test=pick_refill",
     "+test=verdict_reset",
+    "+test=walk_single",
+    "+test=room_limit",
 ]
 
 [[allow]]

@@ -691,6 +691,8 @@ module bisque_agg_tb;
       "reset_both_first": Bench::test_reset_both_first();
       "pick_refill": Bench::test_pick_refill();
       "verdict_reset": Bench::test_verdict_reset();
+      "walk_single": Bench::test_walk_single();
+      "room_limit": Bench::test_room_limit();
       default: Bench::fail($sformatf("unknown test %s", test_name));
     endcase
     run_complete = 1;
@@ -2678,6 +2680,331 @@ module bisque_agg_tb;
         drain($sformatf("%0d-cell discard", sizes[i]));
       end
       check_counters("discard latency");
+    endtask
+
+    // Discard credits of one port, taken at the pins until each walked stream has returned
+    // walk_cells credits and the one-cell streams single_cells. The window must hold no other
+    // free of these streams, and no walk may need a port A read while a command writes. Discards
+    // free one cell a cycle and such a walk pauses only for a one-cell discard, so each walk's
+    // credits span walk_cells cycles plus one for each one-cell credit among them. A stream number
+    // below 0 leaves out the second walk or the second one-cell stream.
+    static task automatic check_walk_pauses(string tag, int walk_first, int walk_second, int single_first,
+                                            int single_second, int walk_cells, int single_cells, output int paused);
+      int walk_stream [2];
+      int walked [2];
+      longint first_walk [2];
+      longint last_walk [2];
+      longint single_edges[$];
+      longint start;
+      int walks;
+      int singles;
+      int walk_now;
+      int single_now;
+      int among;
+      bit done;
+      walk_stream[0] = walk_first;
+      walk_stream[1] = walk_second;
+      walks = (walk_second >= 0) ? 2 : 1;
+      for (int w = 0; w < 2; w++) begin
+        walked[w] = 0;
+        first_walk[w] = -1;
+        last_walk[w] = -1;
+      end
+      singles = 0;
+      paused = 0;
+      start = cyc;
+      done = 0;
+      while (!done && cyc - start < 2000) begin
+        @(negedge core_clk);
+        #1;
+        walk_now = 0;
+        for (int w = 0; w < walks; w++)
+          if (seen_credit[walk_stream[w] / 4][walk_stream[w] % 4] == 1'b1) begin
+            if (first_walk[w] < 0)
+              first_walk[w] = cyc;
+            last_walk[w] = cyc;
+            walked[w]++;
+            walk_now++;
+          end
+        single_now = int'(seen_credit[single_first / 4][single_first % 4]);
+        if (single_second >= 0)
+          single_now += int'(seen_credit[single_second / 4][single_second % 4]);
+        if (walk_now + single_now > 1)
+          fail($sformatf("%s: %0d discard credits at edge %0d, one cell a cycle is freed from discards", tag,
+                         walk_now + single_now, cyc));
+        for (int i = 0; i < single_now; i++)
+          single_edges.push_back(cyc);
+        singles += single_now;
+        done = singles >= single_cells;
+        for (int w = 0; w < walks; w++)
+          if (walked[w] < walk_cells)
+            done = 0;
+      end
+      if (singles != single_cells)
+        fail($sformatf("%s: %0d of %0d one-cell credits came back", tag, singles, single_cells));
+      for (int w = 0; w < walks; w++) begin
+        if (walked[w] != walk_cells) begin
+          fail($sformatf("%s: %0d of %0d credits of the walk of stream %0d came back", tag, walked[w], walk_cells,
+                         walk_stream[w]));
+          continue;
+        end
+        among = 0;
+        for (int i = 0; i < single_edges.size(); i++)
+          if (single_edges[i] > first_walk[w] && single_edges[i] < last_walk[w])
+            among++;
+        if (last_walk[w] - first_walk[w] + 1 != walk_cells + among)
+          fail($sformatf("%s: credits of the %0d-cell walk of stream %0d span %0d cycles with %0d one-cell credits among them",
+                         tag, walk_cells, walk_stream[w], last_walk[w] - first_walk[w] + 1, among));
+        paused += among;
+      end
+    endtask
+
+    // Link 0 ends a 16-cell packet with err, and while it is walked links 1 and 2 each end 16
+    // one-word packets with err, one a cycle, from a different offset in each repetition. Then a
+    // one-word error end falls between two-cell error ends on the other two links, about one
+    // cycle from each.
+    static task automatic test_walk_single();
+      logic [5:0] types [4];
+      int offsets [8];
+      int words;
+      int offset;
+      int paused;
+      int paused_total;
+      int overlaps;
+      int paused_trials;
+      longint start;
+      longint error_edge;
+      Job walked;
+      Job first [2];
+      Job last [2];
+      Job two;
+      Job one;
+      Job second;
+      types[0] = DT_FS;
+      types[1] = DT_LS;
+      types[2] = DT_LE;
+      types[3] = DT_FE;
+      offsets[0] = 0;
+      offsets[1] = 1;
+      offsets[2] = 2;
+      offsets[3] = 5;
+      offsets[4] = 8;
+      offsets[5] = 11;
+      offsets[6] = 14;
+      offsets[7] = 15;
+      open_stream(0, 0, 0, 32);
+      open_stream(4, 0, 1, 32);
+      open_stream(8, 0, 2, 32);
+      open_stream(1, 0, 3, 8);
+      open_stream(5, 0, 3, 8);
+      open_stream(9, 0, 3, 8);
+      set_both_ready(READY_HIGH);
+
+      // one-word error ends during a 16-cell walk
+      overlaps = 0;
+      paused_total = 0;
+      for (int rep = 0; rep < 8; rep++) begin
+        words = 128 - rep;
+        start = cyc + 8;
+        error_edge = start + words - 1;
+        walked = make_packet(0, 0, DT_RAW8, words, END_ERR, OUT_ERROR);
+        send_at(walked, start);
+        for (int l = 1; l < 3; l++) begin
+          first[l - 1] = make_packet(l, 0, types[l], 1, END_ERR, OUT_ERROR);
+          send_at(first[l - 1], error_edge + offsets[rep]);
+          for (int i = 1; i < 16; i++)
+            last[l - 1] = send(l, 0, types[(i + l) % 4], 1, END_ERR, OUT_ERROR);
+        end
+        check_walk_pauses($sformatf("one-word error ends %0d cycles after a 16-cell one", offsets[rep]), 0, -1, 4, 8,
+                          16, 32, paused);
+        for (int l = 0; l < 2; l++)
+          if (first[l].last_edge != error_edge + offsets[rep] || last[l].last_edge != error_edge + offsets[rep] + 15)
+            fail($sformatf("link %0d sent its one-word error ends at edges %0d to %0d, planned %0d to %0d", l + 1,
+                           first[l].last_edge, last[l].last_edge, error_edge + offsets[rep],
+                           error_edge + offsets[rep] + 15));
+        if (walked.last_edge != error_edge)
+          fail($sformatf("link 0 ended its %0d-word packet at edge %0d, planned %0d", words, walked.last_edge,
+                         error_edge));
+        overlaps += (paused > 0);
+        paused_total += paused;
+        for (int l = 0; l < 3; l++)
+          void'(send(l, 0, DT_RAW10, 24 + 3 * l));
+        drain($sformatf("16-cell walk with one-word error ends from offset %0d", offsets[rep]));
+      end
+      note($sformatf("the 16-cell walk paused for %0d one-cell discards in %0d of 8 repetitions", paused_total,
+                     overlaps));
+      if (overlaps == 0)
+        fail("no one-cell discard was freed during a walk");
+
+      // A one-word error end right after a two-cell one, and a second two-cell error end one cycle
+      // after that, so that the next walk is due while the one-cell discard holds the last cell.
+      // The good packets behind them use VC 1, which keeps their credits out of the count.
+      paused_trials = 0;
+      for (int trial = 0; trial < 12; trial++) begin
+        offset = trial / 3 - 1;
+        words = 9 + (3 * trial) % 8;
+        start = cyc + 30;
+        error_edge = start + words - 1;
+        two = make_packet(trial % 3, 0, DT_RAW10, words, END_ERR, OUT_ERROR);
+        one = make_packet((trial + 1) % 3, 0, DT_LE, 1, END_ERR, OUT_ERROR);
+        second = make_packet((trial + 2) % 3, 0, DT_RAW12, 25 - words, END_ERR, OUT_ERROR);
+        send_at(two, start);
+        send_at(second, error_edge + offset + 1 - second.words.size() + 1);
+        send_at(one, error_edge + offset);
+        void'(send(two.link, 1, DT_RAW12, 20));
+        void'(send(one.link, 1, DT_RAW14, 21));
+        void'(send(second.link, 1, DT_YUV422, 22));
+        check_walk_pauses($sformatf("one-word error end %0d cycles after a %0d-word one", offset, words), two.stream,
+                          second.stream, one.stream, -1, 2, 1, paused);
+        if (two.last_edge != error_edge || one.last_edge != error_edge + offset
+            || second.last_edge != error_edge + offset + 1)
+          fail($sformatf("error ends at edges %0d, %0d and %0d, planned %0d, %0d and %0d", two.last_edge,
+                         one.last_edge, second.last_edge, error_edge, error_edge + offset, error_edge + offset + 1));
+        paused_trials += (paused > 0);
+        drain($sformatf("one-word error end %0d cycles after a %0d-word one", offset, words));
+      end
+      note($sformatf("a one-cell discard was freed during a two-cell walk in %0d of 12 trials", paused_trials));
+      if (paused_trials == 0)
+        fail("no one-cell discard was freed during a two-cell walk");
+      check_counters("one-cell discards during walks");
+    endtask
+
+    // COMMAND FIFO
+
+    // Port 0 keeps its packets with ready low while links 0 and 1 send bursts of one-word packets
+    // and link 2 ends a two-cell packet 4 to 8 cycles into each burst, all into one queue, so that
+    // the FIFO reaches its room limit while a CHAIN_APPEND takes two cycles at its head. Port 1
+    // then takes bursts of 16 while a 40-cell walk and five errored packets behind it fill the
+    // pending walks, so that a DISCARD waits at the head and staging FIFOs may overflow.
+    static task automatic test_room_limit();
+      logic [5:0] types [4];
+      logic [31:0] value;
+      Job first [2][5];
+      Job last [2][5];
+      Job chained [5];
+      longint planned [5];
+      longint start;
+      longint error_edge;
+      int trial;
+      int words;
+      int truncated;
+      Job walked;
+      Job j;
+      types[0] = DT_FS;
+      types[1] = DT_LS;
+      types[2] = DT_LE;
+      types[3] = DT_FE;
+      open_stream(0, 0, 0, 96);
+      open_stream(4, 0, 0, 96);
+      open_stream(8, 0, 0, 32);
+      set_both_ready(READY_HIGH);
+
+      // Two-cell packets into a queue held at the room limit. Each burst is one packet per link
+      // short of the specified 16, so that with the CHAIN_APPEND's second cycle the FIFO gets no
+      // more work than that burst. Link 2 sends its last word alone after a pause, so that no
+      // third link runs at full rate.
+      for (int round = 0; round < 4; round++) begin
+        set_ready(0, READY_LOW);
+        start = cyc + 40;
+        for (int l = 0; l < 2; l++)
+          for (int k = 0; k < 5; k++)
+            for (int i = 0; i < 15; i++) begin
+              j = make_packet(l, 0, types[(i + l) % 4], 1);
+              if (i == 0)
+                first[l][k] = j;
+              if (i == 14)
+                last[l][k] = j;
+              if (k > 0 && i == 0)
+                j.gap = 33;
+              if (k == 0 && i == 0)
+                send_at(j, start);
+              else
+                send_job(j);
+            end
+        for (int k = 0; k < 5; k++) begin
+          trial = 5 * round + k;
+          words = 9 + trial % 8;
+          chained[k] = make_packet(2, 0, long_type(), words);
+          chained[k].pause_at = words - 1;
+          planned[k] = start + 48 * k + 4 + trial % 5;
+          chained[k].pause_cycles = int'(planned[k] - (start + 48 * k - 20)) - words + 1;
+          if (k == 0) begin
+            send_at(chained[k], start - 20);
+          end else begin
+            chained[k].gap = int'(start + 48 * k - 20 - planned[k - 1]) - 1;
+            send_job(chained[k]);
+          end
+        end
+        wait_links_idle();
+        for (int k = 0; k < 5; k++) begin
+          for (int l = 0; l < 2; l++)
+            if (first[l][k].last_edge != start + 48 * k || last[l][k].last_edge != start + 48 * k + 14)
+              fail($sformatf("round %0d: link %0d sent burst %0d at edges %0d to %0d, planned %0d to %0d", round, l, k,
+                             first[l][k].last_edge, last[l][k].last_edge, start + 48 * k, start + 48 * k + 14));
+          if (chained[k].last_edge != planned[k])
+            fail($sformatf("round %0d: link 2 ended its %0d-word packet at edge %0d, planned %0d", round,
+                           chained[k].words.size(), chained[k].last_edge, planned[k]));
+        end
+        cycles(16);
+        set_ready(0, READY_HIGH);
+        drain($sformatf("round %0d of two-cell packets at the room limit", round));
+      end
+      check_counters("two-cell packets at the room limit");
+
+      // a DISCARD held at the head, port 1
+      open_stream(1, 1, 1, 48);
+      open_stream(5, 1, 1, 64);
+      open_stream(9, 1, 1, 64);
+      open_stream(13, 1, 1, 32);
+      set_ready(1, READY_LOW);
+      start = cyc + 40;
+      error_edge = start + 319;
+      walked = make_packet(0, 1, DT_RAW8, 320, END_ERR, OUT_ERROR);
+      send_at(walked, start);
+      for (int l = 1; l < 3; l++)
+        for (int k = 0; k < 3; k++)
+          for (int i = 0; i < 16; i++) begin
+            j = make_packet(l, 1, types[(i + l) % 4], 1, END_GOOD, OUT_GOOD | OUT_TRUNC);
+            if (k > 0 && i == 0)
+              j.gap = 32;
+            if (k == 0 && i == 0)
+              send_at(j, error_edge + 1);
+            else
+              send_job(j);
+          end
+      for (int i = 0; i < 5; i++) begin
+        j = make_packet(3, 1, DT_RAW10, 9 + i, END_ERR, OUT_ERROR | OUT_TRUNC);
+        if (i == 0)
+          send_at(j, error_edge - 6);
+        else
+          send_job(j);
+      end
+      wait_links_idle();
+      if (walked.last_edge != error_edge)
+        fail($sformatf("link 0 ended its 40-cell packet at edge %0d, planned %0d", walked.last_edge, error_edge));
+
+      // Good packets follow once every discarded cell is back and the FIFO has drained.
+      start = cyc;
+      while ((held[0][1] != m_granted[1] || held[3][1] != m_granted[13]) && cyc - start < 2000)
+        @(negedge core_clk);
+      if (held[0][1] != m_granted[1] || held[3][1] != m_granted[13])
+        fail($sformatf("streams 1 and 13 hold %0d and %0d credits 2000 cycles after the discards, %0d and %0d granted",
+                       held[0][1], held[3][1], m_granted[1], m_granted[13]));
+      cycles(32);
+      for (int l = 0; l < LINKS; l++) begin
+        void'(send(l, 1, DT_RAW12, 20 + l));
+        void'(send(l, 1, DT_LS, 1));
+      end
+      wait_links_idle();
+      set_ready(1, READY_HIGH);
+      drain("a DISCARD held at the head");
+      check_counters("room limit");
+      truncated = 0;
+      for (int s = 5; s < 14; s += 4) begin
+        reg_read(addr_counter(s, COUNT_TRUNCATED), value, RESP_OKAY, $sformatf("TRUNCATED[%0d] read", s));
+        truncated += value;
+      end
+      note($sformatf("%0d packets of links 1 to 3 were truncated while the DISCARD waited", truncated));
     endtask
 
     // SHORT PACKETS
