@@ -253,6 +253,8 @@ for {set pass 0} {$pass < 3 && [check_antennas]} {incr pass} {
 set violations [detailed_route_num_drvs]
 check_antennas -report_file $reports/clock_eco_antennas.rpt
 check_macros
+# Diodes that antenna repair placed join the supply nets here.
+global_connect
 check_supplies
 write_db $::env(BUILD_DIR)/[dict get {1 5_2_clock_1.odb 2 5_2_clock_2.odb 3 5_2_clock.odb} $round]
 if {$violations > 0} {
