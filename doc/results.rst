@@ -2,7 +2,7 @@
 Results
 =======
 
-Bisque-AGG is closed as one flat block on IHP SG13G2 with the approved cell list. Every figure on this page comes from run 12, the release run of 1.1 (the frozen RTL 3e07914 with the flow of e059855), from the sign-off run on its layout and from the project's own checks on it, unless a line says otherwise.
+This page gives the detailed results of run 12, the release run of 1.1 (the frozen RTL 3e07914 with the flow of e059855), from the sign-off run on its layout and from the project's own checks on it, unless a line says otherwise. Release 1.3 is a new layout (run 20), and its figures are in the README's table and in runs/18_release13.rst. This page has not been redone for it.
 
 Figures marked *SRAM model* rest on the kit's Liberty views of the two SRAM macros, which we have not compared with a circuit simulation of the macros. At the fast corner the macros are timed with their -55 C view, since the kit has no -40 C view of them.
 
