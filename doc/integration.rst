@@ -4,7 +4,7 @@ Integration notes
 
 Bisque-AGG is one hard block, ``bisque_agg``, placed once on the die. The four link receivers sit to its west, the two CSI-2 transmitters to its east and the control block to its north. Its ports, registers and protocols are given in the Bisque-AGG interface specification and its function in the Bisque-AGG specification.
 
-The figures on this page were read from the routed database of run 12, the release run of 1.1 (the frozen RTL 3e07914 with the flow of e059855), from its sign-off run and from the project's own clock-tree script on it, and each says so. They are refreshed from the release run.
+The figures on this page were read from the routed database of run 12, the release run of 1.1 (the frozen RTL 3e07914 with the flow of e059855), from its sign-off run and from the project's own clock-tree script on it, and each says so. Release 1.3's layout (run 20) is not signed off, and only the scan chain lengths below are its own. The clock arrivals are to be refreshed from its release run.
 
 Outline and layers
 ==================

@@ -1,7 +1,7 @@
 Runs 18 to 20: release 1.3
 ==========================
 
-Release 1.3 is one new layout of RTL that holds release 1.2's VC remap and the repairs of the discard walk, the AHB bridge across resets and the scheduler's refill, with ``scan_en`` timed in shift mode. Run 18 built it from an empty build folder and its sign-off found four classes of misses. Run 19 tried a flow-only slew target and was stopped. Run 20 continued run 18's routed database with a clock stage that buffers the SRAM clock pins and repairs hold in a third round, and its sign-off and own checks are the release's figures. RUN20_SUMMARY
+Release 1.3 is one new layout of RTL that holds release 1.2's VC remap and the repairs of the discard walk, the AHB bridge across resets and the scheduler's refill, with ``scan_en`` timed in shift mode. Run 18 built it from an empty build folder and its sign-off found four classes of misses. Run 19 tried a flow-only slew target and was stopped. Run 20 continued run 18's routed database with a clock stage that buffers the SRAM clock pins and repairs hold in a third round, and its sign-off and own checks are the release's figures. Run 20's sign-off gave **SIGNOFF OPEN**: 28 checks passed and the core skew goal is open (0.708 ns against 0.6 ns), and the project's clock-tree check misses the insertion delay (3.099 ns against 3.0 ns). The release is not signed off.
 
 How the runs were made
 ----------------------
@@ -96,4 +96,61 @@ f1f1aef changes the clock stage (``flow/clock_eco.tcl``) in three ways:
 
 The final database met setup and hold in both modes at both of the flow's corners on its own extraction (worst setup +0.07 ns at port 0's ``bank_write_data[7]``, worst hold +0.04 ns).
 
-RUN20_SIGNOFF
+Sign-off of run 20
+------------------
+
+``signoff run signoff/bisque_agg.toml -j 8 --record`` (excerpt in ``20_signoff.txt``), 06:38 to 07:33: **SIGNOFF OPEN**, 28 checks passed, goals open on the core skew (0.708 ns against 0.6 ns, listed in ``signoff/pending``), and lock, frozen, rebuilt, levels, faults and record not applicable. The run wrote its 23 figures to ``signoff.csv``. Crossings (11 of 11, the shift-mode entry for the reset pins among them), electrical (19 of 19, the SRAM clock pins among them) and slack (39 of 39) pass where run 18 failed. DRC took 3,264 s.
+
+.. list-table:: Sign-off figures, run 18 against run 20
+   :header-rows: 1
+
+   * - Figure
+     - Run 18
+     - Run 20
+   * - Setup slack, worst (func, slow)
+     - +0.060 ns
+     - +0.069 ns, ``g_port[0].u_port.u_write_side.current_cell[24]`` to ``bank_write_data[7]``
+   * - Setup slack, shift (slow)
+     - +0.974 ns
+     - +0.973 ns
+   * - Hold slack, worst (fast, both modes)
+     - -0.001 ns, ``bank_write_address[14]`` to port 1's ``u_bank1.u_lo/A_ADDR[5]``
+     - +0.045 ns, ``g_port[1].u_port.bank_write_data[90]`` into ``u_bank1.u_lo``
+   * - SRAM clock pin slew, typical
+     - 0.488 ns against 0.476 ns
+     - within the limit
+   * - Clock pin slew (registers, typical)
+     - 65.5 ps
+     - 65.6 ps
+   * - Core skew (sign-off's goal figure)
+     - 0.705 ns
+     - 0.708 ns
+   * - IR drop, VDD and VSS
+     - 0.19%
+     - 0.19% and 0.16%
+   * - Power, full load (typical)
+     - 166.11 mW
+     - 166.11 mW
+   * - Standard-cell area
+     - 1,537,040 um2
+     - 1,536,385 um2
+   * - Coverage, lines and branches
+     - 99.8%, 99.6%
+     - 99.8%, 99.6%
+   * - Mutants, main and control
+     - 26 of 30, 19 of 20
+     - 26 of 30, 19 of 20
+
+The own checks after it (``make -k signoff`` runs them even when sign-off fails) passed except the clock tree: reset four-state on both netlists, scan shift (8 of 8 chains, 11,389 registers), hold area (1,227 buffers, 0.580% of cell area, every stage's count against its log, the third round's included), TopMetal2 (no shape), idle power (3.71%, 5.41 of 146.12 mW), utilization (52.6%, 59.5% and 62.3%). The clock-tree check read the latest register at 3.099 ns (``g_link[3].u_ingress.open_cells[7]``), the earliest at 2.355 ns (``g_port[1].u_port.bank_write_data[51]``), skew 0.743 ns, and root-gate enable slack 4.367 ns. ``make -j 4 views views-check`` wrote every view and read each back, the shift-mode timing models with their ``scan_en`` arcs (insertion delay in the models 2.895, 1.938 and 1.415 ns from slow to fast). ``make hold-area-fault`` fails the check on a third-round log altered to report 118 buffers, as it must.
+
+The clock tree
+--------------
+
+The clock stage only adds cells, so it keeps the tree stage's timing of the taps. After the tree stage (placement estimate) the registers below the taps ran from 2.497 ns (under link 3's gate) to 3.212 ns, and the latest was one branch under port 1's gate: ``g_port[1].u_port.u_write_side.held_data[32]`` at 3.212 ns, behind ``clkbuf_7_43__f_g_port[1].u_port.clk_regs``, which drives 0.41 pF of wire to three leaf buffers, and ``clkbuf_leaf_57``, 0.54 ns later. Port 0's mirror tree ends at 2.889 ns. The stage balances every tap to the latest one, so it added 25 and then 2 buffers above the other gates. After routing, the first round of the clock stage read the taps from 2.363 ns (port 1's earliest register) to 3.090 ns (the 82 registers on the top buffer) and lifted the early taps again. Release 1.1's tree met both limits. What the tree stage should do about such a branch, before its balance takes it as the target, was not tried in these runs.
+
+What was not checked
+--------------------
+
+- No run of f1f1aef or later from an empty build folder was made.
+- doc/results.rst still gives run 12's figures.
+- The integration notes' clock arrival table still gives run 12's arrivals.

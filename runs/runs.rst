@@ -216,3 +216,33 @@ Each row is one run of the flow on the full RTL. ``signoff.csv`` holds the sign-
      - 0
      - 1,500,583
      - `17_release12.rst <17_release12.rst>`_
+   * - 18
+     - 3904be1 from an empty build folder, one ``make -k signoff``
+     - GDS, full sign-off run, SIGNOFF FAIL (25 checks pass; crossings in shift, SRAM clock pin slew, hold by 1 ps and core skew 0.705 ns fail); own clock-tree check fails (3.099 ns, skew 0.741 ns)
+     - +0.060 (sign-off)
+     - 0
+     - -0.001 (sign-off, fast)
+     - 0
+     - 0
+     - 1,537,040
+     - `18_release13.rst <18_release13.rst>`_
+   * - 19
+     - 56c7878 from an empty build folder (slew target 1.2 ns in the flow's repair)
+     - stopped in the repair at global route
+     - -0.964 (clock tree), -1.560 (global route, before repair)
+     - -65.7 (clock tree)
+     - 0.000 (clock tree)
+     - -
+     - -
+     - -
+     - `18_release13.rst <18_release13.rst>`_
+   * - 20, release 1.3
+     - run 18's routed database, clock stage of f1f1aef; sign-off at 656214f
+     - clock stage of three rounds with SRAM clock buffers, GDS, full sign-off run, SIGNOFF OPEN (28 checks pass; core skew 0.708 ns open); own clock-tree check fails (3.099 ns, skew 0.743 ns), other own checks and views pass
+     - +0.069 (sign-off)
+     - 0
+     - +0.045 (sign-off, fast)
+     - 0
+     - 0
+     - 1,536,385
+     - `18_release13.rst <18_release13.rst>`_

@@ -4,7 +4,7 @@ Bisque-AGG is the camera link aggregation hub of a four-link automotive camera d
 
 ![Routed design, run 20 (release 1.3)](runs/20_final.png)
 
-**Release 1.3** is what `make` builds: the RTL of release 1.2 (a virtual-channel remap per stream, MAP bits [14:12], ID 0xB15CA602) with repairs of the discard walk, the AHB bridge across resets and the scheduler's refill, and `scan_en` timed in shift mode, laid out in one new run of the flow in release 1.1's outline (doc/spec.rst, Releases). Its layout is that of run 20, which continued run 18's routed database with the clock stage of f1f1aef, and its sign-off ran at 656214f (runs/18_release13.rst). @@VERDICT@@
+**Release 1.3** is what `make` builds: the RTL of release 1.2 (a virtual-channel remap per stream, MAP bits [14:12], ID 0xB15CA602) with repairs of the discard walk, the AHB bridge across resets and the scheduler's refill, and `scan_en` timed in shift mode, laid out in one new run of the flow in release 1.1's outline (doc/spec.rst, Releases). Its layout is that of run 20, which continued run 18's routed database with the clock stage of f1f1aef, and its sign-off ran at 656214f (runs/18_release13.rst). Sign-off gave **SIGNOFF OPEN**: 28 checks passed, and the one open item is the core skew goal (0.708 ns against 0.6 ns), which `signoff/pending` lists. The project's clock-tree check also misses the insertion delay (3.099 ns against 3.0 ns). Every other target is met and every other own check passes, but the design is **not signed off**. Runs 18 and 20 are its first layouts, and the clock tree stage has not been worked on for this RTL (Open items).
 
 Release 1.2 was ECO 1 on release 1.1's database (run 17, commit 6050871, SIGNOFF PASS); its patch and scripts build at 3f36d75. Release 1.1 is the layout of run 12 (commit e059855, SIGNOFF PASS), and release 1.0 that of run 9 (commit 1bb27f2); each builds from its own commit.
 
@@ -14,7 +14,34 @@ Every figure below names run 20 (layout of f1f1aef, sign-off and own checks at 6
 
 | Target | Limit | Result | Check |
 |---|---|---|---|
-@@TABLE@@
+| Port throughput (`bench_port_gbps`) | at least 7.5 Gb/s | 7.521 Gb/s | bench `+test=workload` in sign-off |
+| Last word in to first beat out, empty port (`bench_latency_cycles`) | at most 12 cycles | 11 cycles, also behind a discard of 8 to 128 cells (`+test=discard_latency`) | bench `+test=latency` in sign-off |
+| Freed cell to credit out (`bench_credit_cycles`) | at most 4 cycles | 3, counted from the read issue of the cell's last beat; discarded cells 3 from the walker's free | sign-off bench |
+| Setup, every corner | slack at least 0 | met; worst +0.069 ns (func, slow corner, `g_port[0].u_port.u_write_side.current_cell[24]` to `bank_write_data[7]`), shift +0.973 ns | sign-off |
+| Hold, every corner | slack at least 0 | met; worst +0.045 ns (fast corner, both modes, `g_port[1].u_port.bank_write_data[90]` into a RAM input) | sign-off |
+| Slew, load and fan-out | the library's limits, fan-out 8 | met at every corner in both modes, the SRAM clock pins among them | sign-off |
+| Clock pin slew | 150 ps at the typical corner | met; worst 65.6 ps | sign-off |
+| Core insertion delay | at most 3.0 ns (latest register clock arrival, slow corner) | **missed**: 3.099 ns (latest at `g_link[3].u_ingress.open_cells[7]`); mean 2.788 ns | `make clock-tree` |
+| Core skew | at most 0.6 ns | **missed**: 0.743 ns (earliest at `g_port[1].u_port.bank_write_data[51]`, 2.355 ns); sign-off's goal figure 0.708 ns | `make clock-tree`; sign-off goal |
+| Root gate enable slack | positive at the slow corner | 4.367 ns | `make clock-tree` |
+| Clock-domain crossings | every crossing listed with its scheme and reason | 11 of 11 items, 11,458 crossings | sign-off |
+| DRC, LVS, antenna | clean | DRC clean (sign-off does not check density); LVS clean; antenna clean | sign-off |
+| Static IR drop | 3% per rail | VDD 0.19% (2.23 mV), VSS 0.16% (1.92 mV) | sign-off |
+| Testbench, coverage | every run passes; 90% lines and branches | 12 of 12 runs and 9 directed extra benches; lines 99.8%, branches 99.6% | sign-off |
+| Equivalence | the netlists against the RTL | equiv 6 of 6 and rtl 6 of 6 | sign-off |
+| Gate-level simulation | the bench on both netlists | 24 of 24 items pass | sign-off |
+| Mutants | 26 of 30 main, 14 of 20 control | 26 of 30 main (86.7%), 19 of 20 control (95%) | sign-off |
+| Idle standard-cell power | at most 15% of full load | 3.71% (5.41 of 146.12 mW of standard-cell power) | `make idle-power` |
+| Hold buffers | under 8% of cell area | 0.580% (1,227 buffers, 8,905 um2); the count matches every repair stage's log | `make hold-area` |
+| Reset, four-state simulation | no control output unknown after reset | pass on the synthesized and the final netlist | `make reset-xprop-synth reset-xprop-final` |
+| Scan shift through every chain | every chain shifts | 8 of 8 chains, 11,389 registers (7 x 1,618 and 63) | `make scan-shift` |
+| Nothing on TopMetal2 | no shape | 0 shapes in the GDS and the database | `make top-metal2` |
+| Utilization | 52% at the start | 52.6% at the start, 59.5% placed, 62.3% final (cells and macros over the core) | `make utilization` |
+| Instances off the approved list | 0 | 0 in every stage's database and the final one (`flow/off_list.py`) | flow |
+| Outline | 3:2, 52% starting utilization; die area at most 4,680,700 um2 (locked goal) | 2,650.08 x 1,765.26 um die (4,678,080 um2), aspect 1.501, starting utilization 52.6% | flow, sign-off |
+| Standard cells | about 31,000 as placed in the specification's estimate | 69,377 after synthesis, 87,373 in the final layout (1,536,385 um2), QUEUES = 8 | sign-off |
+| Power, full load (typical corner) | no limit; idle power above is the target | 166.11 mW | sign-off |
+| Hand-off views | LEF, Liberty per mode and corner, netlists, SPEF, SDC, GDS | written and read back, the shift-mode models with `scan_en` arcs | `make views views-check` |
 
 ## Outline
 
@@ -58,7 +85,12 @@ Tools: the `signoff` command (the project's sign-off; only SIGNOFF PASS is signe
 
 ## Open items
 
-OPEN_ITEMS_STATUS
+Release 1.3 is not signed off. Two targets are missed on run 20's layout and stand in `signoff/pending`:
+
+- Core skew, 0.708 ns in sign-off's goal and 0.743 ns in the clock-tree check, against 0.6 ns.
+- Core insertion delay, 3.099 ns against 3.0 ns (the clock-tree check).
+
+Both come from the clock tree that the tree stage built for the new RTL. After the tree, one branch under port 1's gate reached 3.212 ns at `g_port[1].u_port.u_write_side.held_data[32]`, where a level-7 tree buffer drives 0.41 pF of wire to its leaves. The stage's balance takes the latest tap as its target and lifted every other gate's tree towards it (27 buffers in two passes), and after routing the early registers of the port trees stay at 2.36 ns. Release 1.1's tree met both limits with 64 ps and 49 ps to spare. The tree stage was not worked on for this RTL (runs/18_release13.rst).
 
 Release 1.3, known and left as they are:
 
