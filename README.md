@@ -49,7 +49,7 @@ The RTL was frozen at commit 3e07914 for release 1.1. Synthesis of that commit w
 
 ## Use
 
-The test command is `make ci`, which `.ci/run` calls. It runs the reference model's cases, `signoff run signoff/bisque_agg.toml --only lock,design,bench,coverage` (coverage also runs the seven directed extra benches), the mutant check, the flow through global placement and scan stitching, and then, on that database, `signoff run --early`, the floorplan and scan check (`flow/check_floorplan.py`) and the flow's own failing-input checks. A clean-checkout run took 13.3 minutes at four threads on 24ca435, against an aim of 20. Each flow stage is keyed to the content of the files it reads (`build/bisque_agg/keys`), so a checkout laid anew over an existing build folder redoes only stages whose inputs changed.
+The test command is `make ci`, which `.ci/run` calls. It runs the reference model's cases, `signoff run signoff/bisque_agg.toml --only lock,design,bench,coverage` (coverage also runs the nine directed extra benches), the mutant check, the flow through global placement and scan stitching, and then, on that database, `signoff run --early`, the floorplan and scan check (`flow/check_floorplan.py`) and the flow's own failing-input checks. A clean-checkout run took 13.3 minutes at four threads on 24ca435, against an aim of 20. Each flow stage is keyed to the content of the files it reads (`build/bisque_agg/keys`), so a checkout laid anew over an existing build folder redoes only stages whose inputs changed.
 
 | Command | What it does |
 |---|---|
