@@ -82,6 +82,68 @@ foreach iterm [$port_net getITerms] {
 [$root_buffer findITerm A] connect $port_net
 [$root_buffer findITerm X] connect $root_net
 
+# ROOT GATE COPIES FOR FAR REGISTER GROUPS
+# Placement puts some of a port's registers beside the units that they serve, up to 1,900 um from the port (the
+# scheduler's deficits and the queue counts beside the configuration registers). In run 18 the tree builder
+# reached port 1's group left of the port over level-7 nets of 1,300 to 1,500 um, which took those registers
+# 0.35 ns past their neighbours and set the balance target. A root gate whose registers include 32 or more
+# lying over 900 um left or right of their centre gets a copy of itself at the centre of that group, with the
+# same clock, enable and test enable, which then clocks that group alone. The copy is a root gate like the
+# others: it gets a driver below and its own tree, and the balance below treats it as a tap.
+set gate_master [[ord::get_db] findMaster sg13g2_slgcp_1]
+set far_group [expr {900 * [$block getDbUnitsPerMicron]}]
+set gate_copies 0
+set original_gates {}
+foreach iterm [$root_net getITerms] {
+    if {[[[$iterm getInst] getMaster] getName] eq "sg13g2_slgcp_1"} {
+        lappend original_gates [$iterm getInst]
+    }
+}
+foreach gate [lsort -command {apply {{a b} {string compare [$a getName] [$b getName]}}} $original_gates] {
+    set gate_net [[$gate findITerm GCLK] getNet]
+    set sinks {}
+    set sum_x 0
+    foreach iterm [$gate_net getITerms] {
+        if {[$iterm isInputSignal]} {
+            lassign [$iterm getAvgXY] found x y
+            lappend sinks [list $iterm $x $y]
+            incr sum_x $x
+        }
+    }
+    set centre_x [expr {$sum_x / max(1, [llength $sinks])}]
+    foreach side {-1 1} {
+        set group {}
+        foreach sink $sinks {
+            if {$side * ([lindex $sink 1] - $centre_x) > $far_group} {
+                lappend group $sink
+            }
+        }
+        if {[llength $group] < 32} {
+            continue
+        }
+        set x [expr {[tcl::mathop::+ {*}[lmap sink $group {lindex $sink 1}]] / [llength $group]}]
+        set y [expr {[tcl::mathop::+ {*}[lmap sink $group {lindex $sink 2}]] / [llength $group]}]
+        set copy [odb::dbInst_create $block $gate_master clkgate_copy_$gate_copies]
+        $copy setLocation $x $y
+        $copy setPlacementStatus PLACED
+        foreach pin {CLK GATE SCE} {
+            [$copy findITerm $pin] connect [[$gate findITerm $pin] getNet]
+        }
+        set copy_net [odb::dbNet_create $block clkgate_copy_net_$gate_copies]
+        $copy_net setSigType CLOCK
+        [$copy findITerm GCLK] connect $copy_net
+        foreach sink $group {
+            set iterm [lindex $sink 0]
+            $iterm disconnect
+            $iterm connect $copy_net
+        }
+        puts [format "root gate %s: %d registers from %.0f um %s of their centre go to a copy at %.1f %.1f" \
+            [$gate getName] [llength $group] [expr {$far_group / 1000.0}] [expr {$side < 0 ? "left" : "right"}] \
+            [expr {$x / 1000.0}] [expr {$y / 1000.0}]]
+        incr gate_copies
+    }
+}
+
 # ROOT GATE DRIVERS
 # A root gate (sg13g2_slgcp_1) drove the roots of its register and SRAM trees itself, up to 250 um apart, with
 # 0.5 ns of delay and 0.45 ns of slew at the slow corner. Each gate now drives one buffer at the centre of its
@@ -216,11 +278,67 @@ if {[llength $delay_chain]} {
     remove_buffers {*}$delay_chain
 }
 
+set leaf_master [[ord::get_db] findMaster sg13g2_buf_8]
+
+# REGISTERS BESIDE TREE BUFFERS
+# The tree builder also hangs a few registers on a net that drives tree buffers, a level above their neighbours.
+# In run 18 such a register of port 1 (bank_write_data[51]) was the earliest of the design after routing, 0.2 ns
+# before its neighbours. The registers within 120 um of such a net's buffer get one leaf buffer between them,
+# at their centre, which gives them their neighbours' depth; farther ones are dealt with below.
+set near_limit [expr {120 * [$block getDbUnitsPerMicron]}]
+set mixed_nets 0
+set mixed_sinks 0
+foreach net [$block getNets] {
+    if {[$net getSigType] ne "CLOCK" || [$net getFirstOutput] eq "NULL"} {
+        continue
+    }
+    set driver [[$net getFirstOutput] getInst]
+    if {![string match sg13g2_buf_* [[$driver getMaster] getName]]} {
+        continue
+    }
+    lassign [$driver getLocation] driver_x driver_y
+    set buffers 0
+    set registers {}
+    foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} {
+            continue
+        }
+        set inst [$iterm getInst]
+        set master [[$inst getMaster] getName]
+        if {[string match sg13g2_buf_* $master]} {
+            incr buffers
+        } elseif {[string match sg13g2_*df* $master]} {
+            lassign [$inst getLocation] x y
+            if {abs($x - $driver_x) + abs($y - $driver_y) <= $near_limit} {
+                lappend registers [list $iterm $x $y]
+            }
+        }
+    }
+    if {!$buffers || ![llength $registers]} {
+        continue
+    }
+    set x [expr {[tcl::mathop::+ {*}[lmap sink $registers {lindex $sink 1}]] / [llength $registers]}]
+    set y [expr {[tcl::mathop::+ {*}[lmap sink $registers {lindex $sink 2}]] / [llength $registers]}]
+    set buffer [odb::dbInst_create $block $leaf_master clkbuf_beside_$mixed_nets]
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus PLACED
+    set leaf_net [odb::dbNet_create $block clknet_beside_$mixed_nets]
+    $leaf_net setSigType CLOCK
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm X] connect $leaf_net
+    foreach sink $registers {
+        [lindex $sink 0] disconnect
+        [lindex $sink 0] connect $leaf_net
+    }
+    incr mixed_nets
+    incr mixed_sinks [llength $registers]
+}
+puts "registers beside tree buffers given a leaf buffer: $mixed_sinks on $mixed_nets nets"
+
 # REGISTERS ON UPPER BRANCHES
 # The tree builder hangs a few registers straight on an upper branch net, up to 860 um from its buffer, and in
 # run 7 those clock pins broke the clock slew limit at the typical corner. Each such register gets a leaf buffer
 # of its own beside it, which also gives it the depth of its neighbours.
-set leaf_master [[ord::get_db] findMaster sg13g2_buf_8]
 set far_limit [expr {120 * [$block getDbUnitsPerMicron]}]
 set far_sinks 0
 foreach net [$block getNets] {
