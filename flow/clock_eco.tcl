@@ -145,6 +145,51 @@ if {$round == 1} {
 }
 puts "clock eco: $sram_buffers SRAM clock buffers added"
 
+# SETUP ON SLOW WIRES
+# In run 21 the worst setup paths after routing ran from port 0's free map to the write data registers beside the
+# west payload macros. One stage of each, an a21oi_2 driving 0.30 pF of wire, took 1.4 ns with an output slew of
+# 1.9 ns, which slowed the next stage as well. That slew lies within the library's limit, so the repair at global
+# route left it. Each driver on a path under 0.1 ns of setup slack at the slow corner whose output slew exceeds
+# 0.8 ns gets a buf_16 beside it, which then drives the wire.
+set wire_buffer [[ord::get_db] findMaster sg13g2_buf_16]
+set setup_index 0
+while {[$block findInst clkeco_setup_$setup_index] ne "NULL"} {
+    incr setup_index
+}
+set slow_drivers [dict create]
+foreach path_end [find_timing_paths -path_delay max -scenes slow -group_path_count 2000 -endpoint_path_count 1 -slack_max 0.1] {
+    foreach pin [[$path_end path] pins] {
+        set name [get_full_name $pin]
+        if {[string first / $name] < 0 || [get_property $pin direction] ne "output"} {
+            continue
+        }
+        if {[get_property $pin slew_max] > 0.8} {
+            dict set slow_drivers $name $pin
+        }
+    }
+}
+dict for {name pin} $slow_drivers {
+    set inst [sta::sta_to_db_inst [$pin instance]]
+    set iterm [$inst findITerm [get_property $pin lib_pin_name]]
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} {
+        continue
+    }
+    lassign [$iterm getAvgXY] found x y
+    set buffer [odb::dbInst_create $block $wire_buffer clkeco_setup_$setup_index]
+    set buffer_net [odb::dbNet_create $block clkeco_setup_net_$setup_index]
+    incr setup_index
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus PLACED
+    $iterm disconnect
+    $iterm connect $buffer_net
+    [$buffer findITerm A] connect $buffer_net
+    [$buffer findITerm X] connect $net
+    dict set touched [$net getName] 1
+    puts [format "clock eco: %s (slew %.2f ns) drives its wire through a buffer" $name [get_property $pin slew_max]]
+}
+puts "clock eco: [dict size $slow_drivers] slow drivers on setup paths"
+
 # HOLD ON EXTRACTED PARASITICS
 # After the tree's own repair on global-route parasitics, run 12 still missed hold by up to 0.11 ns at the port
 # RAMs' inputs once the wires were extracted, since the RAM hold time is 0.59 ns at the fast corner. Each pin
