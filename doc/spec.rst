@@ -330,6 +330,8 @@ Clock gating
 
 Seven root gates (``clock_gate`` on ``sg13g2_slgcp_1``) sit at the root of the core tree, one for each link, one for each port and one for the registers (register file, counters and credit return). Four more gates of the same cell, always enabled, clock the link input registers, so those registers reach their clock at the same time as the gated registers.
 
+The clock tree stage gives a root gate whose registers include 32 or more lying over 900 um left or right of their centre a copy of itself at the centre of that group, which clocks that group alone (``flow/cts.tcl``). A copy takes its gate's clock, enable and test enable, so it opens and closes with its gate. In release 1.3's layout each port gate has one copy, for its scheduler and queue registers placed west of the die centre, and the register gate has one at each side.
+
 Every gate enable comes straight from a flop on ungated ``core_clk``, because the enable loses the tree's insertion delay from the period.
 
 - A link's enable is set by a valid word at its pins, by a word in its input register or by its ingress being busy.
@@ -338,7 +340,7 @@ Every gate enable comes straight from a flop on ungated ``core_clk``, because th
 
 Each unit has a ``busy`` output, driven from its own flops. It is 1 while the unit holds state that must still move (an open packet, a timer, FIFO entries, pipeline stages, queued packets, pending credits) and while any of its pulse outputs is 1, so a pulse always clears in the next cycle. While busy is 0 and no new input arrives, the unit's state does not change.
 
-In blanking, only the four input registers, the gate-enable flops, the reset synchronizers and the bridge's core half run on ``core_clk``, and the AHB front end runs on ``fabric_clk``. All seven root gates are closed.
+In blanking, only the four input registers, the gate-enable flops, the reset synchronizers and the bridge's core half run on ``core_clk``, and the AHB front end runs on ``fabric_clk``. All seven root gates and their copies are closed.
 
 Resets
 ======

@@ -150,7 +150,8 @@ puts "clock eco: $sram_buffers SRAM clock buffers added"
 # west payload macros. One stage of each, an a21oi_2 driving 0.30 pF of wire, took 1.4 ns with an output slew of
 # 1.9 ns, which slowed the next stage as well. That slew lies within the library's limit, so the repair at global
 # route left it. Each driver on a path under 0.1 ns of setup slack at the slow corner whose output slew exceeds
-# 0.8 ns gets a buf_16 beside it, which then drives the wire.
+# 0.5 ns gets a buf_16 beside it, which then drives the wire. At 0.8 ns the first round left -0.074 ns behind an
+# a21oi_2 with 0.61 ns of slew.
 set wire_buffer [[ord::get_db] findMaster sg13g2_buf_16]
 set setup_index 0
 while {[$block findInst clkeco_setup_$setup_index] ne "NULL"} {
@@ -163,7 +164,7 @@ foreach path_end [find_timing_paths -path_delay max -scenes slow -group_path_cou
         if {[string first / $name] < 0 || [get_property $pin direction] ne "output"} {
             continue
         }
-        if {[get_property $pin slew_max] > 0.8} {
+        if {[get_property $pin slew_max] > 0.5} {
             dict set slow_drivers $name $pin
         }
     }
