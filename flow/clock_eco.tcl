@@ -191,6 +191,68 @@ dict for {name pin} $slow_drivers {
 }
 puts "clock eco: [dict size $slow_drivers] slow drivers on setup paths"
 
+# USEFUL SKEW AT THE LEAVES
+# A leaf buffer whose registers end setup paths under 0.02 ns of slack at the slow corner gets a buf_16 ahead of
+# its input, about 0.1 ns, when every load on it is a register that starts paths with at least 0.2 ns of setup
+# slack, takes its data with at least 0.15 ns of hold slack and stays under 2.95 ns and within 0.5 ns of the
+# earliest register. The other inputs may take hold buffers below, which leave the data path alone. In run 21
+# the last setup misses ended at port 0's write data registers, which launch only into the payload macros,
+# whose hold the later clock helps.
+set skew_table [tap_table $tap_list]
+set skew_limit [expr {min(2.95, [tcl::mathfunc::min {*}[lmap row $skew_table {lindex $row 4}]] + 0.5)}]
+set skew_leaves [dict create]
+foreach path_end [find_timing_paths -path_delay max -scenes slow -group_path_count 200 -endpoint_path_count 1 -slack_max 0.02] {
+    set pin [$path_end pin]
+    if {[string first / [get_full_name $pin]] < 0} {
+        continue
+    }
+    set clock_iterm [[sta::sta_to_db_inst [$pin instance]] findITerm CLK]
+    if {$clock_iterm eq "NULL" || [$clock_iterm getNet] eq "NULL"} {
+        continue
+    }
+    set leaf [[[$clock_iterm getNet] getFirstOutput] getInst]
+    if {[string match sg13g2_buf_* [[$leaf getMaster] getName]]} {
+        dict set skew_leaves [$leaf getName] $leaf
+    }
+}
+set skew_buffers 0
+dict for {name leaf} $skew_leaves {
+    set fit 1
+    foreach iterm [[[$leaf findITerm X] getNet] getITerms] {
+        if {![$iterm isInputSignal]} {
+            continue
+        }
+        set register [$iterm getInst]
+        if {![string match sg13g2_*df* [[$register getMaster] getName]] ||
+            [late_arrival [get_pins "[$register getName]/CLK"]] > $skew_limit - 0.12} {
+            puts "clock eco: leaf $name kept, [$register getName] is late or no register"
+            set fit 0
+            break
+        }
+        foreach {pin_name side bound} {Q slack_max 0.2 D slack_min 0.15} {
+            set pin [get_pins -quiet "[$register getName]/$pin_name"]
+            if {![llength $pin]} {
+                continue
+            }
+            set slack [get_property $pin $side]
+            if {[string is double -strict $slack] && $slack < $bound} {
+                puts [format "clock eco: leaf %s kept, %s/%s %s %.3f ns" $name [$register getName] $pin_name $side $slack]
+                set fit 0
+                break
+            }
+        }
+        if {!$fit} {
+            break
+        }
+    }
+    if {$fit} {
+        insert_delay $leaf A 1
+        incr skew_buffers
+        puts "clock eco: leaf $name delayed for setup"
+    }
+}
+puts [format "clock eco: %d leaves below setup misses, %d delayed (limit %.3f ns)" [dict size $skew_leaves] $skew_buffers $skew_limit]
+
 # HOLD ON EXTRACTED PARASITICS
 # After the tree's own repair on global-route parasitics, run 12 still missed hold by up to 0.11 ns at the port
 # RAMs' inputs once the wires were extracted, since the RAM hold time is 0.59 ns at the fast corner. Each pin
