@@ -4,17 +4,17 @@ Integration notes
 
 Bisque-AGG is one hard block, ``bisque_agg``, placed once on the die. The four link receivers sit to its west, the two CSI-2 transmitters to its east and the control block to its north. Its ports, registers and protocols are given in the Bisque-AGG interface specification and its function in the Bisque-AGG specification.
 
-The figures on this page were read from the routed database of run 12, the release run of 1.1 (the frozen RTL 3e07914 with the flow of e059855), from its sign-off run and from the project's own clock-tree script on it, and each says so. Release 1.3's layout (run 20) is not signed off, and only the scan chain lengths below are its own. The clock arrivals are to be refreshed from its release run.
+The figures on this page are those of release 1.3's layout, run 21 at commit 03b2d2f. They were read from its routed database and hand-off views, from its sign-off run and from the project's own checks on it. Its sign-off run passed 28 checks and failed only on a row of the pending list that no longer applies (Results, section Sign-off verdict).
 
 Outline and layers
 ==================
 
-The die is 2,650.08 x 1,765.26 um with its origin at the lower-left corner, and the core runs from (10.08, 11.34) to (2,640.00, 1,753.92) um (release 1.1; release 1.0 was 1.44 um wider). The block uses Metal1 through TopMetal1. Signals are routed on Metal2 to Metal5, and TopMetal1 carries only the supply straps. Nothing is drawn on TopMetal2, which belongs to the chip (0 shapes in the GDS and the database of run 12, ``make top-metal2``).
+The die is 2,650.08 x 1,765.26 um with its origin at the lower-left corner, and the core runs from (10.08, 11.34) to (2,640.00, 1,753.92) um. The block uses Metal1 through TopMetal1. Signals are routed on Metal2 to Metal5, and TopMetal1 carries only the supply straps. Nothing is drawn on TopMetal2, which belongs to the chip (0 shapes in the GDS and the database of run 21, ``make top-metal2``).
 
 Pins
 ====
 
-Every signal pin lies on the edge that faces the neighbour it serves, and the south edge has none. Coordinates are pin centres along the edge, in um from the die's lower-left corner, as placed in run 12, which places them exactly as runs 7 and 8 did. East and west pins are Metal3 shapes of 1.0 x 0.2 um at a 2.52 um pitch. North pins are Metal2 shapes of 0.2 x 1.0 um at a 2.4 um pitch.
+Every signal pin lies on the edge that faces the neighbour it serves, and the south edge has none. Coordinates are pin centres along the edge, in um from the die's lower-left corner, as placed in run 21 (its final DEF). East and west pins are Metal3 shapes of 1.0 x 0.2 um at a 2.52 um pitch. North pins are Metal2 shapes of 0.2 x 1.0 um at a 2.4 um pitch.
 
 .. list-table::
    :header-rows: 1
@@ -67,17 +67,17 @@ Every signal pin lies on the edge that faces the neighbour it serves, and the so
    * - North
      - Metal2
      - ``ahb_*``
-     - x 239.52 to 443.52
+     - x 239.04 to 443.04
      - 86
    * - North
      - Metal2
      - ``core_rst_n``, ``scan_en``, ``test_mode``
-     - x 2,215.20 to 2,220.00
+     - x 2,213.76 to 2,218.56
      - 3
    * - North
      - Metal2
      - ``scan_in[7:0]``, ``scan_out[7:0]``
-     - x 2,385.60 to 2,421.60
+     - x 2,384.16 to 2,420.16
      - 16
 
 Each link's group runs from ``linkN_vc`` at its south end through the data bits to ``linkN_credit`` at its north end. Each port's group starts with ``portN_vc``, ``portN_valid`` and ``portN_ready`` at its south end. The LEF abstract gives every pin exactly.
@@ -92,21 +92,21 @@ Clocks
      - Functional
      - Shift
      - Source
-     - Arrival at the block's registers, run 12 (slow, typical, fast)
+     - Arrival at the block's registers, run 21 (slow, typical, fast)
    * - ``core_clk``
      - 117.5 MHz (8.51 ns)
      - 25 MHz
      - The link receivers' core clock, west edge. The CSI-2 transmitters' interface runs on it too.
-     - 2.39 to 2.94 ns, 1.55 to 1.96 ns, 1.07 to 1.41 ns
+     - 2.410 to 2.905 ns, 1.588 to 1.941 ns, 1.110 to 1.386 ns
    * - ``fabric_clk``
      - 50 MHz
      - 25 MHz
      - The control block, north edge
-     - 0.43 to 0.55 ns, 0.27 to 0.35 ns, 0.18 to 0.24 ns
+     - 0.433 to 0.456 ns, 0.274 to 0.296 ns, 0.180 to 0.202 ns
 
-The two clocks are asynchronous, and no path is timed between them. The arrivals are those of the project's clock-tree script on run 12 with sign-off's parasitics, at every register clock pin. The tree taps the ten SRAM macros' clocks earlier, at 1.74 to 2.04 ns at the slow corner. The mean late arrival of ``core_clk`` at the registers is 2.701 ns at the slow corner, 1.762 ns at typical and 1.230 ns at fast, and that of ``fabric_clk`` is 0.451, 0.288 and 0.192 ns.
+The two clocks are asynchronous, and no path is timed between them. The arrivals are those of the project's clock-tree script on run 21 with sign-off's parasitics, at every register clock pin. The tree taps the ten SRAM macros' clocks earlier, at 1.968 to 2.243 ns at the slow corner, 1.273 to 1.483 ns at typical and 0.877 to 1.049 ns at fast. The mean late arrival of ``core_clk`` at the registers is 2.666 ns at the slow corner, 1.738 ns at typical and 1.209 ns at fast, and that of ``fabric_clk`` is 0.444, 0.285 and 0.191 ns.
 
-Sign-off's port budgets count from a reference register whose clock arrives at 2.572, 1.678 and 1.171 ns (``core_clk``) and 0.430, 0.275 and 0.183 ns (``fabric_clk``) at the three corners. Sign-off takes, at each of the same 11,016 ``core_clk`` and 62 ``fabric_clk`` register clock pins (clock gates and SRAMs left out), the midpoint between the early and the late arrival, each with its 5% derate, averages those midpoints, and then picks the register nearest that mean. The clock-tree script's mean is of the late arrivals, which lie about 5% above the midpoints. The script now also prints the mean of the midpoints, 2.572, 1.678 and 1.171 ns for ``core_clk`` and 0.430, 0.275 and 0.183 ns for ``fabric_clk``, which agrees with sign-off's reference within the step to the nearest register. The rest of the 6% seen on release 1.0 came from the kit's Liberty (0.1.4) that the script then read, whose input capacitance ranges made the late arrivals 34 ps later at the slow corner.
+Sign-off's port budgets count from a reference register whose clock arrives at 2.539, 1.655 and 1.151 ns (``core_clk``) and 0.424, 0.271 and 0.183 ns (``fabric_clk``) at the three corners. Sign-off takes, at each of the same 11,326 ``core_clk`` and 63 ``fabric_clk`` register clock pins (clock gates and SRAMs left out), the midpoint between the early and the late arrival, each with its 5% derate, averages those midpoints, and then picks the register nearest that mean. The clock-tree script's mean is of the late arrivals, which lie about 5% above the midpoints. The script also prints the mean of the midpoints, 2.539, 1.655 and 1.151 ns for ``core_clk`` and 0.423, 0.271 and 0.182 ns for ``fabric_clk``, which agrees with sign-off's reference within the step to the nearest register.
 
 Ports and their budgets
 =======================
@@ -195,14 +195,14 @@ Scan
      - 1
      - Both at 25 MHz
 
-There are eight chains from ``scan_in[7:0]`` to ``scan_out[7:0]``. Chains 0 to 6 hold the ``core_clk`` registers (1,618 each) and chain 7 the 63 ``fabric_clk`` registers (run 18, 11,389 registers in all, each chain shifted end to end by ``make scan-shift``). In shift mode ``scan_en`` opens every clock gate. ``test_mode`` and ``scan_en`` must be tied or driven to 0 in functional mode.
+There are eight chains from ``scan_in[7:0]`` to ``scan_out[7:0]``. Chains 0 to 6 hold the ``core_clk`` registers (1,618 each) and chain 7 the 63 ``fabric_clk`` registers (run 21, 11,389 registers in all, each chain shifted end to end by ``make scan-shift``). In shift mode ``scan_en`` opens every clock gate. ``test_mode`` and ``scan_en`` must be tied or driven to 0 in functional mode.
 
 Power
 =====
 
 The supply pins are ``VDD`` and ``VSS``, each 35 TopMetal1 straps 2.2 um wide that run north-south across the core (``VDD`` from y = 11.12 um, ``VSS`` from y = 10.71 um, both to at most 1,754.55 um). The ``VDD`` straps are centred at x = 61.48 + 75.6 k um and the ``VSS`` straps at x = 23.68 + 75.6 k um (k = 0 to 34), so the two nets alternate every 37.8 um. The chip's TopMetal2 grid connects to them through TopVia2, and stripes that run east-west cross every strap.
 
-The block's static drop limit of 3% per rail counts from its TopMetal1 pins inward, with ideal supplies at those pins. Run 12 measured 0.12% (1.49 mV) on ``VDD`` and 0.15% (1.81 mV) on ``VSS`` at the typical corner with the workload's average power (160.3 mW, the macros' share from their Liberty views). The drops of the two levels add, so the chip's grid down to the TopMetal1 pins may take at most the die's limit less the block's share. With a die limit of 3% that leaves 2.88% on ``VDD`` and 2.85% on ``VSS``. The share is taken again from each release run.
+The block's static drop limit of 3% per rail counts from its TopMetal1 pins inward, with ideal supplies at those pins. Run 21 measured 0.16% (1.88 mV) on ``VDD`` and 0.14% (1.73 mV) on ``VSS`` at the typical corner with the workload's average power (163.4 mW, the macros' share from their Liberty views). The drops of the two levels add, so the chip's grid down to the TopMetal1 pins may take at most the die's limit less the block's share. With a die limit of 3% that leaves 2.84% on ``VDD`` and 2.86% on ``VSS``. The share is taken again from each release run.
 
 Link words should stay invalid in blanking. The idle power target is measured with the links in blanking and the clocks running, and a valid word wakes its link's clock gate.
 
@@ -249,7 +249,7 @@ Notes on the views:
 
 - The abstract's obstructions cover each layer from Metal1 to TopMetal1 in full, apart from the signal pins (with the layer's spacing on either side along the edge) and the TopMetal1 supply pins. Each signal pin carries the gate area (inputs) or diffusion area (outputs) of the cells behind it, taken from the kit's LEF. The metal area of the block's own wire behind each pin is not given, because the block's antenna check already covers that wire up to the pin. No chip-level route has been tried against the abstract yet.
 - Each timing model is written in a session that holds only its own corner, because with several corners loaded the writer gives every model the slow corner's clock-to-output. Each model is written from its own mode's constraints without the clock ports' driving cell, which the writer would otherwise count into every arc. ``VDD`` and ``VSS`` are supply pins of the model, and its area is the outline.
-- The shift models differ from the functional ones only in the setup of the reset inputs. At the slow corner the setup of ``core_rst_n`` is -1.369 ns in the functional model and 4.052 ns in the shift model, and that of ``fabric_rst_n`` is 0.197 ns and 1.552 ns. Every other value agrees within 0.3 ps. The reset inputs differ because ``test_mode`` sends them straight to the registers, past their synchronizers.
+- The shift models differ from the functional ones in the setup of the reset inputs and in the arcs of ``scan_en``, which only they carry. At the slow corner the setup of ``core_rst_n`` is -1.280 ns in the functional model and 4.246 ns in the shift model, and that of ``fabric_rst_n`` is 0.197 ns and 1.362 ns (run 21). Every other value agrees within 0.3 ps. The reset inputs differ because ``test_mode`` sends them straight to the registers, past their synchronizers.
 - The SPEF files are sign-off's extraction of the same database when it is at hand, with the kit's rules and via resistances. The slow and fast files carry the nominal capacitance times 1.12 and 0.88. Without that extraction, the views extract the database with the flow's rules and scale it the same way, but without the via resistances.
 - The written SDC fixes the reference register of each port budget as found at the slow corner with its parasitics. The source constraints choose it again for each corner and need the ``signoff`` command's ``/opt/signoff/sdc.tcl`` to be installed.
 - The SRAM timing inside the models rests on the kit's SRAM Liberty views. The macros have no 1.32 V view at -40 C, so the fast model uses their -55 C view.
@@ -257,7 +257,7 @@ Notes on the views:
 Cell list
 =========
 
-The block uses only the approved cell list, whose rule is given in the specification, section Approved cells. A script derives the list from the installed kit at build time and reports every routed instance off it. The hand-off includes the list and the off-list report, and the report must show no instance (none in run 12). Any ECO cell that the chip team adds inside the block is bound by the same list.
+The block uses only the approved cell list, whose rule is given in the specification, section Approved cells. A script derives the list from the installed kit at build time and reports every routed instance off it. The hand-off includes the list and the off-list report, and the report must show no instance (none in run 21). Any ECO cell that the chip team adds inside the block is bound by the same list.
 
 Release 1.3
 ===========

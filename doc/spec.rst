@@ -330,7 +330,7 @@ Clock gating
 
 Seven root gates (``clock_gate`` on ``sg13g2_slgcp_1``) sit at the root of the core tree, one for each link, one for each port and one for the registers (register file, counters and credit return). Four more gates of the same cell, always enabled, clock the link input registers, so those registers reach their clock at the same time as the gated registers.
 
-The clock tree stage gives a root gate whose registers include 32 or more lying over 900 um left or right of their centre a copy of itself at the centre of that group, which clocks that group alone (``flow/cts.tcl``). A copy takes its gate's clock, enable and test enable, so it opens and closes with its gate. In release 1.3's layout each port gate has one copy, for its scheduler and queue registers placed west of the die centre, and the register gate has one at each side.
+The clock tree stage gives a root gate whose registers include 32 or more lying over 900 um left or right of their centre a copy of itself at the centre of that group, which clocks that group alone (``flow/cts.tcl``). A copy takes its gate's clock, enable and test enable, so it opens and closes with its gate. In release 1.3's layout each port gate has one copy, for its registers placed west of the die centre (the write data of the west payload macros, the scheduler's deficits and the queue counts), and the register gate has one at each side.
 
 Every gate enable comes straight from a flop on ungated ``core_clk``, because the enable loses the tree's insertion delay from the period.
 

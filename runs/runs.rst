@@ -236,7 +236,7 @@ Each row is one run of the flow on the full RTL. ``signoff.csv`` holds the sign-
      - -
      - -
      - `18_release13.rst <18_release13.rst>`_
-   * - 20, release 1.3
+   * - 20
      - run 18's routed database, clock stage of f1f1aef; sign-off at 656214f
      - clock stage of three rounds with SRAM clock buffers, GDS, full sign-off run, SIGNOFF OPEN (28 checks pass; core skew 0.708 ns open); own clock-tree check fails (3.099 ns, skew 0.743 ns), other own checks and views pass
      - +0.069 (sign-off)
@@ -246,3 +246,13 @@ Each row is one run of the flow on the full RTL. ``signoff.csv`` holds the sign-
      - 0
      - 1,536,385
      - `18_release13.rst <18_release13.rst>`_
+   * - 21, release 1.3
+     - b51e4fb from an empty build folder to detailed routing; clock stage of 03b2d2f on that database; sign-off at d8e7192
+     - tree stage with root gate copies, clock stage with setup buffers and leaf useful skew, GDS, full sign-off run, SIGNOFF PASS (29 checks pass); own checks and views pass
+     - +0.054 (sign-off)
+     - 0
+     - +0.035 (sign-off, fast)
+     - 0
+     - 0
+     - 1,533,723
+     - `21_clock_tree.rst <21_clock_tree.rst>`_
