@@ -4,7 +4,7 @@ Integration notes
 
 Bisque-AGG is one hard block, ``bisque_agg``, placed once on the die. The four link receivers sit to its west, the two CSI-2 transmitters to its east and the control block to its north. Its ports, registers and protocols are given in the Bisque-AGG interface specification and its function in the Bisque-AGG specification.
 
-The figures on this page are those of release 1.3's layout, run 21 at commit 03b2d2f. They were read from its routed database and hand-off views, from its sign-off run and from the project's own checks on it. Its sign-off run passed 28 checks and failed only on a row of the pending list that no longer applies (Results, section Sign-off verdict).
+The figures on this page are those of release 1.3's layout, run 21 at commit 03b2d2f. They were read from its routed database and hand-off views, from its sign-off run and from the project's own checks on it. Its sign-off gave SIGNOFF PASS (Results, section Sign-off verdict).
 
 Outline and layers
 ==================
@@ -264,7 +264,7 @@ Release 1.3
 
 Release 1.3 holds release 1.2's virtual-channel remap (MAP bits [14:12]) and repairs in the queue manager, the scheduler and the AHB front end, in one new run of the flow. ID reads 0xB15CA602, as in release 1.2, and 0xB15CA601 in release 1.1.
 
-- The ports, the pin positions, the outline and the supply straps are those of release 1.1.
+- The ports, the outline and the supply straps are those of release 1.1. The east and west pins sit where release 1.1 had them, and the north pins lie 0.48 to 1.44 um west of release 1.1's positions. The pin table above gives run 21's.
 - The placement, the clock tree, the routing and the scan chains are new, so every hand-off view must be taken again: the GDS, the abstract, the netlists, the SPEF, the timing models of both modes and the SDC. The chip's timing, LVS and DRC must then be run again with them, and scan patterns generated again from the new netlist.
 - ``scan_en`` now has setup and hold arcs in the shift-mode timing models, and must be timed at chip level in shift against both clocks.
 - A transfer taken right after both resets while the core is still in reset, or in the first edges after its rise, may now end ERROR after its wait states (interface specification, Resets). Software that accesses the block right after both resets must retry on ERROR or wait for the core's reset to end.

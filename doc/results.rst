@@ -251,7 +251,7 @@ Approved cells
 Sign-off verdict
 ================
 
-Sign-off run 21 (``signoff run signoff/bisque_agg.toml -j 8 --record``, inside ``make -k signoff``) gave SIGNOFF FAIL: 28 checks passed, and goals failed on one item only. That item is the pending row for the core skew (``bisque_agg:goals:clock_skew_ns``), under which nothing fails any more, since the skew goal itself passes at 0.471 ns against 0.6 ns. The row must be removed from ``signoff/pending`` before the design can be signed off. Lock, frozen, rebuilt, levels, faults and record were not applicable. The run wrote its 23 figures to ``runs/signoff.csv``. DRC took 3,461 s.
+Sign-off of run 21 (``signoff run signoff/bisque_agg.toml -j 8 --record`` at d8e7192) gave SIGNOFF PASS: 29 checks passed, and frozen, rebuilt, levels, faults and record were not applicable. It wrote its 23 figures to ``runs/signoff.csv``. DRC took 3,662 s. An earlier run on the same layout at 03b2d2f, inside ``make -k signoff``, passed the same 28 other checks and failed goals only on a row of the pending list for the core skew, under which nothing failed any more. d8e7192 removes that row. ``runs/21_signoff.txt`` holds the summary lines.
 
 .. list-table:: Sign-off checks of run 21
    :header-rows: 1
@@ -259,10 +259,8 @@ Sign-off run 21 (``signoff run signoff/bisque_agg.toml -j 8 --record``, inside `
    * - Status
      - Checks
    * - Pass
-     - lock, design, bench (16 of 16), size, structure, placement, antenna, crossings (11 of 11), grid, macros, coverage, parasitics, electrical (19 of 19), corners, slack (39 of 39), exceptions, clocks (16 of 16), constrained, sdc, routing, power, gatesim (24 of 24), equiv, rtl, mutants, ir, lvs (11 of 11), drc (3 of 3)
-   * - Fail
-     - goals (6 of 7: the six goals pass, and the stale pending row fails)
+     - lock, design, bench (16 of 16), size, structure, placement, antenna, crossings (11 of 11), grid, macros, coverage, parasitics, electrical (19 of 19), corners, slack (39 of 39), exceptions, clocks (16 of 16), constrained, sdc, routing, power, gatesim (24 of 24), equiv, rtl, mutants, ir, lvs (11 of 11), drc (3 of 3), goals (6 of 6)
    * - Not applicable
      - frozen, rebuilt, levels, faults, record
 
-The project's own checks, run after sign-off on the same layout, all passed: ``reset_xprop`` on the synthesized and the final netlist, ``scan_shift`` (8 chains, 11,389 registers), ``hold_area``, ``top_metal2`` (no TopMetal2 shape in the GDS or the database), ``idle_power``, ``clock_tree`` and ``utilization`` (52.63% at the start, 62.27% in the final database).
+The project's own checks, run after the first sign-off run on the same layout, all passed: ``reset_xprop`` on the synthesized and the final netlist, ``scan_shift`` (8 chains, 11,389 registers), ``hold_area``, ``top_metal2`` (no TopMetal2 shape in the GDS or the database), ``idle_power``, ``clock_tree`` and ``utilization`` (52.63% at the start, 62.27% in the final database).

@@ -564,7 +564,7 @@ The two Murphi models are run by ``make model``, at the smallest size at which r
 Releases
 ========
 
-Release 1.3 is what ``make`` builds: one run of the whole flow on RTL that holds release 1.2's VC remap and five repairs, in release 1.1's outline and floorplan. ID reads 0xB15CA602, as in release 1.2. Its first layouts miss the core skew and insertion delay limits, so it is not signed off yet (README, Open items).
+Release 1.3 is what ``make`` builds: one run of the whole flow on RTL that holds release 1.2's VC remap and five repairs, in release 1.1's outline and floorplan. ID reads 0xB15CA602, as in release 1.2. Its layout is run 21's, signed off (README, Targets and results).
 
 - A DISCARD no longer waits at the command FIFO head for the walker (Command FIFO).
 - A transfer taken after both resets no longer ends OKAY without reaching the core, and the AHB response is decided from a fabric copy of the core's verdict (interface, Resets).

@@ -2,45 +2,45 @@
 
 Bisque-AGG is the camera link aggregation hub of a four-link automotive camera deserializer. It takes packets from four camera links on the west edge, checks their CRC-16, stores them in the packet buffers of two output ports and sends them east to two CSI-2 transmitters as 64-bit valid/ready streams. Each port keeps one linked-list queue per stream in four 512x32 payload macros and one 256x16 link RAM, and serves its queues by deficit weighted round robin. Every freed cell returns a credit to its link. Configuration and counters sit behind an AHB-Lite slave on the fabric clock. The design is one flat level, `bisque_agg`, on IHP SG13G2 at 117.5 MHz.
 
-![Routed design, run 20 (release 1.3)](runs/20_final.png)
+![Routed design, run 21 (release 1.3)](runs/21_final.png)
 
-**Release 1.3** is what `make` builds: the RTL of release 1.2 (a virtual-channel remap per stream, MAP bits [14:12], ID 0xB15CA602) with repairs of the discard walk, the AHB bridge across resets and the scheduler's refill, and `scan_en` timed in shift mode, laid out in one new run of the flow in release 1.1's outline (doc/spec.rst, Releases). Its layout is that of run 20, which continued run 18's routed database with the clock stage of f1f1aef, and its sign-off ran at 656214f (runs/18_release13.rst). Sign-off gave **SIGNOFF OPEN**: 28 checks passed, and the one open item is the core skew goal (0.708 ns against 0.6 ns), which `signoff/pending` lists. The project's clock-tree check also misses the insertion delay (3.099 ns against 3.0 ns). Every other target is met and every other own check passes, but the design is **not signed off**. Runs 18 and 20 are its first layouts, and the clock tree stage has not been worked on for this RTL (Open items).
+**Release 1.3** is what `make` builds: the RTL of release 1.2 (a virtual-channel remap per stream, MAP bits [14:12], ID 0xB15CA602) with repairs of the discard walk, the AHB bridge across resets and the scheduler's refill, and `scan_en` timed in shift mode, laid out in one run of the flow in release 1.1's outline (doc/spec.rst, Releases). Its layout is that of run 21, built from an empty build folder through detailed routing at b51e4fb, with the clock stage, fill and GDS of 03b2d2f, which the stage keys redid on that routed database (runs/21_clock_tree.rst). The files that the stages up to detailed routing read are the same at both commits. Sign-off of that layout at d8e7192 gave **SIGNOFF PASS**, and every own check passes. Runs 18 and 20 were the first layouts of this RTL and missed the core insertion delay and skew limits (runs/18_release13.rst).
 
 Release 1.2 was ECO 1 on release 1.1's database (run 17, commit 6050871, SIGNOFF PASS); its patch and scripts build at 3f36d75. Release 1.1 is the layout of run 12 (commit e059855, SIGNOFF PASS), and release 1.0 that of run 9 (commit 1bb27f2); each builds from its own commit.
 
 ## Targets and results
 
-Every figure below names run 20 (layout of f1f1aef, sign-off and own checks at 656214f) unless it says otherwise.
+Every figure below names run 21 (layout of 03b2d2f, sign-off at d8e7192, own checks at 03b2d2f) unless it says otherwise.
 
 | Target | Limit | Result | Check |
 |---|---|---|---|
 | Port throughput (`bench_port_gbps`) | at least 7.5 Gb/s | 7.521 Gb/s | bench `+test=workload` in sign-off |
 | Last word in to first beat out, empty port (`bench_latency_cycles`) | at most 12 cycles | 11 cycles, also behind a discard of 8 to 128 cells (`+test=discard_latency`) | bench `+test=latency` in sign-off |
 | Freed cell to credit out (`bench_credit_cycles`) | at most 4 cycles | 3, counted from the read issue of the cell's last beat; discarded cells 3 from the walker's free | sign-off bench |
-| Setup, every corner | slack at least 0 | met; worst +0.069 ns (func, slow corner, `g_port[0].u_port.u_write_side.current_cell[24]` to `bank_write_data[7]`), shift +0.973 ns | sign-off |
-| Hold, every corner | slack at least 0 | met; worst +0.045 ns (fast corner, both modes, `g_port[1].u_port.bank_write_data[90]` into a RAM input) | sign-off |
+| Setup, every corner | slack at least 0 | met; worst +0.054 ns (func, slow corner, `g_port[0].u_port.u_free_map.odd_count[0]` to `bank_write_data[37]`), shift +0.969 ns | sign-off |
+| Hold, every corner | slack at least 0 | met; worst +0.035 ns (fast corner, both modes, `g_port[1].u_port.u_write_side.held_data[41]` to port 0's `held_data[237]`) | sign-off |
 | Slew, load and fan-out | the library's limits, fan-out 8 | met at every corner in both modes, the SRAM clock pins among them | sign-off |
-| Clock pin slew | 150 ps at the typical corner | met; worst 65.6 ps | sign-off |
-| Core insertion delay | at most 3.0 ns (latest register clock arrival, slow corner) | **missed**: 3.099 ns (latest at `g_link[3].u_ingress.open_cells[7]`); mean 2.788 ns | `make clock-tree` |
-| Core skew | at most 0.6 ns | **missed**: 0.743 ns (earliest at `g_port[1].u_port.bank_write_data[51]`, 2.355 ns); sign-off's goal figure 0.708 ns | `make clock-tree`; sign-off goal |
-| Root gate enable slack | positive at the slow corner | 4.367 ns | `make clock-tree` |
+| Clock pin slew | 150 ps at the typical corner | met; worst 57.8 ps | sign-off |
+| Core insertion delay | at most 3.0 ns (latest register clock arrival, slow corner) | met; 2.905 ns (latest at `g_port[0].u_port.u_egress.bank_capture[82]`); mean 2.666 ns | `make clock-tree` |
+| Core skew | at most 0.6 ns | met; 0.495 ns (earliest at `g_link[0].u_ingress.entry_high[18]`, 2.410 ns); sign-off's goal figure 0.471 ns | `make clock-tree`; sign-off goal |
+| Root gate enable slack | positive at the slow corner | 4.868 ns | `make clock-tree` |
 | Clock-domain crossings | every crossing listed with its scheme and reason | 11 of 11 items, 11,458 crossings | sign-off |
 | DRC, LVS, antenna | clean | DRC clean (sign-off does not check density); LVS clean; antenna clean | sign-off |
-| Static IR drop | 3% per rail | VDD 0.19% (2.23 mV), VSS 0.16% (1.92 mV) | sign-off |
+| Static IR drop | 3% per rail | VDD 0.16% (1.88 mV), VSS 0.14% (1.73 mV) | sign-off |
 | Testbench, coverage | every run passes; 90% lines and branches | 12 of 12 runs and 9 directed extra benches; lines 99.8%, branches 99.6% | sign-off |
 | Equivalence | the netlists against the RTL | equiv 6 of 6 and rtl 6 of 6 | sign-off |
 | Gate-level simulation | the bench on both netlists | 24 of 24 items pass | sign-off |
 | Mutants | 26 of 30 main, 14 of 20 control | 26 of 30 main (86.7%), 19 of 20 control (95%) | sign-off |
-| Idle standard-cell power | at most 15% of full load | 3.71% (5.41 of 146.12 mW of standard-cell power) | `make idle-power` |
-| Hold buffers | under 8% of cell area | 0.580% (1,227 buffers, 8,905 um2); the count matches every repair stage's log | `make hold-area` |
+| Idle standard-cell power | at most 15% of full load | 3.99% (5.72 of 143.45 mW of standard-cell power) | `make idle-power` |
+| Hold buffers | under 8% of cell area | 0.494% (1,044 buffers, 7,577 um2); the count matches every repair stage's log | `make hold-area` |
 | Reset, four-state simulation | no control output unknown after reset | pass on the synthesized and the final netlist | `make reset-xprop-synth reset-xprop-final` |
 | Scan shift through every chain | every chain shifts | 8 of 8 chains, 11,389 registers (7 x 1,618 and 63) | `make scan-shift` |
 | Nothing on TopMetal2 | no shape | 0 shapes in the GDS and the database | `make top-metal2` |
 | Utilization | 52% at the start | 52.6% at the start, 59.5% placed, 62.3% final (cells and macros over the core) | `make utilization` |
 | Instances off the approved list | 0 | 0 in every stage's database and the final one (`flow/off_list.py`) | flow |
 | Outline | 3:2, 52% starting utilization; die area at most 4,680,700 um2 (locked goal) | 2,650.08 x 1,765.26 um die (4,678,080 um2), aspect 1.501, starting utilization 52.6% | flow, sign-off |
-| Standard cells | about 31,000 as placed in the specification's estimate | 69,377 after synthesis, 87,373 in the final layout (1,536,385 um2), QUEUES = 8 | sign-off |
-| Power, full load (typical corner) | no limit; idle power above is the target | 166.11 mW | sign-off |
+| Standard cells | about 31,000 as placed in the specification's estimate | 69,377 after synthesis, 87,188 in the final layout (1,533,723 um2), QUEUES = 8 | sign-off |
+| Power, full load (typical corner) | no limit; idle power above is the target | 163.44 mW | sign-off |
 | Hand-off views | LEF, Liberty per mode and corner, netlists, SPEF, SDC, GDS | written and read back, the shift-mode models with `scan_en` arcs | `make views views-check` |
 
 ## Outline
@@ -49,7 +49,7 @@ The RTL was frozen at commit 3e07914 for release 1.1. Synthesis of that commit w
 
 ## Use
 
-The test command is `make ci`, which `.ci/run` calls. It runs the reference model's cases, `signoff run signoff/bisque_agg.toml --only lock,design,bench,coverage` (coverage also runs the nine directed extra benches), the mutant check, the flow through global placement and scan stitching, and then, on that database, `signoff run --early`, the floorplan and scan check (`flow/check_floorplan.py`) and the flow's own failing-input checks. A clean-checkout run took 13.3 minutes at four threads on 24ca435, against an aim of 20. Each flow stage is keyed to the content of the files it reads (`build/bisque_agg/keys`), so a checkout laid anew over an existing build folder redoes only stages whose inputs changed.
+The test command is `make ci`, which `.ci/run` calls. It runs the reference model's cases, `signoff run signoff/bisque_agg.toml --only lock,design,bench,coverage` (coverage also runs the nine directed extra benches), the mutant check, the flow through global placement and scan stitching, and then, on that database, `signoff run --early`, the floorplan and scan check (`flow/check_floorplan.py`) and the flow's own failing-input checks. A clean-checkout run with an empty HOME took 15.0 minutes at four threads on d8e7192, while a sign-off run shared the machine, against an aim of 20. Each flow stage is keyed to the content of the files it reads (`build/bisque_agg/keys`), so a checkout laid anew over an existing build folder redoes only stages whose inputs changed.
 
 | Command | What it does |
 |---|---|
@@ -57,7 +57,7 @@ The test command is `make ci`, which `.ci/run` calls. It runs the reference mode
 | `make mutants` | the mutant check through `signoff` |
 | `make place` | synthesis, floorplan, pins, scan, power grid and placement, a database per stage under `build/bisque_agg/` |
 | `make global_place` | the flow through global placement and scan stitching, as CI runs it |
-| `make cts route finish` | clock tree, routing, the clock balance and hold repair on the routed database (`5_2_clock.odb`), fill and GDS |
+| `make cts route finish` | clock tree, routing, the clock balance, setup buffers, useful skew and hold repair on the routed database (`5_2_clock.odb`), fill and GDS |
 | `make views views-check` | the hand-off views from the final database (LEF, Liberty per mode and corner, netlists, SPEF, SDC) and their read-back test |
 | `make routed-repair` | repair on the routed database, written beside the final database as `6_1_repair.odb` (not part of the signed-off flow; runs/08) |
 | `make -k signoff` | the whole flow, `signoff run` on every check, and the project's own checks; `SIGNOFF_FLAGS=--record` also writes the figures to `runs/signoff.csv` |
@@ -85,13 +85,6 @@ Tools: the `signoff` command (the project's sign-off; only SIGNOFF PASS is signe
 
 ## Open items
 
-Release 1.3 is not signed off. Two targets are missed on run 20's layout and stand in `signoff/pending`:
-
-- Core skew, 0.708 ns in sign-off's goal and 0.743 ns in the clock-tree check, against 0.6 ns.
-- Core insertion delay, 3.099 ns against 3.0 ns (the clock-tree check).
-
-Both come from the clock tree that the tree stage built for the new RTL. After the tree, one branch under port 1's gate reached 3.212 ns at `g_port[1].u_port.u_write_side.held_data[32]`, where a level-7 tree buffer drives 0.41 pF of wire to its leaves. The stage's balance takes the latest tap as its target and lifted every other gate's tree towards it (27 buffers in two passes), and after routing the early registers of the port trees stay at 2.36 ns. Release 1.1's tree met both limits with 64 ps and 49 ps to spare. The tree stage was not worked on for this RTL (runs/18_release13.rst).
-
 Release 1.3, known and left as they are:
 
 - The short-packet burst needs 16 free cells of each parity. A link's long packet keeps to cells of one parity, so a single packet of more than about 120 cells in the buffer, queued or being walked, can leave too few, and both links' following packets are then truncated (doc/design_review.rst, FX-6). No testbench run covers this case.
@@ -100,7 +93,8 @@ Release 1.3, known and left as they are:
 - A queue that receives its first packet in the cycle the scheduler's eligibility register is formed is left out for that cycle, so a refill pick can go to a queue with a lower deficit. The scheduler's bounds still hold. This was the same before the scheduler repair.
 - The mutant check meets its bar at 26 of 30. The four main-draw survivors are two mutants that hold a clock-gate enable open, through the register gate's enable and a port's busy flag (power only; the idle-power script is the check that sees them) and two that take the reset off the AHB request address register and off the request synchronizer's second stage. Both are reloaded before any use: the address at every accept, and the synchronizer stage by the core clock, which runs through every reset of the specified length. The control survivor commits zeroed values in a window of a fabric reset where the specification allows the write to be lost.
 - The queue-pipeline Murphi model follows the RTL's registered stages only at a small size (doc/models.rst gives the bounds). The room flag of the command FIFO at full size is not proven by the model. A room flag that leaves out the current cycle's pushes survives every testbench run, `room_limit` included, since that run fills the FIFO to exactly 16 entries. The model holds one pending walk, so a walk queue taken newest-first would pass it.
-- The clock tree stage balances the root gates' trees on the placement estimate, and `flow/clock_eco.tcl` measures the taps again on extracted wires after routing and adds balance buffers, then hold buffers in two further rounds, each on the wires of the round before. It only adds cells, since removing a buffer inside the incremental route stopped the global router (GRT-0703). The skew is mostly the spread inside the tree builder's port trees, which was not worked on (runs/11_planned_trunk.rst).
+- The clock tree stage gives a root gate whose registers include a group of 32 or more over 900 um west or east of their centre a copy of itself for that group, and balances the gates' trees on the placement estimate. `flow/clock_eco.tcl` then measures the taps again on extracted wires after routing and adds balance buffers, buffers beside slow drivers on paths near a setup miss, and a buffer ahead of a leaf whose registers end a setup miss (useful skew), then hold buffers in two further rounds, each on the wires of the round before. It only adds cells, since removing a buffer inside the incremental route stopped the global router (GRT-0703). The copy rule's bounds were set on run 18's placement and the clock stage's bounds on run 21's routed database, and no other layout has been tried with them (runs/21_clock_tree.rst).
+- The worst setup paths (+0.054 ns in sign-off) run from port 0's free map to the write data registers beside the west payload macros, about 1,200 um away. Run 21 meets them with three leaf buffers of useful skew under those registers, and the margin rests on that.
 - The flow and sign-off both time standard cells with the flow platform's Liberty (0.1.3). The kit's 0.1.4 has the same tables but real input capacitance ranges, under which a design closed on 0.1.3 keeps about 45 ps less hold margin (runs/12_release.rst). The cell list still reads the kit's file for cell names and functions.
 - The repair on the routed database (`make routed-repair`) remains outside the signed-off flow (runs/08).
 - The hold-area count relies on the resizer's habit of restarting its logged count when it undoes an insertion; a buffer added and removed in one session would not be told apart.
