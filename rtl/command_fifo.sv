@@ -1,6 +1,6 @@
 // Port-A command FIFO with a two-slot input register and a registered head.
 module command_fifo #(
-  parameter int WIDTH = 38,
+  parameter int WIDTH = 46,
   parameter int DEPTH = 16
 ) (
   input  logic                  clk,

@@ -30,7 +30,7 @@ module port_path
   output logic                     busy
 );
 
-  localparam int COMMAND_WIDTH = 38;
+  localparam int COMMAND_WIDTH = 46;
 
   // WRITE SIDE
   logic             command_room;
@@ -49,6 +49,7 @@ module port_path
   cell_desc_t [1:0] push_desc;
   logic [1:0][7:0]  push_extra;
   logic [1:0][3:0]  push_queue;
+  logic [1:0][7:0]  push_before;
   logic             write_busy;
 
   write_side u_write_side (
@@ -80,6 +81,7 @@ module port_path
     .command_desc    (push_desc),
     .command_extra   (push_extra),
     .command_queue   (push_queue),
+    .command_before  (push_before),
     .busy            (write_busy)
   );
 
@@ -94,10 +96,11 @@ module port_path
   cell_desc_t                    head_desc;
   logic [7:0]                    head_extra;
   logic [3:0]                    head_queue;
+  logic [7:0]                    head_before;
 
   always_comb begin
     for (int s = 0; s < 2; s++) begin
-      push_data[s] = {push_kind[s], push_address[s], push_desc[s], push_extra[s], push_queue[s]};
+      push_data[s] = {push_kind[s], push_address[s], push_desc[s], push_extra[s], push_queue[s], push_before[s]};
     end
   end
 
@@ -116,7 +119,7 @@ module port_path
     .busy       (fifo_busy)
   );
 
-  assign {head_kind, head_address, head_desc, head_extra, head_queue} = head_data;
+  assign {head_kind, head_address, head_desc, head_extra, head_queue, head_before} = head_data;
 
   // FREE CELLS
   logic [1:0]      free_valid;
@@ -147,7 +150,8 @@ module port_path
   logic [7:0]        link_a_address;
   cell_desc_t        link_a_write_data;
   logic [7:0]        link_a_read_cell;
-  logic [7:0]        unused_link_a_bits;   // fill, end and stream are not needed by the walker
+  logic [3:0]        link_a_read_stream;
+  logic [3:0]        unused_link_a_bits;   // fill and end are not needed by the walker
   logic              link_b_read;
   logic [7:0]        link_b_address;
   cell_desc_t        link_b_read_data;
@@ -182,12 +186,14 @@ module port_path
     .command_desc      (head_desc),
     .command_extra     (head_extra),
     .command_queue     (head_queue),
+    .command_before    (head_before),
     .command_pop       (head_pop),
     .link_a_read       (link_a_read),
     .link_a_write      (link_a_write),
     .link_a_address    (link_a_address),
     .link_a_write_data (link_a_write_data),
     .link_a_read_cell  (link_a_read_cell),
+    .link_a_read_stream (link_a_read_stream),
     .link_b_read       (link_b_read),
     .link_b_address    (link_b_address),
     .link_b_read_data  (link_b_read_data),
@@ -307,7 +313,7 @@ module port_path
     .a_write      (link_a_write),
     .a_address    (link_a_address),
     .a_write_data (link_a_write_data),
-    .a_read_data  ({link_a_read_cell, unused_link_a_bits}),
+    .a_read_data  ({link_a_read_cell, unused_link_a_bits, link_a_read_stream}),
     .b_read       (link_b_read),
     .b_address    (link_b_address),
     .b_read_data  (link_b_read_data)

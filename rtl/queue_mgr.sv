@@ -11,6 +11,7 @@ module queue_mgr
   input  cell_desc_t              command_desc,
   input  logic [7:0]              command_extra,
   input  logic [3:0]              command_queue,
+  input  logic [7:0]              command_before,
   output logic                    command_pop,
 
   output logic                    link_a_read,
@@ -18,6 +19,7 @@ module queue_mgr
   output logic [7:0]              link_a_address,
   output cell_desc_t              link_a_write_data,
   input  logic [7:0]              link_a_read_cell,
+  input  logic [3:0]              link_a_read_stream,
   output logic                    link_b_read,
   output logic [7:0]              link_b_address,
   input  cell_desc_t              link_b_read_data,
@@ -86,6 +88,9 @@ module queue_mgr
   cell_desc_t        write_data;
   logic              walk_active;
   logic              discard_pop;
+  logic              discard_join;
+  logic [7:0]        walk_last;
+  cell_desc_t        join_desc;
 
   always_comb begin
     queue_tail = '0;
@@ -113,9 +118,14 @@ module queue_mgr
   assign append_to_head = append_step & !queue_has;
   assign append_desc = is_append ? command_desc : first_desc;
 
-  assign write_port_a = chain_step | append_to_ram;
-  assign write_address = chain_step ? command_address : queue_tail;
-  assign write_data = chain_step ? command_desc : append_desc;
+  assign join_desc.id = command_address;
+  assign join_desc.fill = 3'd7;
+  assign join_desc.eop = 1'b0;
+  assign join_desc.stream = command_desc.stream;
+
+  assign write_port_a = chain_step | append_to_ram | discard_join;
+  assign write_address = chain_step ? command_address : (discard_join ? walk_last : queue_tail);
+  assign write_data = chain_step ? command_desc : (discard_join ? join_desc : append_desc);
 
   assign command_pop = is_chain | append_step | discard_pop;
   assign increment = {QUEUES{append_step}} & command_onehot;
@@ -132,14 +142,16 @@ module queue_mgr
 
   // DISCARD WALKER
   // Port A reads the chain of an error-ended packet when no command writes, and
-  // frees one cell a cycle. The next cell comes straight from DOUT when the walk
-  // keeps the port, and is held in walk_cell after a stall.
+  // frees one cell a cycle. The next cell and its stream come straight from DOUT
+  // when the walk keeps the port, and are held in walk_cell and walk_stream after
+  // a stall.
   logic [7:0] walk_cell;
-  logic [7:0] walk_last;
   logic [7:0] walk_remaining;    // cells after the one visited
   logic [3:0] walk_stream;
+  logic [3:0] walk_last_stream;
   logic       walk_from_dout;
   logic [7:0] walk_visit;
+  logic [3:0] walk_visit_stream;
   logic       walk_needs_read;
   logic       walk_step;
   logic       walk_read;
@@ -150,10 +162,12 @@ module queue_mgr
   logic [7:0] single_cell;
   logic [3:0] single_stream;
 
-  // A one-cell discard needs no read. It is freed from single_cell in the cycle
-  // after it leaves the FIFO, and a walk in progress waits that cycle, so bursts
-  // of short errored packets never queue behind a long walk.
+  // The last cell of an errored packet has no chain entry pointing at it, so it
+  // is freed from single_cell in the cycle after its DISCARD leaves the FIFO, and
+  // a walk in progress waits that cycle. The walk covers the cells from the first
+  // to the one before the last, whose chain entries are all written.
   assign walk_visit = walk_from_dout ? link_a_read_cell : walk_cell;
+  assign walk_visit_stream = walk_from_dout ? link_a_read_stream : walk_stream;
   assign walk_needs_read = walk_remaining >= 8'd2;
   assign walk_step = walk_active & !single_valid & (!walk_needs_read | !write_port_a);
   assign walk_read = walk_step & walk_needs_read;
@@ -166,101 +180,66 @@ module queue_mgr
       single_cell <= '0;
       single_stream <= '0;
     end else begin
-      single_valid <= is_discard & single;
-      if (is_discard & single) begin
-        single_cell <= command_address;
+      single_valid <= is_discard;
+      if (is_discard) begin
+        single_cell <= command_desc.id;
         single_stream <= command_desc.stream;
       end
     end
   end
 
-  // PENDING WALKS
-  // A discard of two or more cells leaves the command FIFO in the cycle it reaches
-  // the head and waits here while the walker is busy, so the commands behind it
-  // go on. Only with every entry taken does it stay at the FIFO head.
-  localparam int PENDING = 4;    // one for each link
-
-  logic [PENDING-1:0][7:0] pending_first;
-  logic [PENDING-1:0][7:0] pending_last;
-  logic [PENDING-1:0][7:0] pending_remaining;
-  logic [PENDING-1:0][3:0] pending_stream;
-  logic [2:0]              pending_count;
-  logic                    pending_valid;
-  logic                    pending_full;
-  logic                    pending_take;
-  logic                    pending_push;
-  logic [2:0]              pending_index;
-  logic [7:0]              load_first;
-  logic [7:0]              load_last;
-  logic [7:0]              load_remaining;
-  logic [3:0]              load_stream;
-
-  assign pending_valid = pending_count != 3'd0;
-  assign pending_full = pending_count == 3'(PENDING);
-  assign discard_pop = is_discard & (single | walk_ready | !pending_full);
-  assign walk_load = walk_ready & (pending_valid | (is_discard & !single));
-  assign pending_take = walk_ready & pending_valid;
-  assign pending_push = discard_pop & !single & (pending_valid | !walk_ready);
-  assign pending_index = pending_count - 3'(pending_take);
-
-  assign load_first = pending_valid ? pending_first[0] : command_address;
-  assign load_last = pending_valid ? pending_last[0] : command_desc.id;
-  assign load_remaining = pending_valid ? pending_remaining[0] : command_extra;
-  assign load_stream = pending_valid ? pending_stream[0] : command_desc.stream;
-
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      pending_first <= '0;
-      pending_last <= '0;
-      pending_remaining <= '0;
-      pending_stream <= '0;
-      pending_count <= '0;
-    end else begin
-      pending_count <= pending_count + 3'(pending_push) - 3'(pending_take);
-      if (pending_take) begin
-        for (int p = 0; p < PENDING - 1; p++) begin
-          pending_first[p] <= pending_first[p+1];
-          pending_last[p] <= pending_last[p+1];
-          pending_remaining[p] <= pending_remaining[p+1];
-          pending_stream[p] <= pending_stream[p+1];
-        end
-      end
-      if (pending_push) begin
-        pending_first[pending_index] <= command_address;
-        pending_last[pending_index] <= command_desc.id;
-        pending_remaining[pending_index] <= command_extra;
-        pending_stream[pending_index] <= command_desc.stream;
-      end
-    end
-  end
+  // JOINED WALKS
+  // Every DISCARD leaves the command FIFO in the cycle it reaches the head. One of
+  // two or more cells loads the walker when the walker is ready, and otherwise
+  // joins the walk. Its one port A write links the walk's last cell to the
+  // packet's first, and the packet's cells before its last are added to the walk.
+  // The walk's last cell is visited only with no cells after it, so the entry is
+  // written before it is read. A port holds 256 cells, so the count fits 8 bits.
+  assign discard_pop = is_discard;
+  assign discard_join = is_discard & !single & !walk_ready;
+  assign walk_load = is_discard & !single & walk_ready;
 
   // WALKER UPDATE
-  // A new walk loads in the cycle that frees the last cell of the one before.
+  // A new walk loads in the cycle that frees the last cell of the one before. A
+  // cell reached without a read is the walk's last, with its own stream.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       walk_active <= 1'b0;
       walk_cell <= '0;
       walk_last <= '0;
+      walk_last_stream <= '0;
       walk_remaining <= '0;
       walk_stream <= '0;
       walk_from_dout <= 1'b0;
     end else if (walk_load) begin
       walk_active <= 1'b1;
-      walk_cell <= load_first;
-      walk_last <= load_last;
-      walk_remaining <= load_remaining;
-      walk_stream <= load_stream;
+      walk_cell <= command_address;
+      walk_last <= command_before;
+      walk_last_stream <= command_desc.stream;
+      walk_remaining <= command_extra - 8'd1;
+      walk_stream <= command_desc.stream;
       walk_from_dout <= 1'b0;
-    end else if (walk_step) begin
-      walk_remaining <= walk_remaining - 8'd1;
-      walk_active <= walk_remaining != 8'd0;
-      walk_from_dout <= walk_needs_read;
-      if (!walk_needs_read) begin
-        walk_cell <= walk_last;
+    end else begin
+      if (discard_join) begin
+        walk_last <= command_before;
+        walk_last_stream <= command_desc.stream;
       end
-    end else if (walk_active) begin
-      walk_cell <= walk_visit;
-      walk_from_dout <= 1'b0;
+      if (walk_step) begin
+        walk_remaining <= walk_remaining - 8'd1 + (discard_join ? command_extra : 8'd0);
+        walk_active <= (walk_remaining != 8'd0) | discard_join;
+        walk_from_dout <= walk_needs_read;
+        if (walk_needs_read) begin
+          walk_stream <= walk_visit_stream;
+        end else begin
+          walk_cell <= walk_last;
+          walk_stream <= walk_last_stream;
+        end
+      end else if (walk_active) begin
+        walk_remaining <= walk_remaining + (discard_join ? command_extra : 8'd0);
+        walk_cell <= walk_visit;
+        walk_stream <= walk_visit_stream;
+        walk_from_dout <= 1'b0;
+      end
     end
   end
 
@@ -491,7 +470,7 @@ module queue_mgr
         free_stream[1] <= single_stream;
       end else if (walk_step) begin
         free_cell[1] <= walk_visit;
-        free_stream[1] <= walk_stream;
+        free_stream[1] <= walk_visit_stream;
       end
     end
   end
@@ -505,8 +484,8 @@ module queue_mgr
     !(append_to_head & (|(head_from_link & command_onehot))));
   assert property (@(posedge clk) disable iff (!rst_n) !(start_pick & cell_active));
   assert property (@(posedge clk) disable iff (!rst_n) !(command_valid & ({1'b0, command_queue} >= 5'(QUEUES))));
-  assert property (@(posedge clk) disable iff (!rst_n) !(pending_valid & !walk_active));
-  assert property (@(posedge clk) disable iff (!rst_n) !(pending_push & pending_full & !pending_take));
+  assert property (@(posedge clk) disable iff (!rst_n) !(discard_join & !walk_active));
+  assert property (@(posedge clk) disable iff (!rst_n) !(discard_join & walk_step & (walk_remaining == 8'd0)));
 
   // Egress takes the whole cell from its DOUT register when issue_from_link is set,
   // so the held fields must be empty then.

@@ -35,6 +35,7 @@ module write_side
   output cell_desc_t [1:0]    command_desc,
   output logic [1:0][7:0]     command_extra,
   output logic [1:0][3:0]     command_queue,
+  output logic [1:0][7:0]     command_before,     // cell before the last, for a DISCARD
 
   output logic                busy
 );
@@ -158,14 +159,17 @@ module write_side
 
   // ARBITRATION
   // Each bank runs its own round robin over the links asking for it. A bank that
-  // nobody asks for borrows a flexible beat from the other bank, but only when the
-  // other bank has two or more of them. It then takes the last one in the other
-  // bank's order, which the other bank's winner can never be, so neither bank
-  // waits for the other's choice.
+  // nobody asks for borrows a flexible beat that the other bank does not pick. It
+  // takes the last flexible beat in the other bank's order, which is not the other
+  // bank's pick whenever any flexible beat besides that pick asks: the pick is the
+  // first request in that order, so a last flexible beat equal to it would be the
+  // only flexible one. The borrowed beat is thus chosen beside the pick, and only
+  // the decision to borrow waits for the other bank's pick.
   logic [1:0][3:0] pick;
   logic [1:0][3:0] borrow;
   logic [1:0]      asked;
   logic [1:0]      can_borrow;
+  logic [1:0][3:0] select;             // pick, or borrow when nobody asks
   logic [1:0][3:0] winner;
   logic [3:0]      grant;
 
@@ -174,9 +178,10 @@ module write_side
       pick[b] = first_in_turn(wants[b], order_mask[b]);
       borrow[b] = last_in_turn(flexible_wants[1-b], order_mask[1-b]);
       asked[b] = |wants[b];
-      can_borrow[b] = bank_ready[b] & two_or_more(flexible_wants[1-b]);
     end
     for (int b = 0; b < 2; b++) begin
+      can_borrow[b] = bank_ready[b] & (|(flexible_wants[1-b] & ~pick[1-b]));
+      select[b] = asked[b] ? pick[b] : borrow[b];
       if (asked[b]) begin
         winner[b] = pick[b];
       end else if (can_borrow[b]) begin
@@ -270,6 +275,8 @@ module write_side
   // The bank inputs are registered, so each beat reaches its macro one cycle after
   // arbitration. No read can meet it there: the beat's packet is appended only
   // through the command slots, a cycle later, and is picked and read after that.
+  // The address and data multiplexers select by pick or borrow, and only the
+  // write enable waits for the decision to borrow.
   logic [1:0]       write_now;
   logic [1:0][8:0]  address_now;
   logic [1:0][63:0] data_now;
@@ -280,8 +287,8 @@ module write_side
       address_now[b] = '0;
       data_now[b] = '0;
       for (int l = 0; l < 4; l++) begin
-        address_now[b] = address_now[b] | ({9{winner[b][l]}} & {slot_cell[b][l], held_beat[l][1]});
-        data_now[b] = data_now[b] | ({64{winner[b][l]}} & held_data[l]);
+        address_now[b] = address_now[b] | ({9{select[b][l]}} & {slot_cell[b][l], held_beat[l][1]});
+        data_now[b] = data_now[b] | ({64{select[b][l]}} & held_data[l]);
       end
     end
   end
@@ -305,7 +312,8 @@ module write_side
   // PER-LINK COMMANDS
   // A cell is chained to its predecessor once it is complete, and the first cell
   // goes into the append instead. An error end hands the whole open list to the
-  // walker, naming its last cell, whose chain is never written.
+  // walker, naming its last cell, whose chain is never written, and the cell
+  // before it.
   logic [3:0]           link_command;
   logic [3:0][1:0]      link_kind;
   logic [3:0][7:0]      count_after;
@@ -367,6 +375,8 @@ module write_side
 
   // COMMAND SLOTS
   // Slot b carries the command of bank b's winner, and a beat makes at most one.
+  // As for the payload, the fields follow pick or borrow and only the valid bit
+  // waits for the decision to borrow.
   always_comb begin
     for (int b = 0; b < 2; b++) begin
       command_valid[b] = |(winner[b] & link_command);
@@ -375,12 +385,14 @@ module write_side
       command_desc[b] = '0;
       command_extra[b] = '0;
       command_queue[b] = '0;
+      command_before[b] = '0;
       for (int l = 0; l < 4; l++) begin
-        command_kind[b] = command_kind[b] | ({2{winner[b][l]}} & link_kind[l]);
-        command_address[b] = command_address[b] | ({8{winner[b][l]}} & slot_address[b][l]);
-        command_desc[b] = command_desc[b] | ({16{winner[b][l]}} & slot_desc[b][l]);
-        command_extra[b] = command_extra[b] | ({8{winner[b][l]}} & slot_extra[b][l]);
-        command_queue[b] = command_queue[b] | ({4{winner[b][l]}} & link_queue[l]);
+        command_kind[b] = command_kind[b] | ({2{select[b][l]}} & link_kind[l]);
+        command_address[b] = command_address[b] | ({8{select[b][l]}} & slot_address[b][l]);
+        command_desc[b] = command_desc[b] | ({16{select[b][l]}} & slot_desc[b][l]);
+        command_extra[b] = command_extra[b] | ({8{select[b][l]}} & slot_extra[b][l]);
+        command_queue[b] = command_queue[b] | ({4{select[b][l]}} & link_queue[l]);
+        command_before[b] = command_before[b] | ({8{select[b][l]}} & previous_after[l]);
       end
     end
   end

@@ -2353,15 +2353,18 @@ module bisque_agg_tb;
       end
       drain("silence timeout on every link");
 
-      // truncations of every VC of every link, with the close marker on either word of a beat
-      for (int l = 0; l < LINKS; l++)
-        for (int k = 0; k < 8; k++) begin
-          void'(send(l, (k + 1 + l) % 4, DT_RAW8, 3 + k % 4));
-          void'(send(l, (k + l) % 4, DT_RAW8, 14 + k, END_NONE, OUT_TRUNC));
-          void'(send(l, (k + 2 + l) % 4, DT_RAW10, 5 + 2 * k, END_NONE, OUT_TRUNC));
-          void'(send(l, (k + 3 + l) % 4, DT_LS, 1));
-        end
-      drain("truncations on every VC");
+      // truncations of every VC of every link, with the close marker on either word of a beat,
+      // two links at a time so that no port takes more than two links at full rate
+      for (int pair = 0; pair < LINKS / 2; pair++) begin
+        for (int l = 2 * pair; l < 2 * pair + 2; l++)
+          for (int k = 0; k < 8; k++) begin
+            void'(send(l, (k + 1 + l) % 4, DT_RAW8, 3 + k % 4));
+            void'(send(l, (k + l) % 4, DT_RAW8, 14 + k, END_NONE, OUT_TRUNC));
+            void'(send(l, (k + 2 + l) % 4, DT_RAW10, 5 + 2 * k, END_NONE, OUT_TRUNC));
+            void'(send(l, (k + 3 + l) % 4, DT_LS, 1));
+          end
+        drain($sformatf("truncations on every VC of links %0d and %0d", 2 * pair, 2 * pair + 1));
+      end
 
       // timeout off, then a TIMEOUT write during a silence
       timeout_write(0);
@@ -2685,9 +2688,10 @@ module bisque_agg_tb;
     // Discard credits of one port, taken at the pins until each walked stream has returned
     // walk_cells credits and the one-cell streams single_cells. The window must hold no other
     // free of these streams, and no walk may need a port A read while a command writes. Discards
-    // free one cell a cycle and such a walk pauses only for a one-cell discard, so each walk's
-    // credits span walk_cells cycles plus one for each one-cell credit among them. A stream number
-    // below 0 leaves out the second walk or the second one-cell stream.
+    // free one cell a cycle, and such a walk pauses only while another discard frees a cell, so
+    // each walk's credits span walk_cells cycles plus one for each credit of the other streams
+    // among them. A stream number below 0 leaves out the second walk or the second one-cell
+    // stream. paused counts the one-cell credits among the walks' credits.
     static task automatic check_walk_pauses(string tag, int walk_first, int walk_second, int single_first,
                                             int single_second, int walk_cells, int single_cells, output int paused);
       int walk_stream [2];
@@ -2695,6 +2699,7 @@ module bisque_agg_tb;
       longint first_walk [2];
       longint last_walk [2];
       longint single_edges[$];
+      longint walk_edges [2][$];
       longint start;
       int walks;
       int singles;
@@ -2723,6 +2728,7 @@ module bisque_agg_tb;
             if (first_walk[w] < 0)
               first_walk[w] = cyc;
             last_walk[w] = cyc;
+            walk_edges[w].push_back(cyc);
             walked[w]++;
             walk_now++;
           end
@@ -2752,10 +2758,14 @@ module bisque_agg_tb;
         for (int i = 0; i < single_edges.size(); i++)
           if (single_edges[i] > first_walk[w] && single_edges[i] < last_walk[w])
             among++;
-        if (last_walk[w] - first_walk[w] + 1 != walk_cells + among)
-          fail($sformatf("%s: credits of the %0d-cell walk of stream %0d span %0d cycles with %0d one-cell credits among them",
-                         tag, walk_cells, walk_stream[w], last_walk[w] - first_walk[w] + 1, among));
         paused += among;
+        if (walks == 2)
+          for (int i = 0; i < walk_edges[1 - w].size(); i++)
+            if (walk_edges[1 - w][i] > first_walk[w] && walk_edges[1 - w][i] < last_walk[w])
+              among++;
+        if (last_walk[w] - first_walk[w] + 1 != walk_cells + among)
+          fail($sformatf("%s: credits of the %0d-cell walk of stream %0d span %0d cycles with %0d other discard credits among them",
+                         tag, walk_cells, walk_stream[w], last_walk[w] - first_walk[w] + 1, among));
       end
     endtask
 
