@@ -39,6 +39,8 @@ plusargs = [
     "+test=verdict_reset",
     "+test=walk_single",
     "+test=room_limit",
+    "+test=discard_walks",
+    "+test=odd_lengths",
 ]
 
 [[allow]]

@@ -660,6 +660,7 @@ module bisque_agg_tb;
       "workload": limit_ns = 400000.0;
       "ahb": limit_ns = 1000000.0;
       "saturation": limit_ns = 4000000.0;
+      "odd_lengths": limit_ns = 1500000.0;
       default: limit_ns = 600000.0;
     endcase
     fork
@@ -693,6 +694,8 @@ module bisque_agg_tb;
       "verdict_reset": Bench::test_verdict_reset();
       "walk_single": Bench::test_walk_single();
       "room_limit": Bench::test_room_limit();
+      "discard_walks": Bench::test_discard_walks();
+      "odd_lengths": Bench::test_odd_lengths();
       default: Bench::fail($sformatf("unknown test %s", test_name));
     endcase
     run_complete = 1;
@@ -2879,13 +2882,103 @@ module bisque_agg_tb;
       check_counters("one-cell discards during walks");
     endtask
 
+    // Link 0 ends a 100-cell packet with err and then 24 two-cell packets with err on its other
+    // VC, one every 10 to 12 cycles, so that far more walks wait than the walker takes while
+    // link 1 sends good packets back to back. A DISCARD must never hold the commands behind it,
+    // so nothing of either link may be truncated.
+    static task automatic test_discard_walks();
+      int streams [3];
+      int errored [3];
+      int started [3];
+      int counted [3];
+      int truncated [3];
+      int words;
+      int packets;
+      int lost;
+      int stalls;
+      logic [31:0] value;
+      longint start;
+      string tag;
+      Job walked;
+      Job first;
+      Job good[$];
+      streams[0] = 0;
+      streams[1] = 1;
+      streams[2] = 4;
+      errored[0] = 1;
+      errored[1] = 24;
+      errored[2] = 0;
+      open_stream(0, 0, 0, 100);
+      open_stream(1, 0, 1, 40);
+      open_stream(4, 0, 2, 64);
+      set_both_ready(READY_HIGH);
+      for (int rep = 0; rep < 4; rep++) begin
+        words = (rep < 2) ? 2 : 64;
+        packets = (rep < 2) ? 600 : 40;
+        tag = $sformatf("repetition %0d with %0d-word packets on link 1", rep, words);
+        started[0] = 1;
+        started[1] = 30;
+        started[2] = packets;
+        clear_counters();
+        good.delete();
+        stalls = link_stalls[0];
+
+        // link 0: one long and 24 short error ends, then good packets
+        start = cyc + 8;
+        walked = make_packet(0, 0, DT_RAW8, 800, END_ERR, OUT_ERROR | OUT_TRUNC);
+        send_at(walked, start);
+        for (int i = 0; i < 24; i++)
+          void'(send(0, 1, DT_RAW10, 10 + 2 * (i % 2), END_ERR, OUT_ERROR | OUT_TRUNC));
+        for (int i = 0; i < 6; i++)
+          good.push_back(send(0, 1, DT_RAW12, 16, END_GOOD, OUT_GOOD | OUT_TRUNC));
+
+        // link 1: good packets from the same cycle
+        first = make_packet(1, 0, DT_YUV422, words, END_GOOD, OUT_GOOD | OUT_TRUNC);
+        send_at(first, start);
+        good.push_back(first);
+        for (int i = 1; i < packets; i++)
+          good.push_back(send(1, 0, DT_YUV422, words, END_GOOD, OUT_GOOD | OUT_TRUNC));
+
+        drain(tag);
+        if (walked.last_edge != start + 799)
+          fail($sformatf("%s: link 0 ended its 800-word packet at edge %0d, planned %0d", tag, walked.last_edge,
+                         start + 799));
+        lost = 0;
+        for (int i = 0; i < good.size(); i++)
+          lost += !good[i].received;
+
+        // Read every figure before judging, because the first failure ends the run soon after.
+        for (int k = 0; k < 3; k++) begin
+          reg_read(addr_counter(streams[k], COUNT_ERRORS), value, RESP_OKAY,
+                   $sformatf("ERRORS[%0d] read", streams[k]));
+          counted[k] = value;
+          reg_read(addr_counter(streams[k], COUNT_TRUNCATED), value, RESP_OKAY,
+                   $sformatf("TRUNCATED[%0d] read", streams[k]));
+          truncated[k] = value;
+        end
+        for (int k = 0; k < 3; k++) begin
+          if (truncated[k] != 0)
+            fail($sformatf("%s: TRUNCATED[%0d] is %0d of %0d packets", tag, streams[k], truncated[k], started[k]));
+          if (counted[k] != errored[k])
+            fail($sformatf("%s: ERRORS[%0d] is %0d, %0d packets ended with err", tag, streams[k], counted[k],
+                           errored[k]));
+        end
+        if (lost != 0)
+          fail($sformatf("%s: %0d of %0d good packets were lost", tag, lost, good.size()));
+        check_counters(tag);
+        note($sformatf("%s: link 0 sent its last packet at cycle %0d after waiting %0d cycles for credit, link 1 at cycle %0d",
+                       tag, int'(good[5].last_edge - start), link_stalls[0] - stalls,
+                       int'(good[good.size() - 1].last_edge - start)));
+      end
+    endtask
+
     // COMMAND FIFO
 
     // Port 0 keeps its packets with ready low while links 0 and 1 send bursts of one-word packets
     // and link 2 ends a two-cell packet 4 to 8 cycles into each burst, all into one queue, so that
     // the FIFO reaches its room limit while a CHAIN_APPEND takes two cycles at its head. Port 1
-    // then takes bursts of 16 while a 40-cell walk and five errored packets behind it fill the
-    // pending walks, so that a DISCARD waits at the head and staging FIFOs may overflow.
+    // then takes bursts of 16 while five errored packets join a 40-cell walk, and the packets
+    // that staging FIFO overflow truncates are counted.
     static task automatic test_room_limit();
       logic [5:0] types [4];
       logic [31:0] value;
@@ -2961,7 +3054,7 @@ module bisque_agg_tb;
       end
       check_counters("two-cell packets at the room limit");
 
-      // a DISCARD held at the head, port 1
+      // discards joining a walk, port 1
       open_stream(1, 1, 1, 48);
       open_stream(5, 1, 1, 64);
       open_stream(9, 1, 1, 64);
@@ -3014,7 +3107,70 @@ module bisque_agg_tb;
         reg_read(addr_counter(s, COUNT_TRUNCATED), value, RESP_OKAY, $sformatf("TRUNCATED[%0d] read", s));
         truncated += value;
       end
-      note($sformatf("%0d packets of links 1 to 3 were truncated while the DISCARD waited", truncated));
+      note($sformatf("%0d packets of links 1 to 3 were truncated during the walk", truncated));
+    endtask
+
+    // WRITE SIDE
+
+    // Links 0 and 1 of port 0 each send good packets of one length back to back, both from the
+    // same cycle. A link with odd-length packets needs more than one beat every two cycles, so a
+    // beat refused while the other bank is idle soon overflows its staging FIFO.
+    static task automatic test_odd_lengths();
+      int lengths [9][2];
+      int totals [9];
+      int packets [2];
+      int stalls [2];
+      int lost [2];
+      int truncated [2];
+      logic [31:0] value;
+      longint start;
+      string tag;
+      Job j;
+      Job sent[$];
+      lengths = '{'{3, 64}, '{3, 9}, '{5, 64}, '{7, 64}, '{9, 64}, '{11, 63}, '{10, 9}, '{255, 64}, '{511, 512}};
+      totals = '{3000, 3000, 3000, 3000, 3000, 3000, 3000, 12000, 12000};
+      open_stream(0, 0, 0, 128);
+      open_stream(4, 0, 1, 128);
+      set_both_ready(READY_HIGH);
+      for (int row = 0; row < 9; row++) begin
+        tag = $sformatf("%0d-word packets on link 0 and %0d-word on link 1", lengths[row][0], lengths[row][1]);
+        clear_counters();
+        sent.delete();
+        start = cyc + 8;
+        for (int l = 0; l < 2; l++) begin
+          packets[l] = totals[row] / lengths[row][l];
+          stalls[l] = link_stalls[l];
+          for (int i = 0; i < packets[l]; i++) begin
+            j = make_packet(l, 0, long_type(), lengths[row][l], END_GOOD, OUT_GOOD | OUT_TRUNC);
+            sent.push_back(j);
+            if (i == 0)
+              send_at(j, start);
+            else
+              send_job(j);
+          end
+        end
+        drain(tag, 2 * totals[row]);
+
+        for (int l = 0; l < 2; l++)
+          lost[l] = 0;
+        for (int i = 0; i < sent.size(); i++)
+          lost[sent[i].link] += !sent[i].received;
+        for (int l = 0; l < 2; l++) begin
+          reg_read(addr_counter(4 * l, COUNT_TRUNCATED), value, RESP_OKAY, $sformatf("TRUNCATED[%0d] read", 4 * l));
+          truncated[l] = value;
+          stalls[l] = link_stalls[l] - stalls[l];
+        end
+        for (int l = 0; l < 2; l++) begin
+          if (truncated[l] != 0)
+            fail($sformatf("%s: TRUNCATED[%0d] is %0d of link %0d's %0d packets", tag, 4 * l, truncated[l], l,
+                           packets[l]));
+          if (lost[l] != 0)
+            fail($sformatf("%s: %0d of link %0d's %0d packets were lost", tag, lost[l], l, packets[l]));
+        end
+        check_counters(tag);
+        note($sformatf("%s: %0d and %0d packets delivered, links waited %0d and %0d cycles for credit", tag,
+                       packets[0] - lost[0], packets[1] - lost[1], stalls[0], stalls[1]));
+      end
     endtask
 
     // SHORT PACKETS
