@@ -3,7 +3,7 @@
 THREADS ?= 4
 ROUTE_THREADS ?= 8
 BACK_ENV = $(FLOW_ENV) THREADS=$(THREADS)
-ROUTE_KEY := $(call key,$(KEYS)/route,flow/route.tcl flow/long_nets.tcl flow/checks.tcl flow/rc.tcl $(OPENROAD_COMMON) $(SDC_FILES))
+ROUTE_KEY := $(call key,$(KEYS)/route,flow/route.tcl flow/chains.tcl flow/long_nets.tcl flow/checks.tcl flow/rc.tcl $(OPENROAD_COMMON) $(SDC_FILES))
 
 .PHONY: cts route finish routed-repair
 
@@ -13,7 +13,7 @@ ROUTE_KEY := $(call key,$(KEYS)/route,flow/route.tcl flow/long_nets.tcl flow/che
 cts: $(FLOW_BUILD)/4_cts.odb
 
 $(FLOW_BUILD)/4_cts.odb: $(FLOW_BUILD)/3_place.odb \
-		$(call key,$(KEYS)/cts,flow/cts.tcl flow/clock_balance.tcl flow/checks.tcl flow/rc.tcl $(OPENROAD_COMMON) $(SDC_FILES))
+		$(call key,$(KEYS)/cts,flow/cts.tcl flow/chains.tcl flow/clock_balance.tcl flow/checks.tcl flow/rc.tcl $(OPENROAD_COMMON) $(SDC_FILES))
 	$(call timed,cts,$(BACK_ENV) CTS_STEP=tree openroad -no_init -exit flow/cts.tcl)
 	$(call check_log,$(FLOW_BUILD)/cts.log)
 	$(call timed,cts_shift,$(BACK_ENV) CTS_STEP=shift openroad -no_init -exit flow/cts.tcl)

@@ -1,6 +1,7 @@
 set read_physical 0
 source flow/libraries.tcl
 source flow/checks.tcl
+source flow/chains.tcl
 set step $::env(CTS_STEP)
 set reports $::env(BUILD_DIR)/reports
 file mkdir $reports
@@ -484,6 +485,8 @@ report_timing_summary cts_tree
 # placement, so that far-missed logic paths cannot hold the stage for hours.
 repair_design -slew_margin 20 -cap_margin 20
 repair_timing -setup -setup_margin 0.1 -repair_tns 100 -max_passes 200
+remove_buffer_chains
+repair_design -slew_margin 20 -cap_margin 20
 repair_timing -hold -hold_margin 0.03
 
 detailed_placement

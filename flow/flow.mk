@@ -136,7 +136,7 @@ export GLOBAL_PLACE_CHECKS
 place: $(FLOW_BUILD)/3_place.odb
 
 $(FLOW_BUILD)/3_place.odb: $(FLOW_BUILD)/3_3_ties.odb \
-		$(call key,$(KEYS)/detail_place,flow/place.tcl flow/checks.tcl flow/rc.tcl $(OPENROAD_COMMON) $(SDC_FILES))
+		$(call key,$(KEYS)/detail_place,flow/place.tcl flow/chains.tcl flow/checks.tcl flow/rc.tcl $(OPENROAD_COMMON) $(SDC_FILES))
 	$(call timed,detail_place,$(OPENROAD) flow/place.tcl)
 	$(call check_log,$(FLOW_BUILD)/detail_place.log)
 	$(ODB_PYTHON) flow/off_list.py $@

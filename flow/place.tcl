@@ -1,6 +1,7 @@
 set read_physical 0
 source flow/libraries.tcl
 source flow/checks.tcl
+source flow/chains.tcl
 read_db $::env(BUILD_DIR)/3_3_ties.odb
 source flow/dont_use.tcl
 set ::scan_enable_free 1
@@ -30,6 +31,8 @@ set_dont_use sg13g2_buf_1
 buffer_ports -buffer_cell sg13g2_buf_4
 repair_design -slew_margin 20 -cap_margin 20
 repair_timing -setup -setup_margin 0.1 -max_passes 200
+remove_buffer_chains
+repair_design -slew_margin 20 -cap_margin 20
 
 # DETAILED PLACEMENT
 set_placement_padding -global -left 1 -right 1

@@ -1,6 +1,7 @@
 set read_physical 0
 source flow/libraries.tcl
 source flow/checks.tcl
+source flow/chains.tcl
 if {[info exists ::env(THREADS)]} {
     set_thread_count $::env(THREADS)
 }
@@ -121,6 +122,8 @@ if {$step eq "global"} {
     # TIMING REPAIR ON GLOBAL ROUTE PARASITICS
     repair_design -slew_margin 20 -cap_margin 20
     repair_timing -setup -setup_margin 0.05 -repair_tns 100 -max_passes 100
+    remove_buffer_chains
+    repair_design -slew_margin 20 -cap_margin 20
     repair_timing -hold -hold_margin 0.05
     global_route -start_incremental
     puts "macro edge diodes after repair: [add_macro_diodes $block $diode_master]"
