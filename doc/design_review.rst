@@ -2,7 +2,7 @@
 Design review
 =============
 
-Bisque-AGG's plan was reviewed against the specification before any design work, by readers who had no part in the plan. They worked concrete cases through it, recomputed its budgets and reported only faults they could show. Findings DR-1 to DR-12 came from that review. A second reading of the revised plan found DR-13 to DR-17, and every one of them held for the plan. The fixes below are those now in the specification. Findings ECO-1 to ECO-4 concern release 1.2, the VC remap made as an ECO on release 1.1. Findings FX-1 to FX-5 are faults of release 1.2 found after it was signed off, and are repaired in release 1.3. FX-6 to FX-9 came from a review of those repairs by a reader who had no part in them.
+Bisque-AGG's plan was reviewed against the specification before any design work, by readers who had no part in the plan. They worked concrete cases through it, recomputed its budgets and reported only faults they could show. Findings DR-1 to DR-12 came from that review. A second reading of the revised plan found DR-13 to DR-17, and every one of them held for the plan. The fixes below are those now in the specification. Findings ECO-1 to ECO-4 concern release 1.2, the VC remap made as an ECO on release 1.1. Findings FX-1 to FX-5 are faults of release 1.2 found after it was signed off, and are repaired in release 1.3. FX-6 to FX-9 came from a review of those repairs by a reader who had no part in them. FX-9 and FX-10 are faults of release 1.3 shown at the block's ports in simulation, and are repaired in release 1.4.
 
 The table is updated as each test lands. Every testbench run named in rows DR-1 to DR-17 passed on commit 7bfb5e7, and both Murphi models pass under ``make model``. The runs named in rows ECO-1 to ECO-4 are those of the patched copy and of the ECO layout. The testbench runs named in rows FX-1 to FX-4 failed on the RTL before the repairs and pass on 3904be1. A test marked planned has not run yet. Runs are named by their plusargs.
 
@@ -123,7 +123,7 @@ The table is updated as each test lands. Every testbench run named in rows DR-1 
    * - FX-1
      - High
      - A DISCARD that reached the command FIFO head during a walk was not popped, so every CHAIN and APPEND behind it waited for the rest of the walk, about a cycle per cell. Two links of one port lost 12 of 104 good packets behind a 128-cell and a 3-cell discard, 16 one-word error ends per link followed by a good 30-word packet each lost both, and a one-word packet behind two discards left 136 cycles after its word.
-     - A DISCARD leaves the head in the cycle it arrives. A one-cell discard is freed from a register of its own in the next cycle, and longer ones wait in a queue of four pending walks.
+     - A DISCARD leaves the head in the cycle it arrives. The last cell of every discard is freed from a register of its own in the next cycle, and the cells before it load the walker or join the walk in progress (FX-9).
      - ``+test=discard_queue``, ``+test=discard_burst``, ``+test=discard_latency``
    * - FX-2
      - High
@@ -161,10 +161,15 @@ The table is updated as each test lands. Every testbench run named in rows DR-1 
      - None. The bound is tighter than the budget needs and the layout meets it. A false path there would remove a crossing's bound, which sign-off does not allow.
      - sign-off slack in mode shift
    * - FX-9
-     - Low
-     - Five errored packets of at least 9 words end on one port during a 128-cell walk. The fifth DISCARD waits at the head, the command FIFO fills, and good packets of every link of the port are truncated, where the specification said only that the write side stops.
-     - None in the RTL, since this takes a failing link. The specification now says that the staging FIFOs can overflow.
-     - none
+     - High
+     - Link A ends an 800-word packet with err and then 24 errored packets of 10 or 12 words back to back, while link B of the same port sends 600 good two-word packets. Four errored packets filled the queue of pending walks during the first walk, the fifth DISCARD waited at the head, and the command FIFO filled. ``+test=discard_walks`` on release 1.3's RTL counts 15 of link B's 600 packets truncated, and 4 of link A's 24 short errored packets in TRUNCATED instead of ERRORS.
+     - The pending walks are gone. The last cell of every discard is freed from the one-cell register, and a discard that finds the walker busy joins the walk with one port-A write that links the walk's last cell to the packet's first. No command waits behind a DISCARD, however many are due (Command FIFO).
+     - ``+test=discard_walks``, ``+test=room_limit``
+   * - FX-10
+     - High
+     - Two links of one port at full rate, one with odd-length packets (3 and 64 words, among other pairs). A bank that nobody asked for borrowed a cell-opening beat from the other bank only when that bank had two or more of them, so when one link's cell-opening beat and the other link's beat inside a cell asked for the same bank, one was refused while the other bank idled. The refused link also lost the next cycle, fell behind and overflowed its staging FIFO. ``+test=odd_lengths`` on release 1.3's RTL counts 244 of 1,000 three-word packets truncated beside 64-word ones, and losses in every pair of lengths it runs.
+     - An idle bank borrows the last cell-opening beat or close marker in the other bank's order whenever one asks besides that bank's pick (Write side).
+     - ``+test=odd_lengths``
 
 Budgets recomputed
 ==================

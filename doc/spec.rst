@@ -125,7 +125,7 @@ The write side of each port takes up to two beats a cycle from the links mapped 
 
 Each link's staging head first enters a one-entry input register in the write side of its port, and only the input registers take part in the arbitration. No path therefore runs from an ingress through the arbitration back to an ingress or on to the bank data. The register loads the head shown when it is empty or when its own beat wins a bank in that cycle, so a link still moves one beat a cycle. Otherwise the head is refused, and the write side reports each load on ``stage_pop`` one cycle later.
 
-A beat that opens a cell asks for the bank opposite its link's last beat, so every link keeps alternating banks across cell boundaries, and a bank that no head asks for may take a cell-opening beat that asked for the other bank when that bank has two or more such requests. Four links at full rate fit in two beats a cycle only with even-length packets, since an n-word odd packet needs (n+1)/2 beats.
+A beat that opens a cell asks for the bank opposite its link's last beat, so every link keeps alternating banks across cell boundaries. A bank that no head asks for takes a cell-opening beat or close marker that asked for the other bank, whenever such a beat asks besides the one that the other bank picks. It takes the last of them in the other bank's round-robin order, which is never that bank's pick, so the two choices are made side by side. A cell-opening beat is therefore refused only when both banks take other beats or the idle bank has no free cell ready. Four links at full rate fit in two beats a cycle only with even-length packets, since an n-word odd packet needs (n+1)/2 beats.
 
 Allocation hands out one even and one odd cell per cycle from two prefetch registers. Each is filled by a find-first-set over its half of the port's free-cell bitmap (128 bits). Because beat 0 of cell c lies in bank c[0], a link opening a new cell can take the cell whose bank is free that cycle. The single beats of short packets from two links therefore spread over both banks.
 
@@ -167,7 +167,7 @@ The link RAM entry of cell X describes the cell that follows X in its list. The 
 
 Each queue's head register holds the same 16 bits for its first cell, together with its tail cell and its packet count. The scheduler therefore knows from registers alone whether a pick ends a packet. A queue with a non-zero packet count always holds a complete packet.
 
-Port B of the link RAM serves the dequeue read. Port A serves the writes of the command FIFO, and in cycles that no command needs, the reads of a discard walk. A command never waits for a walk. A walk that needs a read waits for a cycle in which no command uses port A. The commands ahead of a DISCARD have written every entry that its walk reads, and the commands behind it never write those entries, because the cells stay allocated until the walker frees them.
+Port B of the link RAM serves the dequeue read. Port A serves the writes of the command FIFO, and in cycles that no command needs, the reads of a discard walk. A command never waits for a walk. A walk that needs a read waits for a cycle in which no command uses port A. The commands ahead of a DISCARD have written every entry that its walk reads, and the commands behind it never write those entries, because the cells stay allocated until the walker frees them. The one exception is a later DISCARD joining the walk, which writes the entry of the walk's last cell before the walk reads it.
 
 Command FIFO
 ------------
@@ -191,23 +191,23 @@ Chains, appends and discards of a port pass through one 16-entry command FIFO, i
      - Chains the last cell as CHAIN does, then appends as APPEND does. It takes one cycle into an empty queue and two into a queue that holds packets.
    * - DISCARD
      - A packet ends as an error or is truncated
-     - Hands the open list to the discard walker, which frees its cells one per cycle, each followed by its credit
+     - Frees the packet's last cell and hands the cells before it to the discard walker, which frees them one per cycle. Each freed cell is followed by its credit.
 
 The commands of one cycle, at most one from each bank's winner, are registered in two input slots and then stored. Commands execute from the FIFO's head register. The head register loads whenever it holds no command or its command executes, from the slots while the FIFO is empty and from the oldest stored entry otherwise. The empty flag that makes this choice is a register of its own. A command pushed into an empty FIFO therefore executes two cycles after its beat wins arbitration, as the latency budget counts.
 
 An append to an empty queue writes only the queue's head register, with no RAM write, and takes effect in the cycle it executes.
 
-A DISCARD names the first and last cell of the open list and its number of cells. It leaves the head in the cycle it gets there, like any other command, so the commands behind it never wait for a walk.
+A DISCARD names the first and the last cell of the open list, the cell before the last, and its number of cells. It leaves the head in the cycle it gets there, like any other command, so the commands behind it never wait for a walk, however many discards are due.
 
-- A one-cell discard needs no read. Its cell is freed from a register of its own in the next cycle, and a walk in progress pauses for that cycle.
-- A discard of two or more cells is walked by port-A reads. The walker frees one cell per cycle and reads the entry of every cell but the last two, because the command names the last cell.
-- A discard of two or more cells that finds the walker busy waits in a queue of four pending walks. The walker takes the oldest in the cycle that it frees the last cell of the walk before.
+- The last cell was never chained, so no entry points to it. It is freed from a register of its own in the next cycle, and a walk in progress pauses for that cycle. A one-cell discard needs nothing more.
+- The cells from the first to the one before the last are walked by port-A reads. The walker frees one cell per cycle and reads the entry of every cell but the walk's last two, because it holds the walk's last cell in a register.
+- A discard of two or more cells that finds the walker busy joins the walk. Its one port-A write sets the entry of the walk's last cell to the packet's first cell, its cell before the last becomes the walk's last cell, and its cells before the last are added to the walk's count. The walk reaches that entry only after the write. The stream of each walked cell comes with it from the entry, so one walk can free cells of several streams. A port's 256 cells bound the count, which is 8 bits wide.
 
-On an idle port the first cell of a discard is freed in the cycle after its DISCARD leaves the head, and every later cell one cycle after the one before. The latency budget gives the figures from the error end.
+On an idle port the last cell of a discard is freed in the cycle after its DISCARD leaves the head, the first cell one cycle later, and every further cell one cycle after the one before. The latency budget gives the figures from the error end.
 
 The write side stops taking beats while the FIFO has fewer than 3 free entries. Two links of one port may each send 16 one-word packets back to back (32 appends or one-cell discards in 16 cycles) with no drop, when at least 16 cycles of long-packet words or idle follow. This holds with a walk in progress too, because one-cell discards never wait for it. The burst takes one even and one odd cell a cycle, so it also needs 16 free cells of each parity. A link's long packet keeps to cells of one parity, so one packet of more than about 120 cells in the buffer, queued or being walked, can leave too few, and a walk frees none while one-cell discards pause it. A longer burst can overflow a staging FIFO and truncate that link's packet.
 
-A discard of two or more cells comes from a packet of at least 9 words, so a link ends at most one every 9 cycles. The queue holds one for each of the four links besides the walk in progress, which covers a fault that cuts the open packet of every link at once. A DISCARD therefore waits at the head only when five errored packets of at least 9 words end on one port while the walker is still on an earlier one. A walk takes one cycle per cell, plus one for each cycle in which a command holds port A while the walk needs a read, and one for each one-cell discard freed meanwhile. On an otherwise idle port a walk of 128 cells, the largest allocation with two streams per port, lasts 128 cycles. Errored packets are rare events of a link, so this takes a failing link. The FIFO then fills behind the waiting DISCARD, and the write side stops as it does for a full FIFO until the walker takes the next pending walk. The staging FIFOs of the port's links can overflow meanwhile and truncate their packets.
+A walk takes one cycle per cell, plus one for each cycle in which a command holds port A while the walk needs a read, and one for each last cell of a DISCARD freed meanwhile. On an otherwise idle port a walk of 128 cells, the largest allocation with two streams per port, lasts 128 cycles. The cells of a walk stay allocated to their streams until the walker reaches them, so their credits return one per cycle from then on.
 
 Hazards
 -------
@@ -296,7 +296,7 @@ The budget counts core clock edges from the edge that takes a packet's last word
    * - Freed cell to credit out (limit 4)
      - 3
 
-The testbench measures 11 cycles from last word in to first beat out (``+test=latency``). The payload write lands one cycle after arbitration, from a register, and three cycles before the earliest read of that beat. The credit return takes a freed cell to the link in 3 cycles (free register, pending count, then the output register), counted from the edge that ends the read issue of the cell's last beat. The cells of a discarded packet are freed after its DISCARD leaves the command FIFO, so their credits also pass the ingress, the write side and the command FIFO. On an idle port the first cell is freed 6 cycles after the error end, its credit reaches the link 9 cycles after the error end, and each later credit one cycle after the one before.
+The testbench measures 11 cycles from last word in to first beat out (``+test=latency``). The payload write lands one cycle after arbitration, from a register, and three cycles before the earliest read of that beat. The credit return takes a freed cell to the link in 3 cycles (free register, pending count, then the output register), counted from the edge that ends the read issue of the cell's last beat. The cells of a discarded packet are freed after its DISCARD leaves the command FIFO, so their credits also pass the ingress, the write side and the command FIFO. On an idle port the packet's last cell is freed first, 6 cycles after the error end, its credit reaches the link 9 cycles after the error end, and each later credit one cycle after the one before.
 
 Clocks
 ======
@@ -549,7 +549,7 @@ The self-checking top-level testbench is written from this specification and the
    * - ``+test=walk_single``
      - One-cell discards on two links in every cycle of a 16-cell walk, and a one-cell discard between two two-cell walks, each credited once
    * - ``+test=room_limit``
-     - CHAIN_APPENDs of two cycles at the command FIFO's room limit behind the short-packet burst, and a DISCARD held at the head with four walks pending
+     - CHAIN_APPENDs of two cycles at the command FIFO's room limit behind the short-packet burst, and five discards of two or more cells joining a 40-cell walk
    * - Murphi model of the credit protocol
      - Credit conservation between a link and the hub with drops, truncations and grants
    * - Murphi model of the queue pipeline

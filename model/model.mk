@@ -6,7 +6,7 @@ MODEL_CC := cc -O2 -mcx16
 MODEL_SECONDS := 300
 
 MODEL_PASS := credit queue_pipeline
-MODEL_FAULTS := credit_full_grant credit_pause_rule queue_room_late queue_walk_no_pause
+MODEL_FAULTS := credit_full_grant credit_pause_rule queue_room_late queue_walk_no_pause queue_join_no_write
 
 .PHONY: model model-checks $(addprefix model-,$(MODEL_PASS) $(MODEL_FAULTS))
 
@@ -46,6 +46,10 @@ $(MODEL_BUILD)/queue_walk_no_pause.m: model/queue_pipeline.m | $(MODEL_BUILD)
 	sed 's/^\(  SINGLE_WITHOUT_PAUSE:\) false;/\1 true;/' $< > $@
 	grep -q '^  SINGLE_WITHOUT_PAUSE: true;' $@
 
+$(MODEL_BUILD)/queue_join_no_write.m: model/queue_pipeline.m | $(MODEL_BUILD)
+	sed 's/^\(  JOIN_WITHOUT_WRITE:\) false;/\1 true;/' $< > $@
+	grep -q '^  JOIN_WITHOUT_WRITE: true;' $@
+
 # VERIFIERS
 $(MODEL_BUILD)/queue_pipeline.c: MODEL_OPTIONS := --pack-state off
 $(MODEL_BUILD)/queue_room_late.c: MODEL_OPTIONS := --pack-state off --deadlock-detection off
@@ -72,6 +76,7 @@ model-credit_full_grant: MODEL_EXPECT := invariant "buffer never over-committed"
 model-credit_pause_rule: MODEL_EXPECT := liveness property "every packet closes" violated
 model-queue_room_late: MODEL_EXPECT := command FIFO overflows
 model-queue_walk_no_pause: MODEL_EXPECT := free slot 1 drops a walked cell
+model-queue_join_no_write: MODEL_EXPECT := walk runs through written link entries
 
 $(addprefix model-,$(MODEL_FAULTS)): model-%: $(MODEL_BUILD)/%.bin
 	@echo "model fault $*"

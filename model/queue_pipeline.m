@@ -11,7 +11,6 @@ const
   PREFETCH_DEPTH: 2;                -- cells waiting per parity, as the design
   FIFO_DEPTH: 4;                    -- command FIFO storage, 16 in the design
   FIFO_STOP: 3;                     -- room flag clear below this many free entries, as the design
-  PENDING: 1;                       -- pending walks, 4 in the design
   SLOTS: 5;                         -- egress beats in flight, as the design
   DRAIN_CYCLES: 14;                 -- worst drain at this size, one less fails
 
@@ -23,10 +22,11 @@ const
 
 -- FAULT RUNS
 -- model.mk turns one of these on. The room flag then leaves out the commands that
--- enter the input slots in the same cycle, or the walker steps while a one-cell
--- discard holds free slot 1.
+-- enter the input slots in the same cycle, the walker steps while the one-cell
+-- register holds free slot 1, or a DISCARD joins the walk without its link write.
   ROOM_WITHOUT_SLOTS: false;
   SINGLE_WITHOUT_PAUSE: false;
+  JOIN_WITHOUT_WRITE: false;
 
 type
   cell_t: 0..ALL_CELLS-1;
@@ -54,6 +54,7 @@ type
     descriptor: descriptor_t;       -- chained or appended cell, DISCARD last cell
     extra: extra_t;                 -- first cell, DISCARD cells minus one
     queue: queue_t;                 -- APPEND and CHAIN_APPEND
+    before: cell_t;                 -- DISCARD cell before the last
   end;
 
   context_t: record
@@ -76,12 +77,6 @@ type
   list_t: record
     cells: array[extra_t] of cell_t;
     count: count_t;
-  end;
-
-  walk_t: record                    -- pending walk
-    first: cell_t;
-    last: cell_t;
-    remaining: extra_t;
   end;
 
 var
@@ -113,10 +108,8 @@ var
   walk_cell: cell_t;
   walk_last: cell_t;
   walk_remaining: extra_t;                -- cells after the one visited
-  single_valid: boolean;                  -- one-cell discard, freed next cycle
+  single_valid: boolean;                  -- last cell of a DISCARD, freed next cycle
   single_cell: cell_t;
-  pending: array[0..PENDING-1] of walk_t;
-  pending_count: 0..PENDING;
 
   -- LINK RAM
   link_ram: array[cell_t] of descriptor_t;
@@ -164,6 +157,8 @@ var
   cell_fill: array[cell_t] of fill_t;
   cell_eop: array[cell_t] of boolean;
   expected: array[queue_t] of list_t;
+  walk_joins: 0..2;                       -- joins since the walk loaded, saturating
+  joined: array[1..2] of cell_t;          -- entry a join wrote one and two cycles ago
 
 -- INPUT DECODE
 function ending(i: input_t): boolean;
@@ -434,7 +429,8 @@ begin
   return total;
 end;
 
--- A walk's list runs from its next visit through the cells allocated after it.
+-- A list follows the successors, which are the cells allocated after each. A join
+-- points the walk's last cell at the first cell of the joined packet.
 function list_discarded(first: cell_t; last: cell_t; remaining: extra_t): boolean;
 var
   cell: cell_t;
@@ -484,18 +480,30 @@ end;
 function walked(target: cell_t): boolean;
 begin
   if walk_active then
-    if list_holds(walk_visit(), walk_remaining, target) then
-      return true;
-    end;
-  end;
-  for i: 0..PENDING-1 do
-    if i < pending_count then
-      if list_holds(pending[i].first, pending[i].remaining, target) then
-        return true;
-      end;
-    end;
+    return list_holds(walk_visit(), walk_remaining, target);
   end;
   return false;
+end;
+
+-- Every link entry that the walk follows holds the next cell, which a walk read
+-- must find there.
+function list_linked(first: cell_t; remaining: extra_t): boolean;
+var
+  cell: cell_t;
+begin
+  cell := first;
+  for step: extra_t do
+    if step < remaining then
+      if isundefined(link_ram[cell].cell) then
+        return false;
+      end;
+      if link_ram[cell].cell != successor[cell] then
+        return false;
+      end;
+      cell := successor[cell];
+    end;
+  end;
+  return true;
 end;
 
 function discard_cells(command: command_t): count_t;
@@ -506,8 +514,53 @@ begin
   return 0;
 end;
 
+function discard_holds(command: command_t; target: cell_t): boolean;
+begin
+  if command.kind = DISCARD then
+    return list_holds(command.address, command.extra, target);
+  end;
+  return false;
+end;
+
+-- Names of a cell in DISCARD commands not yet executed, the one-cell register and
+-- the walk.
+function names(target: cell_t): 0..FIFO_DEPTH+5;
+var
+  total: 0..FIFO_DEPTH+5;
+begin
+  total := 0;
+  for b: bank_t do
+    if slot_valid[b] then
+      if discard_holds(slot[b], target) then
+        total := total + 1;
+      end;
+    end;
+  end;
+  for i: fifo_index_t do
+    if i < fifo_count then
+      if discard_holds(fifo[i], target) then
+        total := total + 1;
+      end;
+    end;
+  end;
+  if head_valid then
+    if discard_holds(head_command, target) then
+      total := total + 1;
+    end;
+  end;
+  if single_valid then
+    if single_cell = target then
+      total := total + 1;
+    end;
+  end;
+  if walked(target) then
+    total := total + 1;
+  end;
+  return total;
+end;
+
 -- Cells named by DISCARD commands not yet executed, by the one-cell register and
--- by the walks.
+-- by the walk.
 function named_discards(): 0..4*ALL_CELLS;
 var
   total: 0..4*ALL_CELLS;
@@ -532,11 +585,6 @@ begin
   if walk_active then
     total := total + walk_remaining + 1;
   end;
-  for i: 0..PENDING-1 do
-    if i < pending_count then
-      total := total + pending[i].remaining + 1;
-    end;
-  end;
   return total;
 end;
 
@@ -551,8 +599,8 @@ end;
 
 -- START
 -- The pipeline run hands out CELLS cells. The backlog run hands out BACKLOG_CELLS
--- cells to errored packets only and makes no picks, so that discards pile up
--- behind the walker.
+-- cells to errored packets only and makes no picks, so that DISCARDs reach the
+-- head while a walk runs and join it.
 procedure reset(run_backlog: boolean);
 begin
   backlog := run_backlog;
@@ -587,8 +635,8 @@ begin
   undefine walk_remaining;
   single_valid := false;
   undefine single_cell;
-  undefine pending;
-  pending_count := 0;
+  walk_joins := 0;
+  undefine joined;
   undefine link_ram;
   undefine dout_a;
   undefine dout_b;
@@ -655,10 +703,8 @@ var
   walk_load: boolean;
   discard: boolean;
   single: boolean;
-  discard_pop: boolean;
-  pending_take: boolean;
-  pending_push: boolean;
-  loaded: walk_t;
+  join: boolean;
+  added: extra_t;
   pop: boolean;
   phase_next: boolean;
   write_a: boolean;
@@ -734,7 +780,8 @@ begin
   append_to_head := false;
   discard := false;
   single := false;
-  discard_pop := false;
+  join := false;
+  walk_load := false;
   write_a := false;
   phase_next := append_phase;
   walk_ready := !walk_active;
@@ -759,9 +806,8 @@ begin
     case DISCARD:
       discard := true;
       single := command.extra = 0;
-      discard_pop := single | walk_ready | pending_count < PENDING;
-      cover "DISCARD leaves the head during a walk" discard_pop & walk_active;
-      cover "pending walks full, DISCARD held at the head" !discard_pop;
+      walk_load := !single & walk_ready;
+      join := !single & !walk_ready;
     end;
 
     if chain_step then
@@ -801,11 +847,27 @@ begin
       end;
     end;
 
-    if write_a then
-      assert !walked(write_address) "command writes an entry of a walked list";
+    if discard then
+      assert place[command.descriptor.cell] = DISCARDED "DISCARD names a last cell outside its packet";
+      if !single then
+        assert successor[command.before] = command.descriptor.cell "DISCARD names a cell before the last that does not precede it";
+      end;
     end;
 
-    pop := command.kind = CHAIN | append_step | discard_pop;
+    -- The join links the walk's last cell to the packet's first cell through port A.
+    if join & !JOIN_WITHOUT_WRITE then
+      write_a := true;
+      write_address := walk_last;
+      write_data.cell := command.address;
+      write_data.fill := BEATS;
+      write_data.eop := false;
+    end;
+
+    if write_a & !join then
+      assert !walked(write_address) "command writes an entry of the walk";
+    end;
+
+    pop := command.kind = CHAIN | append_step | discard;
     if command.kind = CHAIN_APPEND & !append_phase & queue_has then
       cover "chain-append in two cycles" true;
       phase_next := true;
@@ -816,20 +878,13 @@ begin
     pop := false;
   end;
 
-  -- PENDING WALKS
-  -- A new walk loads in the cycle that frees the last cell of the walk before,
-  -- the oldest pending one first.
-  walk_load := walk_ready & (pending_count > 0 | discard & !single);
-  pending_take := walk_ready & pending_count > 0;
-  pending_push := discard_pop & !single & (pending_count > 0 | !walk_ready);
   cover "next walk loads as the last cell is freed" walk_load & walk_active;
-  cover "walk taken from the pending queue" pending_take;
-  cover "pending walk taken and pushed in one cycle" pending_take & pending_push;
 
   -- DISCARD WALKER
   -- A visit that needs the next cell from port A waits for a cycle with no
-  -- command write. The last cell is not read, since its chain is never written.
-  -- A one-cell discard holds free slot 1, so the walk pauses for that cycle.
+  -- command write. The walk's last cell is not read, since its entry is written
+  -- only by a join. The one-cell register holds free slot 1, so the walk pauses
+  -- in that cycle.
   walk_step := false;
   walk_read := false;
   if walk_active then
@@ -839,17 +894,36 @@ begin
       visit := walk_cell;
     end;
     needs_read := walk_remaining >= 2;
-    cover "one-cell discard pauses the walk" single_valid;
+    cover "one-cell register pauses the walk" single_valid;
     cover "walker keeps DOUT over a pause" walk_from_dout & single_valid;
-    cover "walk waits for port A" needs_read & write_a & !single_valid;
+    cover "walk waits for port A" needs_read & write_a & !join & !single_valid;
+    cover "join write holds a walk read" needs_read & join & !single_valid;
     walk_step := (!single_valid | SINGLE_WITHOUT_PAUSE) & (!needs_read | !write_a);
     walk_read := walk_step & needs_read;
+    assert !(walk_read & write_a) "port A reads and writes in one cycle";
+    cover "walk reads after a read" walk_read & walk_from_dout;
+    if walk_read then
+      assert visit != walk_last "walk reads the entry of its last cell";
+      if !isundefined(joined[2]) then
+        cover "walk reads the entry a join wrote two cycles before" visit = joined[2];
+      end;
+    end;
     if walk_step then
       assert place[visit] = DISCARDED "discard walk reaches a cell outside its list";
       if walk_remaining = 0 then
         assert visit = walk_last "discard walk ends away from the last cell";
       end;
     end;
+  end;
+
+  -- JOINS
+  if join then
+    assert walk_active "DISCARD joins without a walk";
+    assert !(walk_step & walk_remaining = 0) "DISCARD joins a walk that ends";
+    cover "DISCARD joins a running walk" !single_valid;
+    cover "join as the walk steps to its last cell" walk_step & walk_remaining = 1;
+    cover "join while the last cell waits for the one-cell register" walk_remaining = 0 & single_valid;
+    cover "second join on one walk" walk_joins > 0;
   end;
 
   -- DEQUEUE SEQUENCER
@@ -996,6 +1070,9 @@ begin
         pushes[bank].address := first_after;
         pushes[bank].descriptor.cell := cell;
         pushes[bank].extra := count_after;
+        if several then
+          pushes[bank].before := previous_after;
+        end;
         pushed[bank] := true;
       elsif good_end(h) then
         pushes[bank].kind := several ? CHAIN_APPEND : APPEND;
@@ -1081,58 +1158,58 @@ begin
   end;
 
   -- WALKER UPDATE
+  -- The walk covers a packet's cells up to the one before the last. A join adds
+  -- them behind walk_last, and the reference follows the join's link.
+  if isundefined(joined[1]) then
+    undefine joined[2];
+  else
+    joined[2] := joined[1];
+  end;
+  undefine joined[1];
   if walk_load then
-    if pending_count > 0 then
-      loaded := pending[0];
-    else
-      loaded.first := command.address;
-      loaded.last := command.descriptor.cell;
-      loaded.remaining := command.extra;
-    end;
-    assert list_discarded(loaded.first, loaded.last, loaded.remaining) "walk loads a list that is not discarded";
+    assert list_discarded(command.address, command.before, command.extra - 1) "walk loads a list that is not discarded";
     walk_active := true;
     walk_from_dout := false;
-    walk_cell := loaded.first;
-    walk_last := loaded.last;
-    walk_remaining := loaded.remaining;
-  elsif walk_step then
-    if walk_remaining = 0 then
+    walk_cell := command.address;
+    walk_last := command.before;
+    walk_remaining := command.extra - 1;
+    walk_joins := 0;
+  else
+    added := 0;
+    if join then
+      assert list_discarded(command.address, command.before, command.extra - 1) "walk joins a list that is not discarded";
+      successor[walk_last] := command.address;
+      joined[1] := walk_last;
+      added := command.extra;
+    end;
+    if walk_step & walk_remaining = 0 then
       walk_active := false;
       walk_from_dout := false;
       undefine walk_cell;
       undefine walk_last;
       undefine walk_remaining;
-    else
-      walk_remaining := walk_remaining - 1;
+      walk_joins := 0;
+    elsif walk_step then
+      walk_remaining := walk_remaining - 1 + added;
       walk_from_dout := needs_read;
       if needs_read then
         undefine walk_cell;
       else
         walk_cell := walk_last;
       end;
+    elsif walk_active then
+      walk_remaining := walk_remaining + added;
+      walk_cell := visit;
+      walk_from_dout := false;
     end;
-  elsif walk_active then
-    walk_cell := visit;
-    walk_from_dout := false;
-  end;
-  append_phase := phase_next;
-
-  if pending_take then
-    for i: 0..PENDING-1 do
-      if i + 1 < pending_count then
-        pending[i] := pending[i+1];
+    if join then
+      walk_last := command.before;
+      if walk_joins < 2 then
+        walk_joins := walk_joins + 1;
       end;
     end;
-    pending_count := pending_count - 1;
-    undefine pending[pending_count];
   end;
-  if pending_push then
-    assert pending_count < PENDING "pending walk queue overflows";
-    pending[pending_count].first := command.address;
-    pending[pending_count].last := command.descriptor.cell;
-    pending[pending_count].remaining := command.extra;
-    pending_count := pending_count + 1;
-  end;
+  append_phase := phase_next;
 
   -- HEAD REGISTERS, COUNTS AND TAILS
   for q: queue_t do
@@ -1270,7 +1347,7 @@ begin
     place[visit] := RELEASED;
   end;
   if single_valid then
-    assert place[single_cell] = DISCARDED "one-cell discard frees a cell outside its packet";
+    assert place[single_cell] = DISCARDED "one-cell register frees a cell outside its packet";
     assert !walk_step "free slot 1 drops a walked cell";
     place[single_cell] := RELEASED;
     free_walk := single_cell;
@@ -1279,9 +1356,9 @@ begin
   else
     undefine free_walk;
   end;
-  single_valid := discard & single;
-  if single_valid then
-    single_cell := command.address;
+  single_valid := discard;
+  if discard then
+    single_cell := command.descriptor.cell;
   else
     undefine single_cell;
   end;
@@ -1368,6 +1445,13 @@ begin
   else
     undefine read_cell;
     undefine read_cell_end;
+  end;
+
+  -- WALK LINKS
+  -- Checked here rather than as an invariant, so that the drain's cycles are
+  -- checked as well.
+  if walk_active then
+    assert list_linked(walk_visit(), walk_remaining) "walk runs through written link entries";
   end;
 end;
 
@@ -1566,16 +1650,13 @@ invariant "frees in flight are released cells"
   placed(RELEASED) = (free_read_valid ? 1 : 0) + (free_walk_valid ? 1 : 0);
 
 invariant "every discarded cell is named once"
-  placed(DISCARDED) = named_discards();
-
-invariant "walks hold discarded lists"
-  (walk_active -> list_discarded(walk_visit(), walk_last, walk_remaining)) &
-  (forall i: 0..PENDING-1 do
-    i < pending_count -> list_discarded(pending[i].first, pending[i].last, pending[i].remaining)
+  placed(DISCARDED) = named_discards() &
+  (forall c: cell_t do
+    place[c] = DISCARDED -> names(c) = 1
   end);
 
-invariant "one-cell discard holds a discarded cell"
-  single_valid -> place[single_cell] = DISCARDED;
+invariant "walk holds a discarded list"
+  walk_active -> list_discarded(walk_visit(), walk_last, walk_remaining);
 
-invariant "walks pend only behind a walk"
-  pending_count > 0 -> walk_active;
+invariant "one-cell register holds a discarded cell"
+  single_valid -> place[single_cell] = DISCARDED;

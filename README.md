@@ -88,11 +88,11 @@ Tools: the `signoff` command (the project's sign-off; only SIGNOFF PASS is signe
 Release 1.3, known and left as they are:
 
 - The short-packet burst needs 16 free cells of each parity. A link's long packet keeps to cells of one parity, so a single packet of more than about 120 cells in the buffer, queued or being walked, can leave too few, and both links' following packets are then truncated (doc/design_review.rst, FX-6). No testbench run covers this case.
-- A freed cell's credit waits behind the credits of a discard walk of its own stream, up to 17 cycles in the case of FX-7, since a stream's credits leave one per cycle. A DISCARD held at the command FIFO head when four walks are pending can overflow the port's staging FIFOs (FX-9).
+- A freed cell's credit waits behind the credits of a discard walk of its own stream, up to 17 cycles in the case of FX-7, since a stream's credits leave one per cycle.
 - `scan_en` has a budget against each clock, so in shift its copy referenced to one clock reaches the other clock's registers under the 8.5 ns crossing bound rather than the rest of the period (FX-8). The layout meets that bound.
 - A queue that receives its first packet in the cycle the scheduler's eligibility register is formed is left out for that cycle, so a refill pick can go to a queue with a lower deficit. The scheduler's bounds still hold. This was the same before the scheduler repair.
 - The mutant check meets its bar at 26 of 30. The four main-draw survivors are two mutants that hold a clock-gate enable open, through the register gate's enable and a port's busy flag (power only; the idle-power script is the check that sees them) and two that take the reset off the AHB request address register and off the request synchronizer's second stage. Both are reloaded before any use: the address at every accept, and the synchronizer stage by the core clock, which runs through every reset of the specified length. The control survivor commits zeroed values in a window of a fabric reset where the specification allows the write to be lost.
-- The queue-pipeline Murphi model follows the RTL's registered stages only at a small size (doc/models.rst gives the bounds). The room flag of the command FIFO at full size is not proven by the model. A room flag that leaves out the current cycle's pushes survives every testbench run, `room_limit` included, since that run fills the FIFO to exactly 16 entries. The model holds one pending walk, so a walk queue taken newest-first would pass it.
+- The queue-pipeline Murphi model follows the RTL's registered stages only at a small size (doc/models.rst gives the bounds). The room flag of the command FIFO at full size is not proven by the model. A room flag that leaves out the current cycle's pushes survives every testbench run, `room_limit` included, since that run fills the FIFO to exactly 16 entries. The model leaves out the stream of each walked cell, which the walker takes from the link RAM entry; the testbench sees it only through each stream's credits, in `+test=discard_walks` among others, where walks of two streams are joined.
 - The clock tree stage gives a root gate whose registers include a group of 32 or more over 900 um west or east of their centre a copy of itself for that group, and balances the gates' trees on the placement estimate. `flow/clock_eco.tcl` then measures the taps again on extracted wires after routing and adds balance buffers, buffers beside slow drivers on paths near a setup miss, and a buffer ahead of a leaf whose registers end a setup miss (useful skew), then hold buffers in two further rounds, each on the wires of the round before. It only adds cells, since removing a buffer inside the incremental route stopped the global router (GRT-0703). The copy rule's bounds were set on run 18's placement and the clock stage's bounds on run 21's routed database, and no other layout has been tried with them (runs/21_clock_tree.rst).
 - The worst setup paths (+0.054 ns in sign-off) run from port 0's free map to the write data registers beside the west payload macros, about 1,200 um away. Run 21 meets them with three leaf buffers of useful skew under those registers, and the margin rests on that.
 - The flow and sign-off both time standard cells with the flow platform's Liberty (0.1.3). The kit's 0.1.4 has the same tables but real input capacitance ranges, under which a design closed on 0.1.3 keeps about 45 ps less hold margin (runs/12_release.rst). The cell list still reads the kit's file for cell names and functions.
