@@ -417,7 +417,7 @@ The core area is (1.320 + 1.064) / 0.52 = 4.585 mm2. The outline was fixed from 
 RTL freeze
 ----------
 
-The RTL is frozen at commit 3e07914. Synthesis of that commit gives 1,062,689 um2 of standard cells with the flow platform's Liberty, which sign-off reads (1,064,136 um2 with the kit's Liberty, up to release 1.0). With the macros' 1,320,242 um2 at 52% utilization, the core is 4.583 mm2. Release 1.0 took its outline from the kit's Liberty and was 1.44 um wider (2,651.52 x 1,765.26 um). Release 1.1 fixed the outline below, and later RTL keeps it (``flow/settings.py``). The RTL of release 1.3 synthesizes to 1,091,910 um2, which is 52.6% starting utilization in that outline.
+The RTL is frozen at commit 3e07914. Synthesis of that commit gives 1,062,689 um2 of standard cells with the flow platform's Liberty, which sign-off reads (1,064,136 um2 with the kit's Liberty, up to release 1.0). With the macros' 1,320,242 um2 at 52% utilization, the core is 4.583 mm2. Release 1.0 took its outline from the kit's Liberty and was 1.44 um wider (2,651.52 x 1,765.26 um). Release 1.1 fixed the outline below, and later RTL keeps it (``flow/settings.py``). The RTL of release 1.4 synthesizes to 1,102,148 um2, which is 52.9% starting utilization in that outline.
 
 .. list-table:: Outline of release 1.1 (run 12)
    :header-rows: 1
@@ -564,9 +564,14 @@ The two Murphi models are run by ``make model``, at the smallest size at which r
 Releases
 ========
 
-Release 1.3 is what ``make`` builds: one run of the whole flow on RTL that holds release 1.2's VC remap and five repairs, in release 1.1's outline and floorplan. ID reads 0xB15CA602, as in release 1.2. Its layout is run 21's, signed off (README, Targets and results).
+Release 1.4 is what ``make`` builds: release 1.3's RTL with two repairs, laid out in one run of the whole flow in release 1.1's outline and floorplan. ID reads 0xB15CA602, as in releases 1.2 and 1.3. Its layout is run 22's (README, Targets and results).
 
-- A DISCARD no longer waits at the command FIFO head for the walker (Command FIFO).
+- A DISCARD that finds the walker busy joins the walk, so no command waits behind a discard however many are due (Command FIFO, design review FX-9).
+- A bank that nobody asks for borrows any cell-opening beat or close marker that the other bank does not pick, so two links at full rate pass with packets of any length (Write side, FX-10).
+
+Release 1.3 was one run of the whole flow on RTL that holds release 1.2's VC remap and five repairs (run 21, signed off at d8e7192, where it builds).
+
+- A DISCARD no longer waits at the command FIFO head for the walker while fewer than five walks are due (Command FIFO).
 - A transfer taken after both resets no longer ends OKAY without reaching the core, and the AHB response is decided from a fabric copy of the core's verdict (interface, Resets).
 - The scheduler refills in the cycle after a one-beat packet of the only positive queue (Scheduler).
 - ``scan_en`` is timed in shift mode (Clocks).

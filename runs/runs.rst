@@ -256,3 +256,23 @@ Each row is one run of the flow on the full RTL. ``signoff.csv`` holds the sign-
      - 0
      - 1,533,723
      - `21_clock_tree.rst <21_clock_tree.rst>`_
+   * - 22, first try
+     - bd0e869 from an empty build folder
+     - tree stage, stopped at global route: setup -1.364 after the tree, rebuffer chains on the worst path
+     - -1.364 (tree stage)
+     - -89.6 (tree stage)
+     - 0
+     - -
+     - -
+     - -
+     - `22_release14.rst <22_release14.rst>`_
+   * - 22, release 1.4
+     - 808e929 from detailed placement in the first try's build folder, which held identical synthesis, floorplan and global placement; sign-off at 808e929
+     - rebuffer chains removed after each setup repair, GDS, full sign-off run, SIGNOFF PASS (29 checks pass); own checks and views pass
+     - +0.294 (sign-off)
+     - 0
+     - +0.033 (sign-off, fast)
+     - 0
+     - 0
+     - 1,552,493
+     - `22_release14.rst <22_release14.rst>`_

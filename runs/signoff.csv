@@ -9,19 +9,19 @@ bisque_agg,bench_idle_end_ns,75790.8
 bisque_agg,bench_idle_start_ns,65790.8
 bisque_agg,bench_latency_cycles,11
 bisque_agg,bench_port_gbps,7.521
-bisque_agg,cell_area_um2,1.53372e+06
+bisque_agg,cell_area_um2,1.55249e+06
 bisque_agg,core_area_um2,4.58285e+06
 bisque_agg,die_area_um2,4.67808e+06
-bisque_agg,excepted_endpoints,45886
+bisque_agg,excepted_endpoints,46220
 bisque_agg,exceptions,9
-bisque_agg,hold_slack_ns,0.035266
+bisque_agg,hold_slack_ns,0.032746
 bisque_agg,max_delays_ns,8.5
 bisque_agg,period_ns,8.51
-bisque_agg,power_mw,163.436
-bisque_agg,setup_slack_ns,0.05423
-bisque_agg,synth_cells,144779
-bisque_agg,timed_endpoints,81216
-bisque_agg,wire_length_um,6.55694e+06
+bisque_agg,power_mw,167.157
+bisque_agg,setup_slack_ns,0.293849
+bisque_agg,synth_cells,147347
+bisque_agg,timed_endpoints,81793
+bisque_agg,wire_length_um,6.70657e+06
 bisque_agg_eco1,bench_credit_cycles,3
 bisque_agg_eco1,bench_cycles,8906
 bisque_agg_eco1,bench_discard_credit_cycles,8
