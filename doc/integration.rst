@@ -4,17 +4,17 @@ Integration notes
 
 Bisque-AGG is one hard block, ``bisque_agg``, placed once on the die. The four link receivers sit to its west, the two CSI-2 transmitters to its east and the control block to its north. Its ports, registers and protocols are given in the Bisque-AGG interface specification and its function in the Bisque-AGG specification.
 
-The figures on this page are those of release 1.3's layout, run 21 at commit 03b2d2f. They were read from its routed database and hand-off views, from its sign-off run and from the project's own checks on it. Its sign-off gave SIGNOFF PASS (Results, section Sign-off verdict).
+The figures on this page are those of release 1.4's layout, run 22 at commit 808e929. They were read from its routed database and hand-off views, from its sign-off run and from the project's own checks on it. Its sign-off gave SIGNOFF PASS (Results, section Sign-off verdict).
 
 Outline and layers
 ==================
 
-The die is 2,650.08 x 1,765.26 um with its origin at the lower-left corner, and the core runs from (10.08, 11.34) to (2,640.00, 1,753.92) um. The block uses Metal1 through TopMetal1. Signals are routed on Metal2 to Metal5, and TopMetal1 carries only the supply straps. Nothing is drawn on TopMetal2, which belongs to the chip (0 shapes in the GDS and the database of run 21, ``make top-metal2``).
+The die is 2,650.08 x 1,765.26 um with its origin at the lower-left corner, and the core runs from (10.08, 11.34) to (2,640.00, 1,753.92) um. The block uses Metal1 through TopMetal1. Signals are routed on Metal2 to Metal5, and TopMetal1 carries only the supply straps. Nothing is drawn on TopMetal2, which belongs to the chip (0 shapes in the GDS and the database of run 22, ``make top-metal2``).
 
 Pins
 ====
 
-Every signal pin lies on the edge that faces the neighbour it serves, and the south edge has none. Coordinates are pin centres along the edge, in um from the die's lower-left corner, as placed in run 21 (its final DEF). East and west pins are Metal3 shapes of 1.0 x 0.2 um at a 2.52 um pitch. North pins are Metal2 shapes of 0.2 x 1.0 um at a 2.4 um pitch.
+Every signal pin lies on the edge that faces the neighbour it serves, and the south edge has none. Coordinates are pin centres along the edge, in um from the die's lower-left corner, as placed in run 22. Run 22's final DEF and the LEF abstract of its views agree on all 442 signal pins, and every pin sits where run 21 placed it. East and west pins are Metal3 shapes of 1.0 x 0.2 um at a 2.52 um pitch. North pins are Metal2 shapes of 0.2 x 1.0 um at a 2.4 um pitch.
 
 .. list-table::
    :header-rows: 1
@@ -92,21 +92,21 @@ Clocks
      - Functional
      - Shift
      - Source
-     - Arrival at the block's registers, run 21 (slow, typical, fast)
+     - Arrival at the block's registers, run 22 (slow, typical, fast)
    * - ``core_clk``
      - 117.5 MHz (8.51 ns)
      - 25 MHz
      - The link receivers' core clock, west edge. The CSI-2 transmitters' interface runs on it too.
-     - 2.410 to 2.905 ns, 1.588 to 1.941 ns, 1.110 to 1.386 ns
+     - 2.341 to 2.817 ns, 1.555 to 1.870 ns, 1.097 to 1.349 ns
    * - ``fabric_clk``
      - 50 MHz
      - 25 MHz
      - The control block, north edge
-     - 0.433 to 0.456 ns, 0.274 to 0.296 ns, 0.180 to 0.202 ns
+     - 0.429 to 0.470 ns, 0.270 to 0.312 ns, 0.177 to 0.218 ns
 
-The two clocks are asynchronous, and no path is timed between them. The arrivals are those of the project's clock-tree script on run 21 with sign-off's parasitics, at every register clock pin. The tree taps the ten SRAM macros' clocks earlier, at 1.968 to 2.243 ns at the slow corner, 1.273 to 1.483 ns at typical and 0.877 to 1.049 ns at fast. The mean late arrival of ``core_clk`` at the registers is 2.666 ns at the slow corner, 1.738 ns at typical and 1.209 ns at fast, and that of ``fabric_clk`` is 0.444, 0.285 and 0.191 ns.
+The two clocks are asynchronous, and no path is timed between them. The arrivals are those of the project's clock-tree script on run 22 with sign-off's parasitics, at every register clock pin. The tree taps the ten SRAM macros' clocks earlier, at 1.900 to 2.223 ns at the slow corner, 1.224 to 1.453 ns at typical and 0.838 to 1.012 ns at fast. The mean late arrival of ``core_clk`` at the registers is 2.645 ns at the slow corner, 1.728 ns at typical and 1.203 ns at fast, and that of ``fabric_clk`` is 0.448, 0.289 and 0.195 ns.
 
-Sign-off's port budgets count from a reference register whose clock arrives at 2.539, 1.655 and 1.151 ns (``core_clk``) and 0.424, 0.271 and 0.183 ns (``fabric_clk``) at the three corners. Sign-off takes, at each of the same 11,326 ``core_clk`` and 63 ``fabric_clk`` register clock pins (clock gates and SRAMs left out), the midpoint between the early and the late arrival, each with its 5% derate, averages those midpoints, and then picks the register nearest that mean. The clock-tree script's mean is of the late arrivals, which lie about 5% above the midpoints. The script also prints the mean of the midpoints, 2.539, 1.655 and 1.151 ns for ``core_clk`` and 0.423, 0.271 and 0.182 ns for ``fabric_clk``, which agrees with sign-off's reference within the step to the nearest register.
+Sign-off's port budgets count from a reference register whose clock arrives at 2.519, 1.646 and 1.146 ns (``core_clk``) and 0.427, 0.274 and 0.185 ns (``fabric_clk``) at the three corners. Sign-off takes, at each of the same 11,408 ``core_clk`` and 63 ``fabric_clk`` register clock pins (clock gates and SRAMs left out), the midpoint between the early and the late arrival, each with its 5% derate, averages those midpoints, and then picks the register nearest that mean. The clock-tree script's mean is of the late arrivals, which lie about 5% above the midpoints. The script also prints the mean of the midpoints, 2.519, 1.646 and 1.146 ns for ``core_clk`` and 0.426, 0.275 and 0.186 ns for ``fabric_clk``, which agrees with sign-off's reference within the step to the nearest register.
 
 Ports and their budgets
 =======================
@@ -195,14 +195,14 @@ Scan
      - 1
      - Both at 25 MHz
 
-There are eight chains from ``scan_in[7:0]`` to ``scan_out[7:0]``. Chains 0 to 6 hold the ``core_clk`` registers (1,618 each) and chain 7 the 63 ``fabric_clk`` registers (run 21, 11,389 registers in all, each chain shifted end to end by ``make scan-shift``). In shift mode ``scan_en`` opens every clock gate. ``test_mode`` and ``scan_en`` must be tied or driven to 0 in functional mode.
+There are eight chains from ``scan_in[7:0]`` to ``scan_out[7:0]``. Chains 0 to 6 hold the ``core_clk`` registers (1,630 each in chains 0 to 4 and 1,629 in chains 5 and 6) and chain 7 the 63 ``fabric_clk`` registers (run 22, 11,471 registers in all, each chain shifted end to end by ``make scan-shift``). In shift mode ``scan_en`` opens every clock gate. ``test_mode`` and ``scan_en`` must be tied or driven to 0 in functional mode.
 
 Power
 =====
 
 The supply pins are ``VDD`` and ``VSS``, each 35 TopMetal1 straps 2.2 um wide that run north-south across the core (``VDD`` from y = 11.12 um, ``VSS`` from y = 10.71 um, both to at most 1,754.55 um). The ``VDD`` straps are centred at x = 61.48 + 75.6 k um and the ``VSS`` straps at x = 23.68 + 75.6 k um (k = 0 to 34), so the two nets alternate every 37.8 um. The chip's TopMetal2 grid connects to them through TopVia2, and stripes that run east-west cross every strap.
 
-The block's static drop limit of 3% per rail counts from its TopMetal1 pins inward, with ideal supplies at those pins. Run 21 measured 0.16% (1.88 mV) on ``VDD`` and 0.14% (1.73 mV) on ``VSS`` at the typical corner with the workload's average power (163.4 mW, the macros' share from their Liberty views). The drops of the two levels add, so the chip's grid down to the TopMetal1 pins may take at most the die's limit less the block's share. With a die limit of 3% that leaves 2.84% on ``VDD`` and 2.86% on ``VSS``. The share is taken again from each release run.
+The block's static drop limit of 3% per rail counts from its TopMetal1 pins inward, with ideal supplies at those pins. Run 22 measured 0.14% (1.70 mV) on ``VDD`` and 0.12% (1.46 mV) on ``VSS`` at the typical corner with the workload's average power (167.2 mW, the macros' share from their Liberty views). The drops of the two levels add, so the chip's grid down to the TopMetal1 pins may take at most the die's limit less the block's share. With a die limit of 3% that leaves 2.86% on ``VDD`` and 2.88% on ``VSS``. The share is taken again from each release run.
 
 Link words should stay invalid in blanking. The idle power target is measured with the links in blanking and the clocks running, and a valid word wakes its link's clock gate.
 
@@ -249,24 +249,25 @@ Notes on the views:
 
 - The abstract's obstructions cover each layer from Metal1 to TopMetal1 in full, apart from the signal pins (with the layer's spacing on either side along the edge) and the TopMetal1 supply pins. Each signal pin carries the gate area (inputs) or diffusion area (outputs) of the cells behind it, taken from the kit's LEF. The metal area of the block's own wire behind each pin is not given, because the block's antenna check already covers that wire up to the pin. No chip-level route has been tried against the abstract yet.
 - Each timing model is written in a session that holds only its own corner, because with several corners loaded the writer gives every model the slow corner's clock-to-output. Each model is written from its own mode's constraints without the clock ports' driving cell, which the writer would otherwise count into every arc. ``VDD`` and ``VSS`` are supply pins of the model, and its area is the outline.
-- The shift models differ from the functional ones in the setup of the reset inputs and in the arcs of ``scan_en``, which only they carry. At the slow corner the setup of ``core_rst_n`` is -1.280 ns in the functional model and 4.246 ns in the shift model, and that of ``fabric_rst_n`` is 0.197 ns and 1.362 ns (run 21). Every other value agrees within 0.3 ps. The reset inputs differ because ``test_mode`` sends them straight to the registers, past their synchronizers.
-- The SPEF files are sign-off's extraction of the same database when it is at hand, with the kit's rules and via resistances. The slow and fast files carry the nominal capacitance times 1.12 and 0.88. Without that extraction, the views extract the database with the flow's rules and scale it the same way, but without the via resistances.
+- The shift models differ from the functional ones in the setup of the reset inputs and in the arcs of ``scan_en``, which only they carry. At the slow corner the setup of ``core_rst_n`` is -1.412 ns in the functional model and 4.620 ns in the shift model, and that of ``fabric_rst_n`` is 0.107 ns and 1.320 ns (run 22). Every other value agrees within 0.3 ps. The reset inputs differ because ``test_mode`` sends them straight to the registers, past their synchronizers.
+- The SPEF files are sign-off's extraction of the same database when it is at hand, with the kit's rules and via resistances. The slow and fast files carry the nominal capacitance times 1.12 and 0.88. Without that extraction, the views extract the database with the flow's rules and scale it the same way, but without the via resistances. Run 22's views hold sign-off's extraction.
 - The written SDC fixes the reference register of each port budget as found at the slow corner with its parasitics. The source constraints choose it again for each corner and need the ``signoff`` command's ``/opt/signoff/sdc.tcl`` to be installed.
 - The SRAM timing inside the models rests on the kit's SRAM Liberty views. The macros have no 1.32 V view at -40 C, so the fast model uses their -55 C view.
 
 Cell list
 =========
 
-The block uses only the approved cell list, whose rule is given in the specification, section Approved cells. A script derives the list from the installed kit at build time and reports every routed instance off it. The hand-off includes the list and the off-list report, and the report must show no instance (none in run 21). Any ECO cell that the chip team adds inside the block is bound by the same list.
+The block uses only the approved cell list, whose rule is given in the specification, section Approved cells. A script derives the list from the installed kit at build time and reports every routed instance off it. The hand-off includes the list and the off-list report, and the report must show no instance (none in run 22). Any ECO cell that the chip team adds inside the block is bound by the same list.
 
-Release 1.3
+Release 1.4
 ===========
 
-Release 1.3 holds release 1.2's virtual-channel remap (MAP bits [14:12]) and repairs in the queue manager, the scheduler and the AHB front end, in one new run of the flow. ID reads 0xB15CA602, as in release 1.2, and 0xB15CA601 in release 1.1.
+Release 1.4 is release 1.3's RTL with two repairs in each port's write path, laid out in one new run of the flow. A discard that finds the walker busy joins the running walk, and a bank that no link asks for takes any cell-opening beat that the other bank does not pick, so no good packet of a port within its rate is truncated for either (Design review, findings FX-9 and FX-10). It keeps release 1.2's virtual-channel remap (MAP bits [14:12]). ID reads 0xB15CA602, as in releases 1.2 and 1.3, and 0xB15CA601 in release 1.1.
 
-- The ports, the outline and the supply straps are those of release 1.1. The east and west pins sit where release 1.1 had them, and the north pins lie 0.48 to 1.44 um west of release 1.1's positions. The pin table above gives run 21's.
-- The placement, the clock tree, the routing and the scan chains are new, so every hand-off view must be taken again: the GDS, the abstract, the netlists, the SPEF, the timing models of both modes and the SDC. The chip's timing, LVS and DRC must then be run again with them, and scan patterns generated again from the new netlist.
-- ``scan_en`` now has setup and hold arcs in the shift-mode timing models, and must be timed at chip level in shift against both clocks.
-- A transfer taken right after both resets while the core is still in reset, or in the first edges after its rise, may now end ERROR after its wait states (interface specification, Resets). Software that accesses the block right after both resets must retry on ERROR or wait for the core's reset to end.
+- The ports, the outline, the supply straps and every pin position are those of release 1.3. Against release 1.1, the east and west pins sit where they were and the north pins lie 0.48 to 1.44 um west.
+- The placement, the clock tree, the routing and the scan chains are new, so every hand-off view must be taken again: the GDS, the abstract, the netlists, the SPEF, the timing models of both modes and the SDC. The chip's timing, LVS and DRC must then be run again with them, and scan patterns generated again from the new netlist, whose chains are longer than release 1.3's.
+- The link and port protocols, the registers and the latency budget's figures are unchanged.
+
+Coming from release 1.2, the changes of release 1.3 apply as well. ``scan_en`` has setup and hold arcs in the shift-mode timing models and must be timed at chip level in shift against both clocks. A transfer taken right after both resets while the core is still in reset, or in the first edges after its rise, may end ERROR after its wait states (interface specification, Resets), so software that accesses the block right after both resets must retry on ERROR or wait for the core's reset to end.
 
 Software that sets MAP bit 14 should first check that ID reads 0xB15CA602, and the CSI-2 transmitters must take the VC of each packet from ``portN_vc``, since the packet's header is not rewritten.
