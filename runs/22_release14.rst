@@ -20,7 +20,7 @@ How the run was made
      - ``make -k finish THREADS=4 ROUTE_THREADS=8`` from 15:22 in the same build folder. The stage keys kept synthesis, floorplan and global placement and redid every stage from detailed placement. GDS at 16:49.
    * - Sign-off, own checks, views
      - 808e929
-     - ``make -k signoff THREADS=4 ROUTE_THREADS=8 SIGNOFF_CORES=8 SIGNOFF_FLAGS=--record`` and ``make -j 4 views views-check`` on that layout.
+     - ``make -k signoff THREADS=4 ROUTE_THREADS=8 SIGNOFF_CORES=8 SIGNOFF_FLAGS=--record`` on that layout, 16:50 to 17:38. ``make -j 4 views views-check`` ran beside it and took the views' own extraction, since sign-off had not yet extracted the layout. The views were written again from sign-off's extraction afterwards, and both sets read back.
 
 The commits after 808e929 change only documents and run records, so ``make`` at the release commit builds this layout.
 
